@@ -1,0 +1,759 @@
+===============
+Rupert-PFP plan
+===============
+
+Rupert-PFP is the measurement chip of a microwave counter. The RF front end sends one sample every 10 ns: an 8-bit
+envelope and, when a prescaled RF edge fell inside the sample, that edge's 12-bit fine time. The chip finds each RF
+burst with a hysteresis detector, opens a gate (also driven to a pad), fits the period and intercept of the burst's
+edges by least squares, and adds envelope and phase-residual profiles of up to 4,096 bursts into five banks of 512
+bins. Every burst also leaves a 64-bit record that is streamed out on an 8-bit port. An SPI port holds the
+configuration and reads the banks.
+
+The chip is built in IHP SG13G2 at 120 MHz. It has about 31,000 standard cells (the plan's estimate), eight SRAM
+macros and 63 pads. It is laid out flat as one level, ``pfp_chip``, which holds the pads and ``pfp_core``. At this
+size a hardened partition would only add abstracts and a budget split. The RTL keeps one module per file, and the
+floorplan places each unit in a region of the core.
+
+The ports, the register map and the outcome of requests that meet are specified in the interface notes
+(``doc/interface.rst``). Board-level use is in the integration notes (``doc/integration.rst``).
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - clock
+     - source
+     - period
+     - contents
+   * - ``clk``
+     - pad, south
+     - 8.333 ns
+     - everything not listed below
+   * - ``fe_clk``
+     - pad, west
+     - 10.0 ns, asynchronous
+     - front-end capture and the write side of the sample FIFO
+   * - ``spi_sck``
+     - pad, north
+     - 40 ns or longer, asynchronous
+     - SPI shift register, bit counter and the held command word
+   * - ``rec_clk``
+     - output pad, east
+     - ``clk`` / 2
+     - no flops. It is the record port's forwarded clock, from the divider flop ``rec_clk_q``
+
+In test mode a clock mux in front of the ``fe_clk`` and ``spi_sck`` trees selects ``clk``, so shift and BIST see one
+clock. Clock muxes, clock gates (``sg13g2_slgcp_1``, test enable from ``scan_en``) and synchronizers sit behind wrapper
+modules (``clk_mux``, ``clk_gate``, ``sync2``, ``rst_sync``).
+
+The crossings use three schemes:
+
+* ``fe_clk`` to ``clk``: an 8-entry sample FIFO whose Gray-coded write pointer is synchronized by two flops.
+* ``spi_sck`` to ``clk`` and back: request and acknowledge toggles through two-flop synchronizers, with the data held
+  stable in the sending domain until the toggle returns.
+* Resets: ``rst_sync`` with asynchronous assertion and release after two edges of the receiving clock.
+
+Crossing paths are bounded to one ``clk`` period (8.333 ns) of data-path delay. The FIFO never overflows, because
+``clk`` reads at most one sample a cycle and 120 MHz is above the 100 MHz sample rate.
+
+Resets
+======
+
+There are three resets. ``rst_n`` and soft reset are asserted asynchronously and released through a two-flop
+synchronizer of each clock that they reach. The SPI domain is the exception, as described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 30 28
+
+   * - reset
+     - clears
+     - keeps
+     - minimum length
+   * - ``rst_n`` (pad)
+     - all flops in all domains, BIST included
+     - SRAM contents
+     - 50 ns low
+   * - soft reset (``CTRL.soft_reset``)
+     - the measurement datapath in ``clk`` and ``fe_clk``
+     - ``reg_file`` configuration, ``status_out``, ``spi_target``, ``mbist``, SRAM contents
+     - 8 ``clk`` cycles
+   * - ``spi_cs_n`` high
+     - the SPI bit counter and shift register
+     - the completed command word and its request toggle
+     - 40 ns high
+
+``rst_n`` low for 50 ns covers two edges of ``fe_clk`` (20 ns) and of ``clk`` (16.7 ns) with margin for the pad and
+the reset tree. After release, ``clk`` flops leave reset on the second ``clk`` edge (``rst_core_n``, ``rst_dp_n``), and
+the front end on the second ``fe_clk`` edge (``rst_fe_n``), so the first sample is captured on the third ``fe_clk`` edge
+at the latest. ``spi_target`` uses ``rst_n`` directly, with no ``spi_sck`` synchronizer, so the SPI port takes a frame
+at once. This is safe because ``spi_sck`` is idle low whenever ``spi_cs_n`` is high. The memory BIST has its own
+two-flop ``clk`` synchronizer of ``rst_n``, which test mode never bypasses.
+
+Soft reset is a level in ``CTRL``. It holds ``rst_dp_n`` (``clk``) and ``rst_fe_n`` (``fe_clk``) asserted. The units
+behind them are the FIFO on both sides, the detector and delay line, the sample counter, the edge store, the
+regression sums, the solver, replay, the five bank pipelines, the pulse queue, the record ring and the record port apart from its
+``rec_clk`` divider.
+Eight ``clk`` cycles (67 ns) cover two ``fe_clk`` periods for the front-end reset synchronizer plus the FIFO pointer
+synchronizer. The length is always met, because soft reset can only be changed by a CTRL write, and two writes are at
+least 48 SPI periods apart. Soft reset is the only reset of the front-end domain apart from ``rst_n``. The ``clk``
+domain has no reset of its own besides ``rst_n``, and its datapath part is reset together with the front end. Soft
+reset also does the following:
+
+* It aborts a run or a bank clear (``run_active`` falls and ``STATUS.aborted`` is set if either was active).
+* It clears ``TAGGED``, ``PULSES``, ``DROPS``, ``RING`` and the error flag.
+* It loses the records in the ring. A record being streamed stops at once and ``rec_valid`` falls.
+* It keeps ``ID``, ``CTRL``, ``THRESH``, ``SHAPE`` and ``RUN_PULSES``. Bank contents stay as the aborted run left them.
+* Sample numbering restarts at 0 when it ends, as after ``rst_n``.
+
+``spi_cs_n`` high is the reset of the SPI domain alone. It clears only the bit counter and shift register. A write
+whose 48th bit was taken is kept in flops that only ``rst_n`` resets, until ``clk`` acknowledges it, so raising
+``spi_cs_n`` right after the last bit loses nothing. A frame cut short has no effect. In test mode ``spi_cs_n`` is
+masked so the SPI flops shift as scan flops.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* While ``rst_n`` is low, SPI frames are ignored, samples are not captured and the outputs are low.
+* During soft reset, samples are discarded unnumbered, ``gate_out`` and ``rec_valid`` stay low (``rec_clk`` keeps
+  running), no pulse finishes, a start is ignored and a bank read returns 0 and sets ``STATUS.read_conflict``. Register reads and
+  writes work as usual.
+* After ``spi_cs_n`` rises, the next frame starts from bit 0.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 16 48
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk`` period
+     - use
+   * - func
+     - 0
+     - 0
+     - 8.333 ns
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - 50 ns
+     - eight scan chains shift, all domains on ``clk``
+   * - bist
+     - 1
+     - 0
+     - 8.333 ns
+     - memory BIST at speed through the SRAM BIST ports after ``rst_n`` is released
+
+In test mode the reset synchronizers except the BIST's own are bypassed, ``fe_env[7:0]`` are the scan inputs and
+``rec_data[7:0]`` show the scan outputs. In bist mode ``sts_done`` and ``sts_err`` show BIST done and BIST fail.
+
+Data flow
+=========
+
+The 100 MHz sample stream crosses into ``clk`` and feeds the detector. Each gated pulse then runs through two streams
+that write the banks:
+
+* The live stream leaves the detector's delay line once the gate opens and updates ``env_sum``, ``env_sq`` and
+  ``count``.
+* The replay stream runs after the pulse's solve and updates ``res_sum`` and ``res_sq``.
+
+Each bank has exactly one stream, so it needs one read on port B and one write on port A per cycle. Positions in both
+streams count from ``s - H``, where ``s`` is the sample that opened the candidate and ``H`` is the pre-trigger.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - unit
+     - clock
+     - pipeline
+   * - ``fe_capture``
+     - ``fe_clk``
+     - The pad values ``{fe_edge, fe_time, fe_env}`` (21 bits) are written into the FIFO entry on each rising edge,
+       and the Gray write pointer advances on the same edge.
+   * - ``sample_fifo_rd``
+     - ``clk``
+     - Two synchronizer stages for the write pointer, then the read register. One sample a cycle at most.
+   * - ``env_detect``
+     - ``clk``
+     - Threshold compare, width count and the gate register in the cycle after the read register, then
+       ``gate_out_q``. A 32-entry delay line of envelope and edge flag feeds the live stream from the tap at
+       ``H + W - 1``.
+   * - ``edge_store``
+     - ``clk``
+     - One cycle from an accepted edge to the write of ``{4'b0, t}`` at address ``i`` of the set's edge SRAM.
+   * - ``regress_acc``
+     - ``clk``
+     - Running sums per set, ``R += t`` and then ``S1 += R``, with ``S0`` and the edge count beside them.
+   * - ``lsq_solver``
+     - ``clk``
+     - Pipelined products (at most 24 by 24 bits a cycle), then the radix ``2^QUOTIENT_BITS`` dividers for ``P`` and
+       ``B``, then normalisation and the reciprocal.
+   * - ``replay``
+     - ``clk``
+     - Edge SRAM read (two edges to ``dout_q``), fit value, residual, range check, scaling multiply in pipelined
+       stages, rounding and clamp, bin. About 8 cycles to fill, then one edge a cycle.
+   * - ``profile_bank`` (x5)
+     - ``clk``
+     - Read address on port B at edge k, ``dout_q`` after edge k+1, add and forwarding mux into port A ``DIN``,
+       write at edge k+2.
+   * - ``pulse_queue``
+     - ``clk``
+     - Set allocation at candidate open and the in-order finish queue (two entries, one per set).
+   * - ``record_ring``
+     - ``clk``
+     - Single-port 512 x 64 FIFO. A finish write has priority over a read.
+   * - ``record_port``
+     - ``clk``
+     - Divider flop for ``rec_clk``, byte shifter, output flops on the falling ``clk`` edge.
+   * - ``spi_target``
+     - ``spi_sck``
+     - Shift register, bit counter, held command word and request toggle, ``miso_q`` on the rising edge.
+   * - ``reg_file``
+     - ``clk``
+     - Register map, run control, counters and the bank read request (data back within 3 cycles).
+   * - ``status_out``
+     - ``clk``
+     - Four-cycle pulse and hold logic for ``sts_done`` and ``sts_err``, output flops.
+   * - ``mbist``
+     - ``clk``
+     - One sequencer, with a register stage and comparators beside each macro row.
+   * - ``clock_reset``
+     - all
+     - Test clock muxes for ``fe_clk`` and ``spi_sck``, and the reset synchronizers ``rst_core_n``, ``rst_dp_n`` and
+       ``rst_fe_n``.
+
+Detector
+--------
+
+The detector works on the sample number ``x``, a free-running 20-bit count of samples read since reset. ``THRESH`` and
+``SHAPE`` are latched when a candidate opens and hold for that pulse.
+
+* In IDLE a sample with ``env >= thr_high`` opens a candidate at ``s``.
+* The gate opens on sample ``s + W - 1`` if samples ``s`` to ``s + W - 1`` all have ``env >= thr_low``. With
+  ``W = 1`` it opens on ``s`` itself.
+* A sample below ``thr_low`` before that discards the candidate. That sample cannot open a new candidate, the next one
+  can.
+* The gate closes at the first sample ``e`` below ``thr_low``. The pulse's width is ``e - s`` and its peak is the
+  largest envelope of samples ``s`` to ``e - 1``. Sample ``e`` cannot open a new candidate.
+* ``gate_out`` is high from the sample that opens the gate through ``e - 1`` and is never stretched, because two short
+  pulses can open gates less than four cycles apart.
+
+The live stream waits for the gate, so a discarded candidate never reaches a bank. It starts at the delay-line tap
+that holds ``s - H`` and sends samples ``max(s - H, e_prev)`` to ``e - 1``, where ``e_prev`` is the previous gated
+pulse's ``e`` (0 after reset). Stopping the pre-trigger at the previous pulse keeps the stream to one sample a cycle.
+The delay reaches ``H + W - 1 = 30`` at most, and the live stream ends up to 36 cycles after the gate closes.
+
+Edges
+-----
+
+An edge is accepted when ``fe_edge`` is 1 in samples ``s`` to ``e - 1``, while fewer than 512 edges have been taken
+and the position ``p = x - (s - H)`` is at most 65,535. The edge index ``i`` counts accepted edges from 0. The live
+stream carries an edge flag that is 1 only for accepted edges, so pre-trigger edges, edges past the 512th and edges
+beyond position 65,535 are masked, and the count bank holds exactly the edges that are replayed. Samples whose bin
+``p / bin_width`` is 512 or more are dropped by both streams.
+
+Sets and pulse order
+--------------------
+
+A set is one edge SRAM (``u_edge0`` or ``u_edge1``) with its own regression sums. A candidate takes a free set: set 0
+first after reset, then the one not used last. Without a free set the pulse is dropped. It is still followed by the
+detector and still drives ``gate_out``, but gets no tag, edge writes, sums, bank updates or record. If it reaches its
+gate it increments ``DROPS[15:0]`` and raises the error flag. A set is freed when its candidate is discarded or its
+pulse has finished.
+
+Pulses finish strictly in gate-close order through one queue. A pulse with two or more edges is solved and replayed.
+A pulse with fewer edges skips both but still waits its turn. A single edge adds to the count bank with a residual of
+0 (``res_sum`` and ``res_sq`` are unchanged). Records of pulses with fewer than two edges carry a period of 0. A
+pulse finishes when its last residual write (if tagged) and its record write are done. Each finish raises
+``sts_done`` and increments ``PULSES``.
+
+Runs
+----
+
+A start clears the five banks (zeros at bins 0 to 511 through port A, 512 cycles). The clear has sole use of port A,
+and no pulse is tagged until it is done. A pulse is tagged when its gate opens, if a run is active, the clear is done
+and fewer pulses than programmed have been tagged. The tag follows the pulse through replay, and each stream writes
+the banks only for tagged pulses. The run ends when the programmed number of pulses is tagged and every tagged pulse
+has finished both streams. A short last pulse therefore cannot end the run while an earlier one is still replayed.
+Records stream whenever the record port is enabled, independently of runs.
+
+Profile banks
+-------------
+
+Each bank update reads the bin on port B, registers ``DOUT`` at the macro pins, and adds and writes through port A in
+the next cycle. The macro has no conflict handling, so a read of a bin in the same cycle as its write returns
+undefined data. The forwarding mux therefore compares each read with every write still in flight, including one on
+the read's own edge. Its entries stay valid across idle cycles, because the 100 MHz stream leaves one idle ``clk``
+cycle in six and a forward keyed only to the previous cycle would miss.
+
+Number formats
+==============
+
+Times are in fine LSB, 10 ns / 4096 = 2.441 ps. The arithmetic is exact on integers, and the Python model
+(``model/pfp_model.py``) follows it bit for bit.
+
+Edge time
+---------
+
+``t = p * 4096 + fe_time``, unsigned 28 bits. The position ``p`` takes 16 bits, so one pulse spans at most 65,536
+samples (655 us). Consecutive edges differ by at least 1 fine LSB, since at most one edge falls in a sample.
+
+Regression sums
+---------------
+
+For edges ``t_0`` to ``t_{N-1}``:
+
+* ``S0 = sum t_i`` needs 37 bits, because ``N <= 2^9`` and ``t < 2^28``.
+* ``S1 = sum R_k`` with ``R_k = t_0 + ... + t_k`` needs 46 bits, because it is at most
+  ``N(N+1)/2 * (2^28 - 1) = 3.53e13`` for ``N = 512``.
+* ``Sxy = N*S0 - S1`` equals ``sum i*t_i``, so the index product needs no multiplier.
+* ``Sx = N(N-1)/2`` (17 bits) and ``Sxx = (N-1)N(2N-1)/6`` (26 bits) depend on ``N`` alone.
+* ``D = N*Sxx - Sx^2 = N^2(N^2-1)/12`` is positive for ``N >= 2`` and reaches 5,726,601,216 (33 bits).
+
+Period and intercept
+--------------------
+
+``Na = N*Sxy - Sx*S0`` (never negative) and ``Nb = Sxx*S0 - Sx*Sxy`` (signed). Both results are in units of 2^-8
+fine LSB:
+
+* ``P = floor(Na * 256 / D)``, unsigned 36 bits. The slope is below 2^28 fine LSB per edge.
+* ``B = floor(Nb * 256 / D)``, rounded toward minus infinity, signed 38 bits.
+
+The least-squares slope of strictly rising times is at least 1 fine LSB, so ``P >= 256``. ``N < 2`` would make ``D``
+zero, which is why such pulses skip the solve.
+
+Reciprocal
+----------
+
+``L`` is the bit length of ``P`` (9 to 36). The mantissa ``m`` is ``P >> (L-24)`` for ``L >= 24``, else
+``P << (24-L)``, so ``2^23 <= m < 2^24``. ``Rcp = floor(2^47 / m)`` lies in ``(2^23, 2^24]`` and takes 25 bits.
+
+Residual fraction
+-----------------
+
+Replay forms, for ``i = 0`` to ``N-1``, the fit ``F_i = B + i*P`` (incremental, signed 48 bits) and
+``Rr_i = t_i*256 - F_i`` (signed 48 bits). The fraction ``f_i`` is the residual in units of 1/512 period:
+
+* If ``Rr_i < -2^L`` or ``Rr_i >= 2^L``, ``f_i`` is -255 for a negative and 255 for a positive residual.
+* Otherwise ``Rs = (Rr_i << (36-L)) >>> 12`` (arithmetic, so a floor), which fits 25 bits signed because
+  ``|Rr_i| < 2^L``. Then ``f_i = (Rs * Rcp + 2^37) >>> 38``, clamped to -255 to 255.
+
+Since ``P`` is about ``m * 2^(L-24)`` and ``Rcp`` about ``2^47 / m``, the product is ``512 * Rr_i / P`` rounded half
+up.
+
+The width of ``f`` follows from ``res_sq``. A bin holds at most 65,536 edges (16 positions a bin times 4,096 pulses).
+A 32-bit ``res_sq`` stays exact only if ``f^2 * 65,536 < 2^32``, so ``|f| <= 255``, and 256 would already overflow.
+``f`` is therefore signed 9 bits, limited to plus or minus 255, which covers half a period each way at 0.70 degrees a
+step. Residuals beyond half a period are clamped.
+
+Bank words
+----------
+
+A fully covered bin at bin width 16 receives 65,536 samples and edges in a 4,096-pulse run. The fields are wide
+enough for that, so no adder needs saturation and no field wraps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - field
+     - width
+     - worst case
+   * - ``sample_count``
+     - 17
+     - 65,536 = 2^16, one more than 16 bits hold
+   * - ``edge_count``
+     - 17
+     - 65,536
+   * - ``env_sum``
+     - 24
+     - 255 x 65,536 = 16,711,680
+   * - ``env_sq``
+     - 32
+     - 255^2 x 65,536 = 4,261,478,400
+   * - ``res_sum``
+     - 32, signed
+     - plus or minus 255 x 65,536, 25 bits used
+   * - ``res_sq``
+     - 32
+     - 255^2 x 65,536, as ``env_sq``
+
+The low 16 bits of both counts fill the ``count`` word. Their top bits go into the spare top byte of ``env_sum``,
+which the same live stream updates in the same cycle. The word layouts are in the interface notes.
+
+Record
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - bits
+     - field
+     - value
+   * - 63:44
+     - start
+     - sample number of ``s``, 20 bits, wrapping
+   * - 43:32
+     - width
+     - ``e - s`` in samples, saturating at 4,095
+   * - 31:8
+     - period
+     - ``min((P + 8) >> 4, 2^24 - 1)`` in 1/16 fine LSB (0.153 ps), 0 for ``N < 2``
+   * - 7:0
+     - peak
+     - largest envelope of the pulse
+
+The record has 24 bits for the 36-bit period. We keep 4 fractional bits and round half up. Periods above
+2^20 fine LSB (256 samples, 2.56 us) saturate.
+
+Rounding
+--------
+
+* ``P``, ``Rcp`` and ``Rs`` are floors, and ``B`` is a floor toward minus infinity.
+* ``f`` and the record period round half up, and ``f`` is clamped.
+* The record width saturates and the start wraps.
+
+Budgets
+=======
+
+Gate latency
+------------
+
+``gate_out`` must be valid at its pad within 9 ``clk`` cycles (75 ns) of the ``fe_clk`` edge that captures the sample
+completing the minimum width. The testbench measures it at the port and adds the 20 ns pad allowance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - worst time after capture
+   * - FIFO entry and Gray pointer written on the capture edge
+     - 0
+   * - first synchronizer stage, with one cycle for metastability
+     - 16.7 ns
+   * - second synchronizer stage
+     - 25.0 ns
+   * - FIFO read register
+     - 33.3 ns
+   * - compare, width count and gate register
+     - 41.7 ns
+   * - ``gate_out_q``
+     - 50.0 ns
+   * - valid at the pad, 20 ns after the ``clk`` pad edge
+     - 70.0 ns
+
+This leaves 5 ns below the limit.
+
+Finish
+------
+
+The specification allows ``N + 40`` cycles from the fall of ``gate_out`` to the rise of ``sts_done`` for a pulse of
+``N`` edges, with 4 quotient bits per solver cycle. We plan for ``N + 36``, since the figure is taken at the ports and
+includes the output registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles
+   * - internal gate close to ``fit_start`` (pulse at the head of the queue, solver free)
+     - 2
+   * - ``fit_start`` to the last residual (sums closed, solve, replay fill, then one edge a cycle)
+     - N + 30
+   * - last residual through the bank update
+     - 3
+   * - finish to ``sts_done`` at the output register
+     - 2
+   * - less the cycle of ``gate_out_q`` after the internal gate
+     - -1
+   * - total
+     - N + 36
+
+At the peak load (64-edge pulses one microsecond apart), a pulse finishes in 100 cycles, within its 120-cycle slot.
+A set is then busy for the pulse's 77 cycles plus 100, about 1.5 us, so two sets serve pulses that start every
+microsecond. A 512-edge pulse holds its set for about 10 us, and pulses that find no free set in that time are
+dropped and counted.
+
+Cycle time
+----------
+
+At the slow corner (1.08 V, 125 C) with 3% uncertainty, 8.08 ns remain for a path, less 5% OCV. The long paths are:
+
+* the SRAM read into its pin register (clock to ``DOUT`` 6.4 to 6.6 ns), which is why ``DOUT`` feeds only a register
+* the bank update from ``dout_q`` through the 32-bit add and the forwarding mux to ``DIN``, fixed at one cycle
+* the divider step, built in carry-save or parallel-compare form, since four carry-propagate subtractions take about
+  11 ns
+* the residual multiply, which is pipelined
+
+SRAM clock pins are scheduled about 0.7 ns ahead of the flops around them. That pays the macros' input hold of up to
+1.03 ns and gives the read path the same margin, while the write side has room because ``DIN`` setup is negative.
+
+Floorplan
+=========
+
+Core and die
+------------
+
+The core is square and sized for 56% utilization of macros plus standard cells:
+
+* Macros: 2 x (416.64 x 191.34) + 5 x (685.49 x 219.77) + 784.48 x 191.34 um = 1.063 mm2.
+* Standard cells after scan, clock tree and repair: 0.64 mm2 (the plan's estimate).
+* Core side: sqrt(1.703 mm2 / 0.56) = 1,744 um. The floorplan script recomputes it from the synthesized cell area.
+* Die side: core + 2 x (20 um at the die edge + 180 um pad + 40 um for the power ring), about 2,224 um
+  before the margin is snapped to the track grid.
+
+A die side of 2,224 um leaves 1,864 um between the corner cells, room for 23 pads of 80 um per side. The fullest
+side needs 18 (the front-end bus with its supply pads), so the core sets the die and the pads do not.
+
+Macro rows
+----------
+
+Each SRAM has its signal pins on Metal2 along the edge at y = 0, and blocks Metal1 to Metal4 over its whole
+area. R0 puts the pins on the bottom edge and MX on the top edge. The eight strips stand in four rows with their pin
+edges facing the channel they serve:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 40 26
+
+   * - row, from the south
+     - orientation
+     - macros
+     - pins face
+   * - south edge
+     - MX
+     - ``u_edge0``, ``u_edge1``, centred
+     - channel A
+   * - middle, lower
+     - R0
+     - ``u_bank_res_sum``, ``u_bank_res_sq``
+     - channel A
+   * - middle, upper
+     - MX
+     - ``u_bank_count``, ``u_ring`` at the east end
+     - channel B
+   * - north edge
+     - R0
+     - ``u_bank_env_sum``, ``u_bank_env_sq``
+     - channel B
+
+The floorplan check (``flow/check_floorplan.py``) tests which way each pin edge faces, not only the orientation
+name.
+
+Channels
+--------
+
+The rows take 191.34 + 3 x 219.77 = 850.7 um of the core height. The middle rows stand back to back with a 6 um
+gap, which leaves 1,744 - 850.7 - 6 = 887 um, or about 443 um for each channel. Row positions are then snapped to
+whole cell rows.
+
+* Channel A holds the FIFO at its west end (next to the front-end pads of the west edge and the south-west corner),
+  then the detector, edge store, regression, solver, replay and the residual bank pipelines. The south row is 913 um
+  wide, with an 80 um passage between the two edge SRAMs for nets to the south pads, so channel A also takes about
+  415 um on either side of it.
+* Channel B holds the live bank pipelines, the ring logic and record port toward the east pads, and the SPI port,
+  register file and status outputs toward the north-east. The north row leaves room at its east end for the SPI and
+  status pads.
+
+Each bank pipeline sits against its own macro's pin edge, so the one-cycle update reaches the macro's pins.
+
+Columns
+-------
+
+Nothing crosses a strip from north to south. Metal1 to Metal4 are blocked over it and Metal5 runs east to west,
+along it. The only ways between the channels are the two columns at the ends of the middle rows. The upper row is
+1,480 um long with the 10 um between its macros, so each column is (1,744 - 1,480) / 2 = 132 um wide, or 122 um
+inside the 10 um halo, and about 445 um long. Each data bus through a column has a register at each end, so the crossing gets a whole cycle.
+
+A column offers 254 vertical tracks on each of Metal2 and Metal4 (0.48 um pitch). We leave 30% to the power via
+stacks and detours and plan to fill at most half of the rest, about 175 signals per column. A partial placement
+blockage keeps the columns' cell density at 40%, so buffers and the end registers fit without taking the tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 14 14
+
+   * - signals
+     - width
+     - west
+     - east
+   * - live stream (valid, bin, envelope, edge flag)
+     - 19
+     - 19
+     -
+   * - configuration, tag enable, clear control and address
+     - 39
+     - 39
+     -
+   * - resets (``rst_core_n``, ``rst_dp_n``, ``rst_fe_n``) and the ``clk`` trunk
+     - 4
+     - 4
+     -
+   * - scan chains, ``scan_en``, ``test_mode``
+     - 18
+     - 9
+     - 9
+   * - BIST command and fail flags
+     - 20
+     - 10
+     - 10
+   * - records at finish (fields and write strobe)
+     - 65
+     -
+     - 65
+   * - residual bank read-out (request, select, address, data, valid)
+     - 46
+     -
+     - 46
+   * - pulse events to the register file
+     - 4
+     -
+     - 4
+   * - ``gate_out`` to the north pad
+     - 1
+     -
+     - 1
+   * - total
+     - 216
+     - 81
+     - 135
+
+Both columns stay within the 175 planned. The global-route congestion map of the first placement shows whether this
+holds.
+
+Pads
+----
+
+There are 63 pads: 43 signals, six core supply pairs (two north, two south, one east, one west) and four I/O supply
+pairs (one per side). The front-end bus is on the west edge and wraps onto the south, the record port is on the
+east, SPI and status are on the north, and clock, reset and test pins are on the south. The pin order, with supply
+pads spread between signal pads, is written in the floorplan script. The pad list is in the interface notes.
+
+Power grid
+==========
+
+Six core supply pairs feed a ring on TopMetal1 and TopMetal2 in the 40 um between the core and the pads. TopMetal1
+vertical and TopMetal2 horizontal straps cover the core. Metal5 straps run only over the macro rows, where they cross
+the macros' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` stripes on Metal4. Standard-cell rails on Metal1 reach TopMetal1
+through via stacks where they cross a TopMetal1 strap.
+
+Peak power
+----------
+
+The peak load is back-to-back pulses with an edge every sample, all banks updating and records streaming. A bottom-up
+estimate gives about 85 mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 16
+
+   * - consumer
+     - mW
+   * - three live banks, read and write at 100 MHz (78.3 pJ an update)
+     - 23.5
+   * - two residual banks, read and write every cycle during replay
+     - 18.8
+   * - edge SRAMs, one writing at 100 MHz while the other is read at 120 MHz
+     - 8.5
+   * - record ring
+     - 1.1
+   * - standard cells, clock tree included (about 6,000 flops and 25,000 gates)
+     - 33
+
+The SRAM figures use the access energies of the macros' typical Liberty. We size the grid for 150 mW, well above this
+estimate, until the workload's power analysis measures the peak. Both figures are the plan's estimates.
+
+Electromigration and static drop are judged at 1.25 times peak power, 188 mW, which is 156 mA per rail at 1.2 V.
+
+Sizing
+------
+
+Each strap, via and pad connection stays under 70% of the DC limits in the technology LEF (mA per um of width, or
+per cut). The drop budget is 2% per rail at 1.25 times peak power (24 mV). We split it as 9 mV for pads and ring,
+6 mV for the core mesh, 4 mV for Metal5, via stacks and rails, and 5 mV of margin. Static drop scales with current,
+so the static drop that sign-off measures at peak power is then at most 1.6%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 18 38
+
+   * - item
+     - worst current
+     - limit at 70%
+     - choice and check
+   * - pad connection
+     - 52 mA (twice a pair's mean share of 26 mA)
+     - 10.5 mA/um (TopMetal1)
+     - the pad's 70 um supply pin is joined full width
+   * - ring
+     - 78 mA (half the total on one side)
+     - 10.5 and 11.2 mA/um
+     - 12 um on each layer, either of which carries it alone. A 450 um run between feeds drops 8.4 mV at twice
+       the mean pad current
+   * - core straps
+     - 4.3 mA per strap end (18 straps, fed at both ends)
+     - 47 mA at 4.5 um
+     - 4.5 um wide, one of each net every 100 um on both layers. As a sheet that is about 0.4 ohm per square, which
+       drops 4.5 mV at the core's centre
+   * - Metal5 over macros
+     - 9.8 mA per bank macro, five straps per net
+     - 1.4 mA/um, 3.4 mA at 2.4 um
+     - 2.4 um, one pair every 40 um, so each macro's supply stripes are crossed by at least five straps of each
+       net. 2 mA each, under 1 mV
+   * - TopVia1 at a crossing
+     - 2 mA
+     - 0.98 mA a cut
+     - about 10 cuts where a 2.4 um Metal5 strap crosses a 4.5 um strap
+   * - rails and stacks
+     - under 0.1 mA per stack
+     - 0.31 mA (0.44 um rail), 0.28 mA a cut
+     - stacks two cuts wide every 100 um, under 0.5 mV along a rail in the densest logic
+
+Electromigration and drop leave margin everywhere, so routing sets the pitches:
+
+* A stack two cuts wide blocks 4 of the 208 vertical Metal2 and Metal4 tracks under each 100 um of strap, about 2%.
+* The Metal5 straps over a bank row take about 75 of its 523 horizontal tracks. The rest carry signals along the
+  strips.
+* Core straps of 4.5 um stay below TopMetal2's 5 um wide-line class, so the normal 2 um spacing holds for them. The
+  12 um rings are in that class and run side by side along whole edges, so they stand 5 um apart.
+
+Test
+====
+
+Scan
+----
+
+Every flop is a scan flop. There are eight balanced chains, each kept within one clock tree where possible, swapped
+after the floorplan and stitched by location after global placement. The outputs of eight kept buffer cells
+(``scan_tap``) are rewired to the chains' last flops and drive ``rec_data`` in test mode. The flow wires the
+``fe_env`` pad outputs to the first flop of each chain. No chain ends on the first stage of a synchronizer.
+
+Memory BIST
+-----------
+
+``mbist`` runs in bist mode after ``rst_n`` is released. On each port of each SRAM (one port on each single-port
+macro, port A then port B on each bank) it applies March C- with all-zero and all-one words::
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+It then runs the power-of-two address pass described in "Real-time fault detection for small computers" (section
+"Core memory"), which finds stuck address lines. ``X`` is ``0x5555...`` of the word width:
+
+* write ``X`` to address 0 and read it back, then write ``~X`` and read it back, then write ``X`` again
+* write ``~X`` to addresses 1, 2, 4 and so on up to 256
+* read address 0, which must still hold ``X``
+
+A port takes 10 x 512 + 15 operations. Ports may run in parallel. All 13 in turn would take about 67,000 cycles
+(0.56 ms). ``MEN`` and ``BIST_MEN`` are 0 in the cycle before and the cycle after each ``BIST_EN`` change. In func mode
+the BIST is idle and all ``BIST_EN`` inputs are 0. The hand-off adds a BIST simulation on the final netlist, with
+``rst_n`` released at several phases of ``clk``. That belongs to a later stage and has not been run.
