@@ -1,0 +1,47 @@
+// Single-port 512x64 SRAM with its read data registered at the pins.
+module sram_sp_512x64 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [8:0]  addr,
+  input  logic [63:0] din,
+  output logic [63:0] dout_q,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [63:0] bist_din
+);
+
+  logic [63:0] dout;
+
+  // Functional enables are held off in test mode, so only the BIST ports reach the macro
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_mem (
+    .A_CLK       (clk),
+    .A_MEN       (men & !test_mode),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+  // Clock to DOUT takes most of the cycle, so DOUT feeds this register and nothing else
+  always_ff @(posedge clk) begin
+    dout_q <= dout;
+  end
+
+endmodule
