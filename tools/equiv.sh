@@ -22,6 +22,10 @@ for lib in $libs; do
     liblist="$liblist, 'in/$(basename "$lib")'"
 done
 liblist=${liblist#, }
+# eqcheck takes a pad cell as a black box, so the held scan_en and test_mode would not reach
+# the core through their input pads. The run-time copy drops that mark, and the pads are read
+# by their Liberty functions (p2c = pad, pad = c2p).
+sed -i '/pad_cell : true;/d' "$work"/in/sg13g2_io_*.lib
 
 files=$(sed "s|^|$root/|" "$filelist")
 gatesyn ref --top "$top" $(for lib in $libs; do printf -- '--lib %s ' "$lib"; done) \

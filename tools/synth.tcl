@@ -20,7 +20,7 @@ foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist R
 # Pads only where the RTL places them; fill, decap and antenna cells belong to layout.
 # Scan flops come in after the floorplan, and clock gates only where the RTL instantiates one.
 set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp
-    sg13g2_sighold sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1
+    sg13g2_sighold sg13g2_sdf* sg13g2_lgcp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1
     sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_*}
 
 # REGISTERS
@@ -36,7 +36,7 @@ link_design $top
 read_sdc -read_dir [file dirname $sdc] $sdc
 set_layout_estimate -no_port_buffers
 
-synthesize -effort medium -stages $outdir/stages
+synthesize -effort medium -goal speed -stages $outdir/stages
 write_netlist $outdir/$top.v
 write_hints $outdir/hints
 
