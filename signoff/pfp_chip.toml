@@ -7,6 +7,19 @@ synth = "build/pfp_chip/synth/pfp_chip.v"
 def = "build/pfp_chip/final/pfp_chip.def"
 gds = "build/pfp_chip/final/pfp_chip.gds"
 
+# LAYOUT VIEWS
+# The layout is drawn with the kit's own technology, cell, pad and SRAM LEFs. The ORFS platform's
+# technology LEF lacks the kit's generated TopVia arrays and its wide-TopMetal2 spacing table.
+# The bond pad's LEF ships only with the platform.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"]
+
 # CORNERS
 # The pad ring's own Liberty, by corner.
 [[corner]]

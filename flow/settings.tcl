@@ -1,0 +1,114 @@
+# DESIGN AND RUN FOLDER
+set design pfp_chip
+set flow_dir [file dirname [file normalize [info script]]]
+set run_dir [expr {[info exists ::env(RUN_DIR)] ? $::env(RUN_DIR) : "build/$design"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$run_dir/synth/$design.v"}]
+file mkdir $run_dir
+
+# KIT VIEWS
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_masters {
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The kit ships the bond pad's GDS and LEF only with the ORFS platform.
+set bond_pad_master bondpad_70x70
+set bond_pad_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/$bond_pad_master.lef
+set lef_files [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_io/lef/sg13g2_io.lef $bond_pad_lef]
+set lib_files [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $sram_masters {
+    lappend lef_files $kit/sg13g2_sram/lef/$master.lef
+    lappend lib_files $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+# FLOORPLAN
+set core_site CoreSite
+set io_site sg13g2_ioSite
+set io_corner_site sg13g2_cornerSite
+set io_corner sg13g2_Corner
+set io_fillers {
+    sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+    sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+
+# Tracks on the cells' own grid (0.48 across, 0.42 up) on Metal1 to Metal5, which the kit's
+# own pitches miss.
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# POWER GRID
+# Peak core power is taken as 150 mW at 1.2 V (125 mA) until the power run measures it.
+# Straps are sized for electromigration at 1.25 times that with 30% margin, 203 mA a net.
+# Ring: half the design current along one side, 102 mA, needs 6.8 um of TopMetal1
+# (15 mA/um) or 6.4 um of TopMetal2 (16 mA/um). 12 um also keeps the ring's static drop low.
+# TopMetal2 lines over 5 um wide that run side by side must stand 5 um apart, rings too.
+set ring_width 12.0
+set ring_spacing 5.0
+set ring_core_offset 4.0
+# Each core supply pad carries a sixth of the design current, 34 mA, which needs 2.3 um.
+set pad_strap_width_um 20.0
+# Core straps: 18 of each net cross a 1.8 mm core and are fed at both ends, so one end carries
+# 203 / 18 / 2 = 5.6 mA and needs 0.4 um. The width is set by static drop instead, and stays
+# under 5 um to keep TopMetal2 out of its wide-line spacing.
+set strap_width 4.5
+set strap_pitch 100.0
+set strap_offset 25.0
+# Metal5 over the macros crosses their Metal4 supply pins. A pair every 40 um puts a VDD strap
+# across the 47 um VDD! strip of a macro in either orientation. A two-port bank at 120 MHz
+# draws about 9 mA (45 pJ a port and cycle), 15 mA with the margins. Fed from about seven
+# TopMetal1 crossings, one strap carries near 2 mA, which needs 1 um at 2 mA/um.
+set macro_strap_width 2.4
+set macro_strap_pitch 40.0
+set macro_strap_offset 6.0
+# Rails reach TopMetal1 through stacks two cuts wide, so each strap pair takes about 4 of the
+# 208 vertical Metal2 and Metal4 tracks in its 100 um.
+set rail_via_columns 2
+
+# CONSTRAINTS AND WIRES
+set sdc_file [file join [file dirname $flow_dir] constraints flow.sdc]
+# Kept cells of the RTL, which placement and repair must neither size nor remove
+set kept_cells {
+    {u_core\\?[./]u_scan_tap\d\\?[./]u_buf$}
+    {u_core\\?[./]u_clock_reset\\?[./]u_\w+_mux\\?[./]u_mux$}
+    {u_core\\?[./]\S+\\?[./]u_icg$}
+}
+# The kit's Liberty fanout limit, which repair applies to the scan enable and reset trees too
+set max_fanout 8
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
+# Setup slack aimed for by repair at placement. The clock tree and routed wires still cost time.
+set place_setup_margin 0.10
+
+# SCAN
+set scan_chain_count 8
+set scan_flops {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable_pad u_pad_scan_en
+set scan_in_pad u_pad_fe_env_%d
+set scan_tap_pattern {u_core\\?[./]u_scan_tap%d\\?[./]}
+set lockup_latch sg13g2_dllrq_1
+set scan_chain_file $run_dir/scan_chains.txt
+
+# ROUTING
+# Metal1 holds the rails and the cells' pins, so signals start on Metal2.
+set routing_layer_min Metal2
+set routing_layer_max Metal5
+# Capacity held back by the global router on each layer. Metal2 and Metal3 lose the most to
+# pin access and vias under the cells. Metal5 is kept at the value of Metal4, since it is the
+# only layer that crosses the macro strips and the crossing columns.
+set routing_adjustments {
+    Metal2 0.60
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}

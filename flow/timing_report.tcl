@@ -1,0 +1,63 @@
+# PLACEMENT TIMING REPORT
+# WNS and TNS of each path group, the worst endpoints with their units, and the worst paths.
+proc unit_of_pin {name} {
+    set plain [string map {\\ {}} $name]
+    if {[regexp {^u_core[./]([^./]+)} $plain -> unit]} {
+        return $unit
+    }
+    if {[string first / $plain] < 0} {
+        return port
+    }
+    return [lindex [split $plain ./] 0]
+}
+
+proc write_timing_report {path title {worst_count 20} {path_count 5}} {
+    file mkdir [file dirname $path]
+    set out [open $path w]
+    puts $out $title
+    puts $out ""
+    puts $out [format "%-14s %10s %12s %10s" group wns_ns tns_ns failing]
+    set ends {}
+    foreach group [lsort [sta::path_group_names]] {
+        set tns 0.0
+        set failing 0
+        set found [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -sort_by_slack]
+        if {[llength $found] == 0} {
+            puts $out [format "%-14s %10s %12s %10s" $group - - -]
+            continue
+        }
+        set wns [expr {[[lindex $found 0] slack] * 1e9}]
+        foreach end $found {
+            set slack [expr {[$end slack] * 1e9}]
+            set wns [expr {min($wns, $slack)}]
+            if {$slack < 0} {
+                set tns [expr {$tns + $slack}]
+                incr failing
+            }
+            lappend ends [list $slack $group [get_full_name [$end pin]]]
+        }
+        puts $out [format "%-14s %10.3f %12.3f %10d" $group $wns $tns $failing]
+    }
+    puts $out ""
+    puts $out "Worst $worst_count endpoints"
+    puts $out [format "%9s  %-14s %-20s %s" slack_ns group unit endpoint]
+    foreach entry [lrange [lsort -real -index 0 $ends] 0 [expr {$worst_count - 1}]] {
+        lassign $entry slack group pin
+        puts $out [format "%9.3f  %-14s %-20s %s" $slack $group [unit_of_pin $pin] $pin]
+    }
+
+    # The core clock alone, since port and reset paths fill the list above
+    puts $out ""
+    puts $out "Worst $worst_count endpoints of clk"
+    set core_ends [lsearch -all -inline -index 1 $ends clk]
+    foreach entry [lrange [lsort -real -index 0 $core_ends] 0 [expr {$worst_count - 1}]] {
+        lassign $entry slack group pin
+        puts $out [format "%9.3f  %-20s %s" $slack [unit_of_pin $pin] $pin]
+    }
+    puts $out ""
+    close $out
+    report_checks -path_delay max -path_group clk -group_path_count $path_count -fields {fanout} \
+        -digits 3 >> $path
+    report_checks -path_delay max -group_path_count $path_count -fields {fanout} -digits 3 >> $path
+}
