@@ -129,14 +129,15 @@ module mbist (
   } state_t;
 
   // OWN RESET SYNCHRONIZER
-  // Never bypassed in test mode, so every sequencer flop leaves reset on the same clk edge at speed
+  // Bypassed only while shifting, not in bist mode, so every sequencer flop leaves reset on the same
+  // clk edge at speed, and scan data passing through the synchronizer can not reset the sequencer
   logic bist_rst_n;
 
-  sync2 #(.W(1)) u_rst_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (1'b1),
-    .q     (bist_rst_n)
+  rst_sync u_rst_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (scan_en),
+    .rst_n_out (bist_rst_n)
   );
 
   // SEQUENCER STATE
