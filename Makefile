@@ -10,7 +10,7 @@ include tools/checks_tools.mk
 include checks/checks.mk
 
 .PHONY: all rtl synth place picture check-place equiv model-check bench early ci signoff clean FORCE
-all: synth
+all: place picture
 
 # INPUT DIGESTS
 # A stage depends on a digest of its inputs, which changes only when their content does.
