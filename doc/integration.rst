@@ -103,9 +103,12 @@ Mode pins
 =========
 
 ``test_mode`` and ``scan_en`` select the mode (func 0 and 0, shift 1 and 1, bist 1 and 0). In normal use both are tied
-low. They must not change while ``rst_n`` is high. For the memory BIST, hold ``test_mode`` = 1 and ``scan_en``
-= 0, run ``clk`` at full speed, release ``rst_n`` and wait for ``sts_done`` to rise. ``sts_err`` then gives the
-result. In test mode ``spi_cs_n`` has no effect, ``fe_env`` carries scan data in and ``rec_data`` scan data out.
+low. They must not change while ``rst_n`` is high. In test mode ``spi_cs_n`` has no effect and ``rec_valid`` stays 0.
+While shifting, ``fe_env`` carries scan data in and ``rec_data`` carries it out.
+
+For the memory BIST, hold ``test_mode`` = 1 and ``scan_en`` = 0, run ``clk`` at full speed, release ``rst_n`` and wait
+for ``sts_done`` to rise (the plan gives the BIST's length). ``sts_err`` then gives the result. It may rise earlier, at
+the first mismatch, and stays high. ``rec_data`` shows the idle record port in bist mode.
 
 Record receiver
 ===============

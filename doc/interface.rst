@@ -61,7 +61,7 @@ Pins
      - 8
      - west
      - ``sg13g2_IOPadIn``
-     - envelope, unsigned. Scan inputs 0 to 7 in test mode
+     - envelope, unsigned. Scan inputs 0 to 7 in shift mode
    * - ``fe_time``
      - in
      - 12
@@ -79,13 +79,13 @@ Pins
      - 1
      - east
      - ``sg13g2_IOPadOut16mA``
-     - record byte valid. 0 in test mode
+     - record byte valid. 0 whenever ``test_mode`` is 1
    * - ``rec_data``
      - out
      - 8
      - east
      - ``sg13g2_IOPadOut16mA``
-     - record byte. Scan outputs 0 to 7 in test mode
+     - record byte. Scan outputs 0 to 7 in shift mode
    * - ``spi_sck``
      - in
      - 1
@@ -155,8 +155,9 @@ Port timing
      - valid 20 ns after the ``clk`` edge at its pad that launched them
    * - every output
      - 5 pF board load
-   * - other ports in shift and bist mode
-     - 20% of the ``clk`` period each way for the tester
+   * - every port in shift mode, and the inputs and ``spi_miso`` in bist mode
+     - 20% of the ``clk`` period each way for the tester. In bist mode the record, gate and status outputs keep the
+       budgets above
    * - ``rst_n``, ``test_mode``, ``scan_en``
      - ``rst_n`` is asynchronous. ``test_mode`` and ``scan_en`` are static within a mode
 
@@ -177,8 +178,9 @@ Gate and status outputs
   time is not shown, but ``PULSES`` counts it. Dropped pulses never finish.
 * ``sts_err`` shows the error flag. Each change of the pin is held for at least 4 cycles, after which the pin follows
   the flag's current value.
-* In bist mode ``sts_done`` is the BIST done level and ``sts_err`` the BIST fail level. Both are 0 until the BIST has
-  finished.
+* In bist mode ``sts_done`` is the BIST done level and ``sts_err`` the BIST fail level. ``sts_done`` rises when the
+  BIST has finished. ``sts_err`` rises at the first mismatch and stays high, so the result is read once ``sts_done``
+  is high.
 
 The worst-case delays that the testbench checks at these pins are in the plan's Budgets section.
 
@@ -205,8 +207,8 @@ bit first. A frame starts when ``spi_cs_n`` falls. It begins with a 16-bit heade
 
 In a read, data bit ``k`` is launched on the rising edge on which the master samples bit ``k+1`` of the data word
 (the bit sent before it), and data bit 31 on the last rising edge of the dummy byte. ``spi_miso`` is 0 at all other
-times. The value is taken in the ``clk`` domain after the 16th bit, and is back in the ``spi_sck`` domain before the data
-phase at the fastest ``spi_sck``.
+times. The value is taken in the ``clk`` domain after the 16th bit, and is back in the ``spi_sck`` domain before the
+data phase at the fastest ``spi_sck``.
 
 * ``spi_cs_n`` must rise after the last bit of each frame and stay high for at least 40 ns.
 * A frame cut short by ``spi_cs_n`` has no effect. A read cut short after its 16th bit may still have made the read,
@@ -410,9 +412,9 @@ Bank words
      - ``res_sq``
      - sum of squared residual fractions
 
-A bank read returns the bin's word if no run is active and no clear is running. Otherwise it returns 0 and sets
-``STATUS.read_conflict``. A start clears all five banks to 0. The widths and the update rules are in the plan's
-Number formats section.
+A bank read returns the bin's word if no run is active, no clear is running and ``soft_reset`` is 0. Otherwise it
+returns 0 and sets ``STATUS.read_conflict``. A start clears all five banks to 0. The widths and the update rules are
+in the plan's Number formats section.
 
 Runs
 ----
@@ -427,9 +429,8 @@ Record port
 ===========
 
 ``rec_clk`` runs at ``clk`` / 2 whenever ``rst_n`` is high, during soft reset and with records disabled too.
-``rec_data`` and ``rec_valid`` change only on the falling ``clk``
-edge that follows a rising ``rec_clk``, a quarter ``rec_clk`` period after it. The receiver samples them on the rising
-``rec_clk``.
+``rec_data`` and ``rec_valid`` change only on the falling ``clk`` edge that follows a rising ``rec_clk``, a quarter
+``rec_clk`` period after it. The receiver samples them on the rising ``rec_clk``.
 
 A record is 8 bytes, sent most significant byte first (bits 63:56), one byte per ``rec_clk`` period, with
 ``rec_valid`` high for exactly those 8 periods. Records may follow back to back. ``rec_data`` has no meaning while
@@ -458,6 +459,10 @@ A record is 8 bytes, sent most significant byte first (bits 63:56), one byte per
 Each non-dropped pulse writes one record into the ring when it finishes, in finish order. With ``rec_enable`` = 0 no
 record starts (one in progress completes) and records wait in the ring. A record stops counting in ``RING`` when the
 record port has read it from the ring.
+
+``rec_valid`` is 0 whenever ``test_mode`` is 1. ``rec_data`` shows the scan outputs only while shifting
+(``test_mode`` = 1 and ``scan_en`` = 1). In bist mode it stays with the record port, which is idle there, so its
+timing against ``rec_clk`` holds as in func mode.
 
 Requests that meet
 ==================

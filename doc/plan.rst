@@ -9,10 +9,11 @@ edges by least squares, and adds envelope and phase-residual profiles of up to 4
 bins. Every burst also leaves a 64-bit record that is streamed out on an 8-bit port. An SPI port holds the
 configuration and reads the banks.
 
-The chip is built in IHP SG13G2 at 120 MHz. It has about 31,000 standard cells (the plan's estimate), eight SRAM
-macros and 63 pads. It is laid out flat as one level, ``pfp_chip``, which holds the pads and ``pfp_core``. At this
-size a hardened partition would only add abstracts and a budget split. The RTL keeps one module per file, and the
-floorplan places each unit in a region of the core.
+The chip is built in IHP SG13G2 at 120 MHz. The first synthesis (run 001) gave 33,575 cells: 63 pads, eight SRAM
+macros and 33,504 standard cells, of which 4,896 are flip-flops. That is the planned size from now on. The first
+estimate had been 31,000 standard cells. The chip is laid out flat as one level, ``pfp_chip``, which holds the pads
+and ``pfp_core``. At this size a hardened partition would only add abstracts and a budget split. The RTL keeps one
+module per file, and the floorplan places each unit in a region of the core.
 
 The ports, the register map and the outcome of requests that meet are specified in the interface notes
 (``doc/interface.rst``). Board-level use is in the integration notes (``doc/integration.rst``).
@@ -91,12 +92,14 @@ the reset tree. After release, ``clk`` flops leave reset on the second ``clk`` e
 the front end on the second ``fe_clk`` edge (``rst_fe_n``), so the first sample is captured on the third ``fe_clk`` edge
 at the latest. ``spi_target`` uses ``rst_n`` directly, with no ``spi_sck`` synchronizer, so the SPI port takes a frame
 at once. This is safe because ``spi_sck`` is idle low whenever ``spi_cs_n`` is high. The memory BIST has its own
-two-flop ``clk`` synchronizer of ``rst_n``, which test mode never bypasses.
+two-flop ``clk`` synchronizer of ``rst_n``. It is never bypassed in bist mode, and ``scan_en`` bypasses it while
+shifting (see Memory BIST).
 
 Soft reset is a level in ``CTRL``. It holds ``rst_dp_n`` (``clk``) and ``rst_fe_n`` (``fe_clk``) asserted. The units
 behind them are the FIFO on both sides, the detector and delay line, the sample counter, the edge store, the
-regression sums, the solver, replay, the five bank pipelines, the pulse queue, the record ring and the record port apart from its
-``rec_clk`` divider.
+regression sums, the solver, replay, the five bank pipelines, the pulse queue, the record ring and the record port
+apart from its ``rec_clk`` divider.
+
 Eight ``clk`` cycles (67 ns) cover two ``fe_clk`` periods for the front-end reset synchronizer plus the FIFO pointer
 synchronizer. The length is always met, because soft reset can only be changed by a CTRL write, and two writes are at
 least 48 SPI periods apart. Soft reset is the only reset of the front-end domain apart from ``rst_n``. The ``clk``
@@ -118,8 +121,8 @@ No port accepts a transfer while the logic behind it is in reset:
 
 * While ``rst_n`` is low, SPI frames are ignored, samples are not captured and the outputs are low.
 * During soft reset, samples are discarded unnumbered, ``gate_out`` and ``rec_valid`` stay low (``rec_clk`` keeps
-  running), no pulse finishes, a start is ignored and a bank read returns 0 and sets ``STATUS.read_conflict``. Register reads and
-  writes work as usual.
+  running), no pulse finishes, a start is ignored and a bank read returns 0 and sets ``STATUS.read_conflict``.
+  Register reads and writes work as usual.
 * After ``spi_cs_n`` rises, the next frame starts from bit 0.
 
 Modes
@@ -150,8 +153,10 @@ Modes
      - 8.333 ns
      - memory BIST at speed through the SRAM BIST ports after ``rst_n`` is released
 
-In test mode the reset synchronizers except the BIST's own are bypassed, ``fe_env[7:0]`` are the scan inputs and
-``rec_data[7:0]`` show the scan outputs. In bist mode ``sts_done`` and ``sts_err`` show BIST done and BIST fail.
+In test mode every reset synchronizer except the BIST's own is bypassed. In shift mode ``fe_env[7:0]`` are the scan
+inputs and ``rec_data[7:0]`` show the scan outputs. In bist mode ``rec_data`` stays with the idle record port, so its
+timing against ``rec_clk`` holds, and ``sts_done`` and ``sts_err`` show BIST done and BIST fail. ``rec_valid`` is 0
+in both test modes.
 
 Data flow
 =========
@@ -223,7 +228,7 @@ streams count from ``s - H``, where ``s`` is the sample that opened the candidat
      - Four-cycle pulse and hold logic for ``sts_done`` and ``sts_err``, output flops.
    * - ``mbist``
      - ``clk``
-     - One sequencer, with a register stage and comparators beside each macro row.
+     - One sequencer, with a copy of its operation register and a comparator beside each SRAM port.
    * - ``clock_reset``
      - all
      - Test clock muxes for ``fe_clk`` and ``spi_sck``, and the reset synchronizers ``rst_core_n``, ``rst_dp_n`` and
@@ -451,7 +456,7 @@ completing the minimum width. The testbench measures it at the port and adds the
    * - valid at the pad, 20 ns after the ``clk`` pad edge
      - 70.0 ns
 
-This leaves 5 ns below the limit.
+This leaves 5 ns below the limit. The testbench measured 8 cycles in run 001.
 
 Finish
 ------
@@ -479,10 +484,13 @@ includes the output registers.
    * - total
      - N + 36
 
-At the peak load (64-edge pulses one microsecond apart), a pulse finishes in 100 cycles, within its 120-cycle slot.
-A set is then busy for the pulse's 77 cycles plus 100, about 1.5 us, so two sets serve pulses that start every
-microsecond. A 512-edge pulse holds its set for about 10 us, and pulses that find no free set in that time are
-dropped and counted.
+At the peak load (64-edge pulses one microsecond apart), a pulse finishes in 100 cycles, below the limit of 104 and
+within its 120-cycle slot. The testbench measured 99 cycles in run 001. A set is then busy for the pulse's 77 cycles
+plus 100, about 1.5 us, so two sets serve pulses that start every microsecond. A 512-edge pulse holds its set for
+about 10 us, and pulses that find no free set in that time are dropped and counted.
+
+``QUOTIENT_BITS`` stays at 4. At 3 the solver takes 5 more cycles a pulse, which would bring the measured finish to
+the limit with no margin left.
 
 Cycle time
 ----------
@@ -504,16 +512,24 @@ Floorplan
 Core and die
 ------------
 
-The core is square and sized for 56% utilization of macros plus standard cells:
+The core is square and sized for 56% utilization of macros plus standard cells. The floorplan script derives it from
+the synthesized netlist, and for run 001 the figures are:
 
 * Macros: 2 x (416.64 x 191.34) + 5 x (685.49 x 219.77) + 784.48 x 191.34 um = 1.063 mm2.
-* Standard cells after scan, clock tree and repair: 0.64 mm2 (the plan's estimate).
-* Core side: sqrt(1.703 mm2 / 0.56) = 1,744 um. The floorplan script recomputes it from the synthesized cell area.
-* Die side: core + 2 x (20 um at the die edge + 180 um pad + 40 um for the power ring), about 2,224 um
-  before the margin is snapped to the track grid.
+* Standard cells: 0.509 mm2 as synthesized, plus 0.071 mm2 for the scan flops that replace the plain ones, plus 18%
+  for the clock tree and repair, 0.685 mm2 in all.
+* Core side for 56%: sqrt(1.748 mm2 / 0.56) = 1,766.6 um. The macro rows alone need 1,680 um (the widest row plus
+  two columns of at least 100 um), so utilization sets the side.
+* Rounded up to whole rows (3.78 um) and sites (0.48 um), the core is 1,769.28 um wide and 1,769.04 um high.
 
-A die side of 2,224 um leaves 1,864 um between the corner cells, room for 23 pads of 80 um per side. The fullest
-side needs 18 (the front-end bus with its supply pads), so the core sets the die and the pads do not.
+From the die edge inward, the pad ring takes the seal ring (36.4 um), 25 um from the seal ring to the bond pads, the
+70 um bond pads on the pads' outer edge, the 180 um pads and 40 um for the supply ring. That is 351.4 um, rounded up
+to 362.88 um so that the core corner falls on both the track grid and the row grid. The die is 1,769.28 + 2 x 362.88
+= 2,495.04 um square.
+
+Each side has 1,872 um between the 180 um corner cells, room for 23 pads of 80 um. The fullest sides (west and
+south, with the front-end bus, the clock, reset and test pins and their supply pads) need 18, so the core sets the die
+and the pads do not. Placed in run 001, the core is 53.6% full, or 56.6% with the allowance for the tree and repair.
 
 Macro rows
 ----------
@@ -553,14 +569,14 @@ name.
 Channels
 --------
 
-The rows take 191.34 + 3 x 219.77 = 850.7 um of the core height. The middle rows stand back to back with a 6 um
-gap, which leaves 1,744 - 850.7 - 6 = 887 um, or about 443 um for each channel. Row positions are then snapped to
+The rows take 191.34 + 3 x 219.77 = 850.65 um of the core height. The middle rows stand back to back with a 6 um
+gap, which leaves 1,769.04 - 850.65 - 6 = 912.4 um, or 456.2 um for each channel. Row positions are then snapped to
 whole cell rows.
 
 * Channel A holds the FIFO at its west end (next to the front-end pads of the west edge and the south-west corner),
   then the detector, edge store, regression, solver, replay and the residual bank pipelines. The south row is 913 um
-  wide, with an 80 um passage between the two edge SRAMs for nets to the south pads, so channel A also takes about
-  415 um on either side of it.
+  wide, with an 80 um passage between the two edge SRAMs for nets to the south pads, so channel A also takes the
+  428 um on either side of it.
 * Channel B holds the live bank pipelines, the ring logic and record port toward the east pads, and the SPI port,
   register file and status outputs toward the north-east. The north row leaves room at its east end for the SPI and
   status pads.
@@ -572,12 +588,15 @@ Columns
 
 Nothing crosses a strip from north to south. Metal1 to Metal4 are blocked over it and Metal5 runs east to west,
 along it. The only ways between the channels are the two columns at the ends of the middle rows. The upper row is
-1,480 um long with the 10 um between its macros, so each column is (1,744 - 1,480) / 2 = 132 um wide, or 122 um
-inside the 10 um halo, and about 445 um long. Each data bus through a column has a register at each end, so the crossing gets a whole cycle.
+1,479.97 um long with the 10 um between its macros, so each column is (1,769.28 - 1,479.97) / 2 = 144.7 um wide, or
+134.7 um inside the 10 um halo, and 446.6 um long. Each data bus through a column has a register at each end, so the
+crossing gets a whole cycle.
 
-A column offers 254 vertical tracks on each of Metal2 and Metal4 (0.48 um pitch). We leave 30% to the power via
-stacks and detours and plan to fill at most half of the rest, about 175 signals per column. A partial placement
-blockage keeps the columns' cell density at 40%, so buffers and the end registers fit without taking the tracks.
+A column offers 280 vertical tracks on each of Metal2 and Metal4 (0.48 um pitch). The global router holds back 60% of
+Metal2 and 15% of Metal4 for pin access, vias and the power stacks, which leaves 112 and 238 tracks. We plan to fill
+at most half of them, about 175 signals per column. A partial placement blockage keeps the columns' cell density at
+40%, so buffers and the end registers fit without taking the tracks. The signals were allotted to the columns as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -628,8 +647,9 @@ blockage keeps the columns' cell density at 40%, so buffers and the end register
      - 81
      - 135
 
-Both columns stay within the 175 planned. The global-route congestion map of the first placement shows whether this
-holds.
+Both columns stay within the 175 planned. The global route of run 001 had no overflow. It counted at most 101 nets
+across one cut of the west column and 74 across the east, so more signals take the west column than allotted, and
+the fullest layer (Metal2 in the west column) uses 35% of its remaining tracks.
 
 Pads
 ----
@@ -667,11 +687,13 @@ estimate gives about 85 mW:
      - 8.5
    * - record ring
      - 1.1
-   * - standard cells, clock tree included (about 6,000 flops and 25,000 gates)
+   * - standard cells, clock tree included (estimated for 6,000 flops and 25,000 gates)
      - 33
 
 The SRAM figures use the access energies of the macros' typical Liberty. We size the grid for 150 mW, well above this
-estimate, until the workload's power analysis measures the peak. Both figures are the plan's estimates.
+estimate, until the workload's power analysis measures the peak. Both figures are the plan's estimates. Run 001 has
+fewer flops (4,896) and more cells (33,504) than the estimate, and the grid keeps its 150 mW until the power analysis
+has run.
 
 Electromigration and static drop are judged at 1.25 times peak power, 188 mW, which is 156 mA per rail at 1.2 V.
 
@@ -694,7 +716,8 @@ so the static drop that sign-off measures at peak power is then at most 1.6%.
    * - pad connection
      - 52 mA (twice a pair's mean share of 26 mA)
      - 10.5 mA/um (TopMetal1)
-     - the pad's 70 um supply pin is joined full width
+     - a 20 um strap from each core supply pad to its ring, VDD from the pad's TopMetal2 pin and VSS from its
+       TopMetal1 rail. It carries 210 mA at the limit
    * - ring
      - 78 mA (half the total on one side)
      - 10.5 and 11.2 mA/um
@@ -730,13 +753,66 @@ Electromigration and drop leave margin everywhere, so routing sets the pitches:
 Test
 ====
 
+Testbench
+---------
+
+The testbench ``pfp_tb`` drives the chip at its pins and has twelve runs, each chosen by a plusarg. Runs that name
+model cases (``tests/cases``) compare every bank word and record with the Python model. In every functional run the
+bench also follows the detector on the captured samples and checks the order and latency of each ``gate_out`` change,
+the stretching of ``sts_done`` and ``sts_err``, and the phase of the record outputs against ``rec_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - content
+   * - ``+test=workload``
+     - peak load (``workload``: 40 pulses of 64 edges, one a microsecond), with the figures ``gate_latency_cycles``,
+       ``finish_cycles`` and ``lost_pulses``
+   * - ``+test=detect``
+     - ``basic``, ``spikes`` and ``pretrig``: thresholds, minimum width, discarded candidates, pre-trigger clipped at
+       the previous pulse, edges ahead of the opening sample
+   * - ``+test=binw``
+     - ``binw2``, ``binw4``, ``binw8`` and ``binw16``: long pulses with an edge in every sample, so the bank
+       forwarding sees the stream at its full rate
+   * - ``+test=short``
+     - ``short1`` to ``short4`` and ``edges``: minimum widths 1 to 4 with one-sample gaps, pulses with 0, 1, 2, 512
+       and 600 edges, pulses dropped behind a long pulse
+   * - ``+test=full``
+     - ``full``: a 4,096-pulse run at bin width 16 that fills bin 0 to its largest count
+   * - ``+test=resets``
+     - ``rst_n`` and soft reset at many offsets in traffic, ``rst_n`` across an SPI write, frames cut at every bit,
+       the resets together, then ``basic``
+   * - ``+test=spi``
+     - reset values, a frame that starts with the ``rst_n`` release, read-back, unmapped and read-only addresses,
+       back-to-back frames, ``spi_sck`` from 8.2 to 25 MHz, bank reads refused during a clear and a run
+   * - ``+test=runctl``
+     - one-pulse runs, a run started and ended in traffic, ``RUN_PULSES`` = 0, an abort by soft reset, a short
+       pulse behind a long one
+   * - ``+test=recport``
+     - records held while the port is disabled, back-to-back records, a disable during a record, a full ring
+   * - ``+test=status``
+     - two finishes in one ``sts_done`` stretch, a dropped echo and its ``sts_err``, ``err_clear`` around a drop
+   * - ``+test=bist``
+     - the memory BIST passes, with ``rst_n`` released at four phases of ``clk``
+   * - ``+test=bist_fault +fault=u_ring``
+     - the memory BIST fails with a stuck bit in ``u_ring``
+
+No bench run reads a bank during soft reset, checks the ``MEN`` spacing around ``BIST_EN``, or reaches an edge past
+position 65,535 or a saturated record period. The model's own tests cover the edge limit.
+
 Scan
 ----
 
-Every flop is a scan flop. There are eight balanced chains, each kept within one clock tree where possible, swapped
-after the floorplan and stitched by location after global placement. The outputs of eight kept buffer cells
-(``scan_tap``) are rewired to the chains' last flops and drive ``rec_data`` in test mode. The flow wires the
-``fe_env`` pad outputs to the first flop of each chain. No chain ends on the first stage of a synchronizer.
+Every flop is a scan flop. There are eight balanced chains, swapped in after the floorplan and stitched by location
+after global placement. Each chain takes the flops of a clock tree together, and the few falling-edge flops stand
+near the end of the last chain. The flow wires the ``fe_env`` pad outputs to the first flop of each chain. The
+outputs of eight kept buffer cells (``scan_tap``) are rewired to the chains' last flops and drive ``rec_data`` while
+shifting. No chain ends on the first stage of a synchronizer.
+
+The scan-shift simulation (``check-scan-shift``) shifts every chain of the stitched netlist from ``fe_env`` to
+``rec_data``. In run 001 all eight chains pass, with 611 to 612 shift cycles.
 
 Memory BIST
 -----------
@@ -753,7 +829,15 @@ It then runs the power-of-two address pass described in "Real-time fault detecti
 * write ``~X`` to addresses 1, 2, 4 and so on up to 256
 * read address 0, which must still hold ``X``
 
-A port takes 10 x 512 + 15 operations. Ports may run in parallel. All 13 in turn would take about 67,000 cycles
-(0.56 ms). ``MEN`` and ``BIST_MEN`` are 0 in the cycle before and the cycle after each ``BIST_EN`` change. In func mode
-the BIST is idle and all ``BIST_EN`` inputs are 0. The hand-off adds a BIST simulation on the final netlist, with
-``rst_n`` released at several phases of ``clk``. That belongs to a later stage and has not been run.
+A port takes 10 x 512 + 15 operations. The 13 ports run in two groups, first the three single-port macros with
+port A of every bank, then port B of every bank, so the BIST is done about 10,300 cycles (86 us) after the release.
+``MEN`` and ``BIST_MEN`` are 0 in the cycle before and the cycle after each ``BIST_EN`` change. A mismatch sets the
+fail flag at once and it stays set. In func mode the BIST is idle and all ``BIST_EN`` inputs are 0.
+
+The sequencer leaves reset through its own two-flop synchronizer, so all its flops start on the same ``clk`` edge at
+speed. Bist mode never bypasses that synchronizer. While shifting, ``scan_en`` bypasses it, because scan data passing
+through its two flops would otherwise reset the sequencer in the middle of a shift. Run 001 found six of the eight
+chains broken that way before the bypass was added.
+
+``check-bist`` repeats the bench's BIST runs on the final netlist, with a stuck bit planted in ``u_edge0``, ``u_ring``
+and ``u_bank_res_sq`` in turn. It has not yet been run on a final netlist.
