@@ -9,7 +9,7 @@ include tools/tools.mk
 include tools/checks_tools.mk
 include checks/checks.mk
 
-.PHONY: all rtl synth place picture check-place equiv model-check bench early ci signoff clean FORCE
+.PHONY: all rtl synth place route views picture check-place equiv model-check bench early ci signoff clean FORCE
 all: place picture
 
 # INPUT DIGESTS
@@ -56,15 +56,26 @@ $(RUN)/$(1).odb: $(RUN)/$(1).sha
 	$(PNR_ENV) $$(call pnr_run,flow/$(3).tcl,$(RUN)/logs/$(1).log)
 endef
 
+FLOW_SDCS = $(FLOW_SDC) constraints/common.sdc constraints/functional.sdc constraints/outputs.sdc
+
 $(eval $(call stage,1_floorplan,$(RUN)/synth/$(TOP).v,floorplan,flow/floorplan.py))
 $(eval $(call stage,2_scan_swap,$(RUN)/1_floorplan.odb,scan_insert,))
 $(eval $(call stage,3_pdn,$(RUN)/2_scan_swap.odb,pdn,))
-$(eval $(call stage,4_global_place,$(RUN)/3_pdn.odb,global_place,$(FLOW_SDC)))
+$(eval $(call stage,4_global_place,$(RUN)/3_pdn.odb,global_place,$(FLOW_SDCS)))
 $(eval $(call stage,5_scan_stitch,$(RUN)/4_global_place.odb,scan_stitch,))
-$(eval $(call stage,6_detail_place,$(RUN)/5_scan_stitch.odb,detail_place,$(FLOW_SDC) flow/timing_report.tcl))
-$(eval $(call stage,7_global_route,$(RUN)/6_detail_place.odb,global_route,flow/column_crossings.py))
+$(eval $(call stage,6_detail_place,$(RUN)/5_scan_stitch.odb,detail_place,$(FLOW_SDCS) flow/timing_report.tcl))
+$(eval $(call stage,6_congestion,$(RUN)/6_detail_place.odb,global_route,flow/column_crossings.py))
+$(eval $(call stage,7_cts,$(RUN)/6_detail_place.odb,cts,$(FLOW_SDCS) flow/timing_report.tcl))
+$(eval $(call stage,8_global_route,$(RUN)/7_cts.odb,route_global,$(FLOW_SDCS) flow/timing_report.tcl))
+$(eval $(call stage,9_detail_route,$(RUN)/8_global_route.odb,route_detail,flow/timing_report.tcl))
+$(eval $(call stage,10_eco,$(RUN)/9_detail_route.odb,eco,$(FLOW_SDCS) flow/timing_report.tcl))
 
-place: $(RUN)/7_global_route.odb
+# The ECO stage hands its database on as the final layout.
+$(RUN)/final/$(TOP).odb $(RUN)/final/$(TOP).def: $(RUN)/10_eco.odb
+	@test -f $@
+
+place: $(RUN)/6_congestion.odb
+route: $(RUN)/final/$(TOP).def
 
 # Layout picture and congestion map, drawn by the open tool from the placed DEF
 $(RUN)/placed.png: $(RUN)/6_detail_place.odb flow/picture.tcl
@@ -76,7 +87,7 @@ picture: $(RUN)/placed.png
 # PLACEMENT CHECKS
 # The placed design against the floorplan and scan targets, and the tool's own checks of
 # placement, supplies, clocks and constraints.
-check-place: $(RUN)/7_global_route.odb $(RUN)/6_detail_place.v
+check-place: $(RUN)/6_congestion.odb $(RUN)/6_detail_place.v
 	python3 flow/check_floorplan.py --def $(RUN)/6_detail_place.def --json $(RUN)/floorplan.json --chains $(RUN)/scan_chains.txt
 	python3 flow/check_floorplan.py --def $(RUN)/6_detail_place.def --json $(RUN)/floorplan.json --chains $(RUN)/scan_chains.txt --negative
 	$(PNR_ENV) STAGE=6_detail_place $(call pnr_checks,flow/placed_checks.tcl,$(RUN)/logs/placed_checks)
@@ -89,6 +100,39 @@ $(RUN)/6_detail_place.v: $(RUN)/6_detail_place.odb flow/write_netlist.tcl
 EQUIV_NETLIST ?= $(RUN)/6_detail_place.v
 equiv: $(EQUIV_NETLIST)
 	$(call equiv_run,$(TOP),$(RUN)/rtl.f,$(EQUIV_NETLIST),$(RUN)/synth/stages,$(RUN)/equiv)
+
+# HAND-OFF VIEWS
+# Built from the final layout into $(RUN)/views and read back by the open tools
+VIEWS        := $(RUN)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES   := func shift bist
+VIEW_DB      := $(RUN)/final/$(TOP).odb
+VIEW_INPUTS  := $(VIEW_DB) flow/views_setup.tcl $(SETTINGS) \
+	$(addprefix constraints/,common.sdc functional.sdc outputs.sdc func.sdc shift.sdc bist.sdc)
+VIEW_FILES   := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+
+$(VIEWS)/$(TOP).gds: $(RUN)/final/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) &: \
+		flow/views_layout.tcl $(VIEW_INPUTS)
+	@mkdir -p $(RUN)/logs
+	$(PNR_ENV) $(call pnr_run,flow/views_layout.tcl,$(RUN)/logs/views_layout.log)
+
+# One session for each corner
+$(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: flow/views.tcl $(VIEW_INPUTS)
+	@mkdir -p $(RUN)/logs
+	$(PNR_ENV) VIEW_CORNER=$* $(call pnr_run,flow/views.tcl,$(RUN)/logs/views_$*.log)
+
+views: $(VIEW_FILES) flow/views_check.tcl flow/views_check_lef.tcl
+	RUN_DIR=$(RUN) sta -no_init -no_splash -exit flow/views_check.tcl > $(RUN)/logs/views_check.log 2>&1 \
+		|| { tail -20 $(RUN)/logs/views_check.log; exit 1; }
+	RUN_DIR=$(RUN) openroad -no_splash -exit flow/views_check_lef.tcl > $(RUN)/logs/views_check_lef.log 2>&1 \
+		|| { tail -20 $(RUN)/logs/views_check_lef.log; exit 1; }
+	@grep -h "^PASS" $(RUN)/logs/views_check.log $(RUN)/logs/views_check_lef.log
 
 # MODEL
 model-check:

@@ -9,10 +9,14 @@ source [file join $constraints_dir outputs.sdc]
 # through the test clock muxes, reset bypasses and scan muxes. Sign-off holds each mode by case
 # analysis instead.
 
-# In test mode rst_n reaches every flop past the bypassed synchronizers, so it is timed as a
-# tester input against clk. This is tighter than the functional bound.
-set_input_delay -clock clk -max 1.667 [get_ports rst_n]
+# In test mode rst_n reaches every flop past the bypassed synchronizers. In shift mode the tester
+# drives it with clk, so it is given that mode's hold budget here, and removal gets repaired. The
+# release is bounded as in func and bist mode, from the pin. A tester budget against the 8.333 ns
+# clk would also hold the fe_clk flops' recovery to the crossing bound less 1.667 ns, which no
+# mode asks for.
+set_input_delay -clock clk -max 0.0 [get_ports rst_n]
 set_input_delay -clock clk -min 0.0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency 8.333 -from [get_ports rst_n]
 
 # test_mode selects the test clocks and reset bypasses. It is static in every mode, and is
 # given the tester budget here only so that no input goes untimed.
@@ -27,19 +31,15 @@ set_input_delay -clock clk -add_delay -min 0.0 $test_inputs
 set_output_delay -clock clk -add_delay -max 1.667 [get_ports spi_miso]
 set_output_delay -clock clk -add_delay -min 0.0 [get_ports spi_miso]
 
-# rec_clk is a plain tester output in shift mode.
-set_output_delay -clock clk -max 1.667 [get_ports rec_clk]
-set_output_delay -clock clk -min 0.0 [get_ports rec_clk]
+# rec_clk is a plain tester output in shift mode only, where the tester budget leaves it 40 ns. It
+# gets no budget against the 8.333 ns clk here: the divider, the tree and the pad's 4.6 ns into
+# 5 pF miss that by over 3 ns, and repair would only upsize the record port for nothing.
 
 # With test_mode free, the SPI and front-end flops also hang on clk behind the test clock muxes.
 # The functional budgets of their pins, taken against clk, describe no real transfer.
 set_false_path -from [get_clocks {fe_clk spi_sck}] -through [get_pins {u_pad_fe_edge/p2c u_pad_fe_env_*/p2c u_pad_fe_time_*/p2c u_pad_spi_cs_n/p2c u_pad_spi_mosi/p2c}] -to [get_clocks clk]
 # The same for spi_miso, whose flop is clocked by clk in test mode.
 set_false_path -from [get_clocks clk] -through [get_pins u_pad_spi_miso/c2p] -to [get_clocks spi_sck]
-
-# The scan chain outputs reach rec_data only in test mode, where the tester strobes them against
-# clk in the shift budget. Against rec_clk they would be edge aligned.
-set_false_path -through [get_pins {u_core.u_scan_tap*.u_buf/X}] -to [get_clocks rec_clk]
 
 # test_mode and scan_en select the scan view of rec_data and are held through a whole mode,
 # so their own paths to the record port are not timed against rec_clk.

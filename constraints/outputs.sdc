@@ -17,6 +17,13 @@ set_multicycle_path -setup 2 -start -fall_from [get_clocks clk] -to $record_outp
 # Hold stays against the rising rec_clk edge before the launch.
 set_multicycle_path -hold 1 -start -fall_from [get_clocks clk] -to $record_outputs
 
+# SCAN OUTPUTS
+# The rec_data pads show the scan chain outputs only in shift mode, where the tester strobes them
+# against clk. The output mux keeps a consensus term of record data and scan output, which test_mode
+# does not block, so in func and bist mode the timer sees the chain's last flop reach the pad. Such
+# a path, launched on the rising clk edge, would be edge aligned with rec_clk.
+set_false_path -through [get_pins {u_core.u_scan_tap*.u_buf/X}] -to [get_clocks rec_clk]
+
 # GATE AND STATUS
 # Valid 20 ns after the clk pad edge, which is one cycle with a negative output delay.
 set gate_status_outputs [get_ports {gate_out sts_done sts_err}]

@@ -136,30 +136,62 @@ notes.
 Hand-off views
 ==============
 
-The views are built by ``make views``, which is part of a later stage of the flow and is not in place yet.
+``make views`` builds the views from the final layout into ``build/pfp_chip/views/`` and reads each of them back
+before it finishes. They are build outputs and are not kept in the repository. Each corner has its own Liberty and
+SPEF file (``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``), and each mode its own SDC file
+(``func``, ``shift`` and ``bist``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 54 30
+   :widths: 12 30 58
 
    * - view
+     - file
      - content
-     - make target
    * - GDS
-     - merged layout with fill and seal ring
-     - ``make views``
+     - ``pfp_chip.gds``
+     - copy of the merged layout of the GDS stage
    * - LEF
-     - abstract of ``pfp_chip`` with pad pins and blockages
-     - ``make views``
-   * - Liberty
-     - timing model at the slow, typical and fast corners
-     - ``make views``
+     - ``pfp_chip.lef``
+     - abstract of the die, with the 43 signal pins and the ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` pins on
+       the TopMetal2 bond pads, and every layer in use blocked over the die
    * - netlist
-     - final Verilog netlist after scan and routing
-     - ``make views``
+     - ``pfp_chip.v``
+     - final Verilog netlist after scan and routing, without supply pins, bond pads, pad fillers and corner cells
+   * - Liberty
+     - ``pfp_chip_<corner>.lib``
+     - timing model of the functional mode at one corner
    * - SPEF
-     - extracted parasitics for each corner
-     - ``make views``
+     - ``pfp_chip_<corner>.spef``
+     - extracted parasitics at one corner
    * - SDC
-     - constraints for the func, shift and bist modes
-     - ``make views``
+     - ``pfp_chip_<mode>.sdc``
+     - constraints of one mode, as the timer holds them after the clock tree
+
+Parasitics are extracted once from the routed database with the nominal rules of the kit's flow
+(``IHP_rcx_patterns.rules``), which are the same as sign-off's. The slow and fast corners multiply every capacitance
+by 1.12 and 0.88 and keep the nominal resistance, as sign-off does. The bond pads are not in the netlist, so their pins
+become inner nodes of the port nets, and their metal still loads the pads.
+
+The timing models are written in one layout session for each corner. With several corners loaded, the fast model
+would take the slow clock-to-output times. The models use the functional constraints with propagated clocks, but
+without the board driver of ``constraints/common.sdc``, so their arcs start at the pins and the user adds the driver
+of their own board. Note that the model writer leaves out exceptions given with ``-through`` or ``-to`` (the record
+port's multicycle path and the test-path false paths of the functional mode), so such paths are tighter in the model
+than on the chip. The SRAMs have no fast view at -40 C, and the fast model uses their -55 C view.
+
+The SDC files are written by the timer after it has read the mode's constraint files, with every clock propagated.
+
+The read-back checks stop ``make views`` on any failure, or on any warning while a view is read:
+
+* The netlist links against the kit's slow Liberty, with no cell left as a black box.
+* Each model has exactly the netlist's ports and directions, its own corner's voltage and temperature, and a clock to
+  ``gate_out`` time that falls from slow to typical to fast.
+* Each SPEF reads onto the netlist and annotates every driven net, and its first net carries the typical
+  capacitance times the corner's factor.
+* Each SDC reads onto the netlist, with the mode's clocks, all propagated.
+* The LEF reads in OpenROAD after the technology LEF, and holds a block whose pins match the netlist's ports, with
+  shapes inside the outline and blockages.
+
+To try the views before routing is done, ``VIEW_DB`` names another database and ``VIEW_PARASITICS`` (``placement``
+or ``global_route``) replaces extraction by wire estimates. Such views are only for trying the scripts.

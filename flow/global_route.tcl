@@ -18,7 +18,7 @@ foreach {layer adjustment} $routing_adjustments {
 file mkdir $run_dir/reports
 set congestion_report $run_dir/reports/congestion.rpt
 file delete $congestion_report
-global_route -allow_congestion -verbose -guide_file $run_dir/7_global_route.guide \
+global_route -allow_congestion -verbose -guide_file $run_dir/6_congestion.guide \
     -congestion_report_file $congestion_report
 
 # TIMING ON THE ROUTES
@@ -27,14 +27,14 @@ report_worst_slack -max
 report_tns
 
 # SAVE
-write_db $run_dir/7_global_route.odb
-write_def $run_dir/7_global_route.def
+write_db $run_dir/6_congestion.odb
+write_def $run_dir/6_congestion.def
 
 # CHECK
 # No overflow anywhere, and the crossing columns within their adjusted tracks
 if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
     error "global route overflows, see $congestion_report"
 }
-exec python3 $flow_dir/column_crossings.py --guides $run_dir/7_global_route.guide \
+exec python3 $flow_dir/column_crossings.py --guides $run_dir/6_congestion.guide \
     --json $run_dir/floorplan.json --settings $flow_dir/settings.tcl \
     --report $run_dir/reports/column_crossings.txt >@ stdout

@@ -142,6 +142,7 @@ foreach net {VDD VSS} {
 set half_width [expr {[um $pad_strap_width_um] / 2}]
 
 set pad_straps 0
+set feeds [open $run_dir/pad_feeds.txt w]
 foreach inst [$block getInsts] {
     if {![regexp {^u_pad_(vdd|vss)_([nsew])\d$} [$inst getName] -> net_name side]} {
         continue
@@ -184,6 +185,7 @@ foreach inst [$block getInsts] {
         }
     } else {
         set pin [expr {$edge + $sign * [um 141.5]}]
+        set pin_end [expr {$edge + $sign * [um 156.5]}]
         set span {7.5 72.5}
         if {!$vertical || $outer} {
             set segments [list [list $tm2 $pin $ring_far]]
@@ -238,16 +240,27 @@ foreach inst [$block getInsts] {
         set far [tcl::mathfunc::max {*}$via]
         place_top_via $swire [expr {$vertical ? [list $lo $near $hi $far] : [list $near $lo $far $hi]}]
     }
+
+    # The feed point is the middle of the strap over the pad's own supply pin. Sign-off takes
+    # these as the net's sources, since it reads no connection inside a pad.
+    set across [expr {($lo + $hi) / 2.0 / $dbu}]
+    set along [expr {($pin + $pin_end) / 2.0 / $dbu}]
+    set feed_layer [[lindex $segments 0 0] getName]
+    set point [expr {$vertical ? [list $across $along] : [list $along $across]}]
+    puts $feeds [format "%s %s %.2f %.2f %s" $net $feed_layer {*}$point [$inst getName]]
     incr pad_straps
 }
+close $feeds
 puts "pad straps: $pad_straps"
 if {$pad_straps != 12} {
     error "expected 12 core supply pads, found $pad_straps"
 }
 
 # CHECK
-check_power_grid -net VDD
-check_power_grid -net VSS
+# The pad ring's own supplies are joined only by the pads' abutting rails.
+foreach net {VDD VSS IOVDD IOVSS} {
+    check_power_grid -net $net
+}
 
 # SAVE
 write_db $run_dir/3_pdn.odb

@@ -41,26 +41,31 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # POWER GRID
-# Peak core power is taken as 150 mW at 1.2 V (125 mA) until the power run measures it.
-# Straps are sized for electromigration at 1.25 times that with 30% margin, 203 mA a net.
-# Ring: half the design current along one side, 102 mA, needs 6.8 um of TopMetal1
-# (15 mA/um) or 6.4 um of TopMetal2 (16 mA/um). 12 um also keeps the ring's static drop low.
-# TopMetal2 lines over 5 um wide that run side by side must stand 5 um apart, rings too.
+# The grid is sized for 150 mW of core power at 1.2 V (125 mA a net). The workload's busiest
+# stretch draws 44 mW in the core of the placed netlist at the typical corner, so the budget
+# leaves room for the clock tree and the extracted wires. At 1.25 times the budget, 156 mA a
+# net, every strap, via and pad connection stays under 70% of the kit's DC limit (TopMetal1
+# 10.5 mA/um, TopMetal2 11.2 mA/um, Metal5 1.4 mA/um, TopVia2 7 mA a cut).
+# Ring: half the current along one side, 78 mA, needs 7.4 um of TopMetal1 or 7.0 um of
+# TopMetal2. 12 um also keeps the ring's static drop low.
+# TopMetal2 lines over 5 um wide that run side by side for over 50 um must stand 5 um apart,
+# which sets the spacing of the two rings.
 set ring_width 12.0
 set ring_spacing 5.0
 set ring_core_offset 4.0
-# Each core supply pad carries a sixth of the design current, 34 mA, which needs 2.3 um.
+# Each core supply pad carries a sixth of the current, 26 mA, which needs 2.5 um. At 20 um the
+# strap's own drop is under 2 mV.
 set pad_strap_width_um 20.0
 # Core straps: 18 of each net cross a 1.8 mm core and are fed at both ends, so one end carries
-# 203 / 18 / 2 = 5.6 mA and needs 0.4 um. The width is set by static drop instead, and stays
+# 156 / 18 / 2 = 4.3 mA and needs 0.4 um. The width is set by static drop instead, and stays
 # under 5 um to keep TopMetal2 out of its wide-line spacing.
 set strap_width 4.5
 set strap_pitch 100.0
 set strap_offset 25.0
 # Metal5 over the macros crosses their Metal4 supply pins. A pair every 40 um puts a VDD strap
 # across the 47 um VDD! strip of a macro in either orientation. A two-port bank at 120 MHz
-# draws about 9 mA (45 pJ a port and cycle), 15 mA with the margins. Fed from about seven
-# TopMetal1 crossings, one strap carries near 2 mA, which needs 1 um at 2 mA/um.
+# draws about 9 mA (45 pJ a port and cycle), 11 mA at 1.25 times. Fed from about seven
+# TopMetal1 crossings, one strap carries near 1.6 mA, which needs 1.2 um.
 set macro_strap_width 2.4
 set macro_strap_pitch 40.0
 set macro_strap_offset 6.0
@@ -99,6 +104,61 @@ set scan_tap_pattern {u_core\\?[./]u_scan_tap%d\\?[./]}
 set lockup_latch sg13g2_dllrq_1
 set scan_chain_file $run_dir/scan_chains.txt
 
+# TIMING CORNERS
+# From the clock tree on, the slow and fast corners are timed and repaired together. The pads and
+# SRAMs name their corners a little differently from the cells.
+set corner_views {
+    slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+proc read_corner_libraries {} {
+    global kit sram_masters corner_views
+    define_corners {*}[dict keys $corner_views]
+    dict for {corner views} $corner_views {
+        lassign $views cells pads memories
+        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+        read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
+        foreach master $sram_masters {
+            read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$memories.lib
+        }
+    }
+}
+# Wire estimates correlated by the kit's flow, and the extraction rules that sign-off uses
+set wire_rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# The rules are nominal. Sign-off scales their capacitance by the spread of the kit's other rule
+# sets, and the flow's own extraction does the same.
+set extraction_scale {slow 1.12 fast 0.88}
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+# Leaves drive at most the Liberty fanout limit, which holds on clock nets too.
+set clock_cluster_size $max_fanout
+set clock_cluster_diameter 60
+set clock_max_skew 0.15
+# SRAM clock pins hang from the tree this much ahead of the registers around them, which pays
+# most of the SRAMs' input hold (0.85 to 1.03 ns at the slow corner) and lengthens the read path
+# into the output register by as much.
+set sram_clock_pins {^[AB]_(BIST_)?CLK$}
+set sram_clock_lead 0.7
+# Registers within this distance of a macro's outline set the arrival that its clock leads.
+set sram_neighbourhood 150.0
+# Cells of the hand-scheduled clock pins, the inverter for falling-edge flops, and the driver of
+# the forwarded rec_clk
+set schedule_buffer sg13g2_buf_8
+set schedule_inverter sg13g2_inv_8
+set forward_buffer sg13g2_buf_8
+
+# TIMING REPAIR
+set cts_setup_margin 0.05
+# Limits kept in hand on global routes, for the extracted wires at the slow corner (12% more
+# capacitance than the nominal rules)
+set repair_slew_margin 10
+set repair_cap_margin 15
+# IHP SRAM inputs need a hold margin of 0.1 ns, and the fast corner the same.
+set hold_margin 0.10
+
 # ROUTING
 # Metal1 holds the rails and the cells' pins, so signals start on Metal2.
 set routing_layer_min Metal2
@@ -112,3 +172,9 @@ set routing_adjustments {
     Metal4 0.15
     Metal5 0.15
 }
+# Diodes repair antennas with some margin below the kit's ratios, since later reroutes lengthen wires.
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+# Plain fill only: the kit's decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set final_dir $run_dir/final

@@ -61,3 +61,57 @@ proc write_timing_report {path title {worst_count 20} {path_count 5}} {
         -digits 3 >> $path
     report_checks -path_delay max -group_path_count $path_count -fields {fanout} -digits 3 >> $path
 }
+
+# CLOCK ARRIVALS
+# Late latency, in ns, of a clock edge (^ or v) at a pin, read from the timer's own report, or an
+# empty string where that edge does not reach the pin. The pin rises (r) by default, or falls (f).
+proc clock_arrival {pin clock edge scene {transition r}} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+    set pattern [format {\(%s %s\) r (\S+):(\S+) f (\S+):(\S+)} $clock [string map {^ \\^} $edge]]
+    if {![regexp $pattern $text -> rise_early rise_late fall_early fall_late]} {
+        return ""
+    }
+    set late [expr {$transition eq "r" ? $rise_late : $fall_late}]
+    if {![string is double -strict $late]} {
+        return ""
+    }
+    set waveform [[lindex [get_clocks $clock] 0] waveform]
+    return [expr {$late - [sta::time_sta_ui [lindex $waveform [expr {$edge eq "^" ? 0 : 1}]]]}]
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# ROUTER DRC
+# Violations of a drt::check_drc report as a list: those on supply nets alone, and the rest.
+proc drc_counts {path} {
+    set report [open $path]
+    set text [read $report]
+    close $report
+    set supply 0
+    set signal 0
+    foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        set nets [regexp -all -inline {net:\S+} $sources]
+        if {[llength $nets] > 0 && [llength [lsearch -all -inline -not -regexp $nets {^net:(VDD|VSS|IOVDD|IOVSS)$}]] == 0} {
+            incr supply
+        } else {
+            incr signal
+        }
+    }
+    if {[regexp -all {violation type:} $text] != $supply + $signal} {
+        error "$path: a violation without its nets"
+    }
+    return [list $supply $signal]
+}
+
+# Signal nets must route clean and meet the antenna rules. Violations on the supply nets alone
+# come from the grid stage and are only counted here.
+proc check_routes {drc_report antenna_count} {
+    lassign [drc_counts $drc_report] supply signal
+    puts "router DRC: [expr {$supply + $signal}] violations, $supply on supply nets alone, $signal on signal nets"
+    puts "antenna violations: $antenna_count"
+    if {$signal > 0 || $antenna_count > 0} {
+        error "routing not clean: $signal signal DRC and $antenna_count antenna violations"
+    }
+}

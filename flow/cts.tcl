@@ -1,0 +1,275 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join $flow_dir timing_report.tcl]
+
+# READ
+read_corner_libraries
+read_db $run_dir/6_detail_place.odb
+source $wire_rc_script
+read_sdc $sdc_file
+set layers $routing_layer_min-$routing_layer_max
+set_routing_layers -signal $layers -clock $layers
+set_max_fanout $max_fanout [current_design]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# The SRAMs are taken off the clock while the tree is built, and are hung back on it further up
+# once the registers' arrivals are known.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [regexp $sram_clock_pins [[$iterm getMTerm] getName]]} {
+            dict lappend sram_clocks [$inst getName] [[$iterm getMTerm] getName]
+            $iterm disconnect
+        }
+    }
+}
+puts "SRAM clock pins taken off the tree: [llength [concat {*}[dict values $sram_clocks]]]"
+
+# CLOCK TREES
+# The test clock muxes are not copied, so that fe_clk and spi_sck keep a root each behind them.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -max_skew $clock_max_skew -no_gate_clones
+
+# PROPAGATED CONSTRAINTS
+# Port budgets that follow the tree are measured again from the built clocks.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# HAND SCHEDULED SINKS
+# A group of clock pins is taken off its leaf and hung from a cell of its own, a buffer or for
+# falling-edge flops an inverter, placed beside them and fed from the tree net whose arrival, with
+# that cell, comes closest to a target. The cell and its input wire take about 0.15 ns and 0.5 ns
+# a millimetre, and a millimetre away costs as much as a 0.1 ns miss. Leaves left without loads go
+# with their nets.
+proc tree_drivers {edge transition} {
+    global block clock_buffers
+    set found {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $clock_buffers || [string match *_schedule [$inst getName]]} {
+            continue
+        }
+        set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
+        if {$output eq "" || ![sta::is_clock $output]} {
+            continue
+        }
+        set arrival [clock_arrival $output clk $edge slow $transition]
+        if {$arrival ne ""} {
+            lappend found [list $inst [sta::sta_to_db_pin $output] $arrival]
+        }
+    }
+    return $found
+}
+
+proc remove_empty_leaves {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set leaf [[lindex [$net getITerms] 0] getInst]
+        set master [[$leaf getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return
+        }
+        set input [[$leaf findITerm A] getNet]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+proc hang_from_tree {iterms target name cell} {
+    global block dbu max_fanout
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {round([mean $xs])}]
+    set y [expr {round([mean $ys])}]
+    # An inverter's flops take the falling clk edge, which reaches the source net as a fall.
+    set inverting [string match sg13g2_inv_* $cell]
+    set best {}
+    foreach entry [tree_drivers [expr {$inverting ? "v" : "^"}] [expr {$inverting ? "f" : "r"}]] {
+        lassign $entry driver output arrival
+        if {[llength [[$output getNet] getITerms]] > $max_fanout} {
+            continue
+        }
+        lassign [$driver getLocation] dx dy
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+        set cost [expr {abs($arrival + 0.15 + 0.5e-3 * $distance - $target) + 0.1e-3 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 3]} {
+            set best [list $output $distance $arrival $cost]
+        }
+    }
+    if {$best eq ""} {
+        error "$name: no tree net has room for another load"
+    }
+    lassign $best output distance arrival
+
+    set master [[ord::get_db] findMaster $cell]
+    set inst [odb::dbInst_create $block $master ${name}_schedule]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            [$inst findITerm [$mterm getName]] connect [$output getNet]
+        } else {
+            [$inst findITerm [$mterm getName]] connect $net
+        }
+    }
+    foreach iterm $iterms {
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        remove_empty_leaves $old
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "%s: %d pins, target %.3f ns, fed from %s at %.3f ns, %.0f um away" $name [llength $iterms] \
+        $target [[$output getInst] getName] $arrival $distance]
+}
+
+# Arrivals are read in functional mode, since a free test_mode reaches the test clock muxes as data
+# and spoils the late arrival behind them.
+set_case_analysis 0 [get_ports test_mode]
+
+# SRAM CLOCK SCHEDULE
+# Each macro leads the registers around it by the planned amount.
+set register_pins {}
+foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock]} {
+        lappend register_pins [list $inst $pin [clock_arrival $pin clk ^ slow]]
+    }
+}
+set clock_mean [mean [lsearch -all -inline -not [lmap entry $register_pins {lindex $entry 2}] {}]]
+puts [format "clk registers: %d, mean arrival %.3f ns" [llength $register_pins] $clock_mean]
+
+set reach [expr {round($sram_neighbourhood * $dbu)}]
+set sram_targets {}
+dict for {name pins} $sram_clocks {
+    set macro [$block findInst $name]
+    set box [$macro getBBox]
+    set arrivals {}
+    foreach entry $register_pins {
+        lassign $entry inst pin arrival
+        lassign [$inst getLocation] x y
+        if {$arrival ne "" && $x > [$box xMin] - $reach && $x < [$box xMax] + $reach
+            && $y > [$box yMin] - $reach && $y < [$box yMax] + $reach} {
+            lappend arrivals $arrival
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        error "no clk register near $name"
+    }
+    set target [expr {[mean $arrivals] - $sram_clock_lead}]
+    dict set sram_targets $name $target
+    hang_from_tree [lmap pin $pins {$macro findITerm $pin}] $target sram_[llength $sram_targets] $schedule_buffer
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {name target} $sram_targets {
+    set pin [lindex [dict get $sram_clocks $name] 0]
+    set arrival [clock_arrival [get_pins $name/$pin] clk ^ slow]
+    puts [format "SRAM clock %s: %.3f ns, %.3f ns from the target" $name $arrival [expr {$arrival - $target}]]
+}
+
+# RECORD PORT CLOCKS
+# rec_clk leaves through the divider flop on the rising clk edge, and rec_data and rec_valid
+# through falling-edge flops behind the tree's inverter. Both groups sit on port paths, so they are
+# brought to the mean arrival of the clk registers, which also lines them up with each other for
+# the output window at every corner.
+set divider [get_pins -of_objects [get_cells -hierarchical *u_record_port.rec_clk_q*] -filter "name == CLK"]
+set data_flops [get_cells -hierarchical {*u_record_port.rec_data_q* *u_record_port.rec_valid_q*}]
+set data_clock_pins [get_pins -of_objects $data_flops -filter "name == CLK"]
+if {[llength $divider] != 1 || [llength $data_clock_pins] != 9} {
+    error "record port: [llength $divider] divider and [llength $data_clock_pins] data clock pins found"
+}
+hang_from_tree [list [sta::sta_to_db_pin $divider]] $clock_mean record_divider $schedule_buffer
+set data_iterms [lmap pin $data_clock_pins {sta::sta_to_db_pin $pin}]
+hang_from_tree [lrange $data_iterms 0 4] $clock_mean record_data_0 $schedule_inverter
+hang_from_tree [lrange $data_iterms 5 end] $clock_mean record_data_1 $schedule_inverter
+detailed_placement
+estimate_parasitics -placement
+set data_arrivals [lmap pin $data_clock_pins {clock_arrival $pin clk v slow}]
+puts [format "record port clocks: divider %.3f ns, data %.3f to %.3f ns after the falling edge" \
+    [clock_arrival $divider clk ^ slow] [tcl::mathfunc::min {*}$data_arrivals] [tcl::mathfunc::max {*}$data_arrivals]]
+
+# FORWARDED CLOCK
+# The rec_clk pad gets a driver of its own on the divider's output, and repair leaves both nets
+# alone. Rebuffered as data, the pad had ended behind four small buffers, 1.8 ns later than the
+# record data that rec_clk must frame.
+set divider_inst [sta::sta_to_db_inst [get_cells -hierarchical *u_record_port.rec_clk_q*]]
+set port_net [get_nets -of_objects [get_ports rec_clk]]
+set pad [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction == output"]]]
+set pad_input [$pad findITerm c2p]
+set divider_net [[$divider_inst findITerm Q] getNet]
+$pad_input disconnect
+set forward [odb::dbInst_create $block [[ord::get_db] findMaster $forward_buffer] rec_clk_forward]
+set forward_net [odb::dbNet_create $block rec_clk_forward]
+[$forward findITerm A] connect $divider_net
+[$forward findITerm X] connect $forward_net
+$pad_input connect $forward_net
+lassign [$divider_inst getLocation] x y
+$forward setLocation $x $y
+$forward setPlacementStatus PLACED
+foreach object [list $forward $forward_net $divider_net] {
+    $object setDoNotTouch 1
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SPI OUTPUT FLOP
+# In bist mode spi_miso has the tester budget of 1.667 ns against clk, which reaches miso_q through
+# the test clock mux. The 16 mA pad takes 3.6 ns into 5 pF, so the flop is clocked straight from
+# the mux, ahead of the spi_sck tree. Its own hold is repaired below.
+set miso_clock [get_pins -of_objects [get_cells -hierarchical *u_spi_target.miso_q*] -filter "name == CLK"]
+set spi_mux [get_cells -hierarchical *u_clock_reset.u_spi_sck_mux.u_mux]
+if {[llength $miso_clock] != 1 || [llength $spi_mux] != 1} {
+    error "spi_miso flop: [llength $miso_clock] clock pins and [llength $spi_mux] muxes found"
+}
+set miso_iterm [sta::sta_to_db_pin $miso_clock]
+set mux_net [[[sta::sta_to_db_inst $spi_mux] findITerm X] getNet]
+set old_net [$miso_iterm getNet]
+$miso_iterm disconnect
+$miso_iterm connect $mux_net
+remove_empty_leaves $old_net
+estimate_parasitics -placement
+puts [format "spi_miso flop clocked at %.3f ns" [clock_arrival $miso_clock spi_sck ^ slow]]
+unset_case_analysis [get_ports test_mode]
+
+# TIMING REPAIR
+# Both corners, with the flow SDC's free test_mode and scan_en, so that shift and bist paths are
+# repaired too.
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_timing_report $run_dir/reports/cts_timing.txt \
+    "Timing of $design after the clock tree, slow and fast corners, [file tail $sdc_file], propagated clocks, placement wire estimate"
+
+# SAVE
+write_db $run_dir/7_cts.odb
+write_def $run_dir/7_cts.def

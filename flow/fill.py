@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+import time
+
+import klayout.db as db
+
+DESIGN = "pfp_chip"
+FILL_PURPOSE = 22
+EDGE_SEAL = (39, 0)
+BOND_PAD_OPENING = (41, 0)
+
+# FRONT END
+# Each Activ square lies under a GatPoly square that overlaps it by 0.2 um all round (GFil.j
+# asks 0.18), so one pattern gives both layers their density. GatPoly squares stand 0.9 um
+# apart (GFil.c asks 0.8).
+ACTIV_BOX = 4.4
+POLY_BOX = 4.8
+FRONT_PITCH = 5.7
+
+# METALS
+# Box sizes are tried from the largest down, and each layer takes the largest that keeps its
+# global density at or under the target. Fill boxes stand 1.2 um apart and 0.5 um from drawn
+# metal (MFil.c asks 0.42). TopMetal fill is 5 to 10 um wide and 3 um from anything (TM1Fil,
+# TM2Fil).
+METALS = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
+TOP_METALS = [("TopMetal1", 126), ("TopMetal2", 134)]
+METAL_BOXES = [4.0, 3.5, 3.0, 2.5, 2.0, 1.5]
+METAL_GAP = 1.2
+METAL_SPACE = 0.5
+TOP_BOXES = [9.0, 8.0, 7.0, 6.0, 5.0]
+TOP_GAP = 3.2
+TOP_SPACE = 3.2
+TARGET_DENSITY = 0.47       # the kit allows 35 to 60% over the die
+
+# KEEP-OUTS
+# Front-end fill keeps 1.6 um from every cell's extent, which covers the wells that reach past
+# the cells' outlines (AFil.d and GFil.e ask 1.0 and 1.1 um), and 12 um from a pad opening
+# (Pad.d1R asks 11.2 um). Metal fill stays off the pads, bond pads and SRAMs, whose metal is
+# dense, and Metal1 fill stays off the standard cells.
+CELL_CLEARANCE = 1.6
+PAD_OPENING_CLEARANCE = 12.0
+MACRO_CLEARANCE = 1.0
+SEAL_CLEARANCE = 5.0
+SRAM_TOP_LAYER = 50
+PAD_CELL = re.compile(r"^(sg13g2_(IOPad|Filler\d|Corner)|bondpad_)")
+SRAM_CELL = re.compile(r"^RM_IHPSG13_")
+
+
+def fail(message):
+    sys.exit(f"fill: {message}")
+
+
+def um(value, dbu):
+    return round(value / dbu)
+
+
+def grid(frame, blocked, box, pitch, dbu):
+    """Squares of a fixed pattern inside the frame, kept where they touch nothing blocked."""
+    size, step = um(box, dbu), um(pitch, dbu)
+    # Start on the 5 nm manufacturing grid.
+    x0 = (frame.left // 10 + 1) * 10
+    y0 = (frame.bottom // 10 + 1) * 10
+    candidates = db.Region()
+    for y in range(y0, frame.top - size + 1, step):
+        for x in range(x0, frame.right - size + 1, step):
+            candidates.insert(db.Box(x, y, x + size, y + size))
+    # Large merged polygons make the interaction test slow, so it runs on their trapezoids.
+    pieces = blocked.merged().decompose_trapezoids_to_region()
+    pieces.merged_semantics = False
+    candidates.merged_semantics = False
+    return candidates.not_interacting(pieces)
+
+
+def flat(cell, layer, skip=()):
+    """The layer's shapes in and below the cell, leaving out the cells given in skip."""
+    shapes = cell.begin_shapes_rec(layer)
+    if skip:
+        shapes.unselect_cells(list(skip))
+    return db.Region(shapes)
+
+
+def choose(frame, blocked, drawn, boxes, gap, die_area, dbu):
+    """The largest fill pattern whose global density stays at or under the target."""
+    chosen = None
+    for box in boxes:
+        squares = grid(frame, blocked, box, box + gap, dbu)
+        density = (drawn + squares.area()) / die_area
+        chosen = (box, squares, density)
+        if density <= TARGET_DENSITY:
+            break
+    return chosen
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Add the seal ring and density fill to the streamed chip GDS.")
+    parser.add_argument("--gds", required=True, help="the GDS streamed from the database")
+    parser.add_argument("--seal", required=True, help="the seal ring's GDS")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--no-fill", action="store_true", help="add the seal ring only")
+    args = parser.parse_args()
+    started = time.time()
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    if not layout.has_cell(DESIGN):
+        fail(f"{args.gds} has no cell {DESIGN}")
+    top = layout.cell(DESIGN)
+    dbu = layout.dbu
+    if [cell.name for cell in layout.top_cells()] != [DESIGN]:
+        fail(f"{args.gds} has more than one top cell")
+
+    # SEAL RING
+    seal_layout = db.Layout()
+    seal_layout.read(args.seal)
+    if abs(seal_layout.dbu - dbu) > 1e-9 or len(seal_layout.top_cells()) != 1:
+        fail(f"{args.seal} is not a single seal ring at {dbu} um")
+    if layout.has_cell("sealring"):
+        fail(f"{args.gds} already holds a seal ring")
+    seal = layout.create_cell("sealring")
+    seal.copy_tree(seal_layout.top_cells()[0])
+    top.insert(db.CellInstArray(seal.cell_index(), db.Trans()))
+    opening = flat(seal, layout.layer(*EDGE_SEAL)).merged().holes()
+    if opening.count() != 1:
+        fail("the seal ring has no single opening")
+    inside_seal = opening.sized(-um(SEAL_CLEARANCE, dbu))
+    frame = inside_seal.bbox()
+    outside_seal = db.Region(frame) - inside_seal
+    die_area = top.bbox().area()
+
+    # CELL OUTLINES
+    outlines = {"cells": db.Region(), "pads": db.Region(), "srams": db.Region()}
+    masters = set()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("VIA_") or instance.cell_index == seal.cell_index():
+            continue
+        masters.add(instance.cell_index)
+        kind = "pads" if PAD_CELL.match(name) else "srams" if SRAM_CELL.match(name) else "cells"
+        outlines[kind].insert(instance.bbox())
+    for kind, region in outlines.items():
+        region.merge()
+    if outlines["pads"].is_empty() or outlines["srams"].is_empty():
+        fail("no pads or SRAMs found in the top cell")
+
+    if args.no_fill:
+        layout.write(args.out)
+        return
+
+    # ACTIV AND GATPOLY
+    all_cells = outlines["cells"] + outlines["pads"] + outlines["srams"]
+    front_blocked = (outside_seal + all_cells.sized(um(CELL_CLEARANCE, dbu))
+                     + flat(top, layout.layer(*BOND_PAD_OPENING)).sized(um(PAD_OPENING_CLEARANCE, dbu)))
+    for layer in (1, 5):
+        drawn = flat(top, layout.layer(layer, 0), masters | {seal.cell_index()})
+        front_blocked += drawn.sized(um(CELL_CLEARANCE, dbu))
+    overlap = um((POLY_BOX - ACTIV_BOX) / 2, dbu)
+    activ = grid(frame, front_blocked.sized(overlap), ACTIV_BOX, FRONT_PITCH, dbu)
+    poly = activ.sized(overlap)
+    top.shapes(layout.layer(1, FILL_PURPOSE)).insert(activ)
+    top.shapes(layout.layer(5, FILL_PURPOSE)).insert(poly)
+    for name, layer, fill in (("Activ", 1, activ), ("GatPoly", 5, poly)):
+        drawn = flat(top, layout.layer(layer, 0)).merged().area()
+        print(f"fill: {name:9s} {fill.count():7d} squares of {ACTIV_BOX if layer == 1 else POLY_BOX} um, "
+              f"density {100 * drawn / die_area:.1f}% drawn, {100 * (drawn + fill.area()) / die_area:.1f}% filled")
+
+    # METALS
+    for name, layer in METALS + TOP_METALS:
+        is_top = (name, layer) in TOP_METALS
+        blocked = outside_seal + outlines["pads"].sized(um(MACRO_CLEARANCE, dbu))
+        if layer <= SRAM_TOP_LAYER:
+            blocked += outlines["srams"].sized(um(MACRO_CLEARANCE, dbu))
+        if layer == 8:
+            blocked += outlines["cells"]
+        # Every cell's metal lies inside its outline, so only the routing and vias are read here.
+        routing = flat(top, layout.layer(layer, 0), masters) + flat(top, layout.layer(layer, 2), masters)
+        blocked += routing.sized(um(TOP_SPACE if is_top else METAL_SPACE, dbu))
+        drawn = (flat(top, layout.layer(layer, 0)) + flat(top, layout.layer(layer, 2))).merged().area()
+        box, squares, density = choose(frame, blocked, drawn, TOP_BOXES if is_top else METAL_BOXES,
+                                       TOP_GAP if is_top else METAL_GAP, die_area, dbu)
+        top.shapes(layout.layer(layer, FILL_PURPOSE)).insert(squares)
+        print(f"fill: {name:9s} {squares.count():7d} squares of {box} um, "
+              f"density {100 * drawn / die_area:.1f}% drawn, {100 * density:.1f}% filled")
+
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.write_context_info = False
+    layout.write(args.out, options)
+    print(f"fill: wrote {args.out} in {time.time() - started:.0f} s")
+
+
+if __name__ == "__main__":
+    main()
