@@ -11,8 +11,3 @@ set_max_delay -ignore_clock_latency 8.333 -from [get_ports rst_n]
 # No hold relation exists to the asynchronous reset pin.
 set_false_path -hold -from [get_ports rst_n]
 
-# SCAN INPUTS
-# fe_env[7:0] double as the scan inputs, and reach the SCD pin of the first flop of each chain,
-# across the floorplan from the front-end pads. scan_en is 0 here, so every scan flop takes D, but
-# the timer still checks SCD against the front-end budget.
-set_false_path -through [get_pins {u_pad_fe_env_*/p2c}] -to [get_pins -hierarchical */SCD]

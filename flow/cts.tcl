@@ -216,7 +216,7 @@ set pad [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $port_
 set pad_input [$pad findITerm c2p]
 set divider_net [[$divider_inst findITerm Q] getNet]
 $pad_input disconnect
-set forward [odb::dbInst_create $block [[ord::get_db] findMaster $forward_buffer] rec_clk_forward]
+set forward [odb::dbInst_create $block [[ord::get_db] findMaster $forward_buffer] rec_clk_driver]
 set forward_net [odb::dbNet_create $block rec_clk_forward]
 [$forward findITerm A] connect $divider_net
 [$forward findITerm X] connect $forward_net

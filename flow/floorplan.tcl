@@ -61,6 +61,7 @@ global_connect
 # metal. The net between them is then complete, and is marked special so that the router
 # leaves it alone.
 set block [ord::get_db_block]
+set port_layer [[ord::get_db_tech] findLayer Metal5]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     set bond_pads 0
@@ -86,6 +87,16 @@ foreach bterm [$block getBTerms] {
     }
     if {[llength [$bterm getBPins]] == 0} {
         error "port [$bterm getName] has no pin on its bond pad"
+    }
+    # Signal ports are drawn on Metal5 over the bond pad, since signals keep to Metal1 to Metal5.
+    # The bond pad's own metal joins the pin to its TopMetal2 opening.
+    foreach bpin [$bterm getBPins] {
+        set boxes [$bpin getBoxes]
+        foreach box $boxes {
+            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbBox_destroy $box
+            odb::dbBox_create $bpin $port_layer {*}$rect
+        }
     }
     $net setSpecial
 }

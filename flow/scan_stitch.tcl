@@ -114,6 +114,55 @@ proc serpentine {flops} {
 # falling-edge flop then takes its bit half a cycle after a rising-edge one launched it, and
 # hands it on half a cycle before the next rising edge. The chain output still changes on a
 # rising edge, half a period away from the falling edge at which the tester reads it.
+# CHAIN HEADS
+# Each chain starts at an fe_clk flop near its scan-in pad, so that in functional mode the path
+# from the front-end pad to the first SCD pin stays inside the fe_clk domain, short and within
+# its budget. Synchronizer stages never lead a chain.
+set heads {}
+set head_tree {}
+dict for {key members} $trees {
+    if {[string match "*fe_clk*" $key] && ![string match "* falling" $key]} {
+        set head_tree $key
+    }
+}
+if {$head_tree eq ""} {
+    error "no fe_clk tree to lead the chains"
+}
+set candidates {}
+foreach flop [dict get $trees $head_tree] {
+    if {![regexp {stage[12]_q} [$flop getName]]} {
+        lappend candidates $flop
+    }
+}
+for {set k 0} {$k < $scan_chain_count} {incr k} {
+    set pad [$block findInst [format $scan_in_pad $k]]
+    if {$pad eq "NULL"} {
+        error "scan input pad [format $scan_in_pad $k] not found"
+    }
+    lassign [[$pad findITerm p2c] getAvgXY] found px py
+    set best {}
+    foreach flop $candidates {
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < [lindex $best 1]} {
+            set best [list $flop $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "too few fe_clk flops to lead $scan_chain_count chains"
+    }
+    set head [lindex $best 0]
+    lappend heads $head
+    set candidates [lsearch -all -inline -not -exact $candidates $head]
+}
+set rest {}
+foreach flop [dict get $trees $head_tree] {
+    if {$flop ni $heads} {
+        lappend rest $flop
+    }
+}
+dict set trees $head_tree $rest
+
 set falling {}
 set rising {}
 dict for {key members} $trees {
@@ -138,10 +187,11 @@ foreach entry [lsort -integer -index 1 $falling] {
 set sequence [concat [lrange $sequence 0 end-1] $falling_units [lrange $sequence end end]]
 
 # CUT INTO CHAINS
+# Each chain holds its head and its share of the sequence.
 set total [llength $flops]
 set chains {}
-set chain {}
-set placed 0
+set chain [list [lindex $heads 0]]
+set placed 1
 foreach unit $sequence {
     set chain [concat $chain $unit]
     incr placed [llength $unit]
@@ -149,7 +199,8 @@ foreach unit $sequence {
     set target [expr {($index + 1) * $total / $scan_chain_count}]
     if {$placed >= $target && $index < $scan_chain_count - 1} {
         lappend chains $chain
-        set chain {}
+        set chain [list [lindex $heads [expr {$index + 1}]]]
+        incr placed
     }
 }
 lappend chains $chain

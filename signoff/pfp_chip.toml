@@ -140,6 +140,24 @@ ports = ["scan_en", "fe_env", "u_core.u_scan_tap*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched after global placement, from fe_env to the scan_tap buffers ahead of rec_data"
 
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches join scan chain segments on different clock trees; they pass data only while shifting"
+
 # POWER
+# The workload feeds back-to-back pulses from about 22 to 62 us of its run, and an idle chip is
+# clocked for the rest. Power is counted from 30 to 55 us, well inside that stretch, where every
+# bank updates and records stream out.
+# Each rail is fed at its six core supply pads, at the middle of the pad strap over the pad's own
+# supply pin (the grid stage lists these points in pad_feeds.txt). VSS enters the straps on the
+# pads' TopMetal1 rails, since its pads have no TopMetal2 pin.
 [power]
 workload = "test=workload"
+from_ns = 30000
+to_ns = 55000
+sources.VDD = [["TopMetal2", 410.4, 2214.4], ["TopMetal2", 1252.4, 2214.4], ["TopMetal2", 2214.4, 402.4],
+               ["TopMetal2", 773.4, 280.4], ["TopMetal2", 1802.4, 280.4], ["TopMetal2", 280.4, 773.4]]
+sources.VSS = [["TopMetal1", 702.4, 2194.4], ["TopMetal1", 1802.4, 2194.4], ["TopMetal1", 2194.4, 2091.4],
+               ["TopMetal1", 1073.4, 300.4], ["TopMetal1", 2107.4, 300.4], ["TopMetal1", 300.4, 2107.4]]
