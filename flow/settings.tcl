@@ -41,11 +41,11 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # POWER GRID
-# The grid is sized for 150 mW of core power at 1.2 V (125 mA a net). The workload's busiest
-# stretch draws 44 mW in the core of the placed netlist at the typical corner, so the budget
-# leaves room for the clock tree and the extracted wires. At 1.25 times the budget, 156 mA a
-# net, every strap, via and pad connection stays under 70% of the kit's DC limit (TopMetal1
-# 10.5 mA/um, TopMetal2 11.2 mA/um, Metal5 1.4 mA/um, TopVia2 7 mA a cut).
+# The grid is sized for 150 mW of core power at 1.2 V (125 mA a net), nearly three times the
+# 55 mW that the workload's busy stretch draws in the core of the routed chip at the typical
+# corner, because the grid is fixed before the clock tree and routing. At 1.25 times the budget,
+# 156 mA a net, every strap, via and pad connection stays under 70% of the kit's DC limit
+# (TopMetal1 10.5 mA/um, TopMetal2 11.2 mA/um, Metal5 1.4 mA/um, TopVia2 7 mA a cut).
 # Ring: half the current along one side, 78 mA, needs 7.4 um of TopMetal1 or 7.0 um of
 # TopMetal2. 12 um also keeps the ring's static drop low.
 # TopMetal2 lines over 5 um wide that run side by side for over 50 um must stand 5 um apart,
@@ -58,7 +58,8 @@ set ring_core_offset 4.0
 set pad_strap_width_um 20.0
 # Core straps: 18 of each net cross a 1.8 mm core and are fed at both ends, so one end carries
 # 156 / 18 / 2 = 4.3 mA and needs 0.4 um. The width is set by static drop instead, and stays
-# under 5 um to keep TopMetal2 out of its wide-line spacing.
+# under 5 um to keep TopMetal2 out of its wide-line spacing. The drop is 0.5% at 55 mW, so the
+# 150 mW budget stays within the 1.6% limit.
 set strap_width 4.5
 set strap_pitch 100.0
 set strap_offset 25.0
@@ -165,10 +166,11 @@ set routing_layer_min Metal2
 set routing_layer_max Metal5
 # Capacity held back by the global router on each layer. Metal2 and Metal3 lose the most to
 # pin access and vias under the cells. Metal5 is kept at the value of Metal4, since it is the
-# only layer that crosses the macro strips and the crossing columns.
+# only layer that crosses the macro strips and the crossing columns. At 0.50 on Metal3, three
+# gcell edges above u_edge1's pin edge were one track over, with free tracks beneath.
 set routing_adjustments {
     Metal2 0.60
-    Metal3 0.50
+    Metal3 0.45
     Metal4 0.15
     Metal5 0.15
 }
