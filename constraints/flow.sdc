@@ -31,9 +31,12 @@ set_input_delay -clock clk -add_delay -min 0.0 $test_inputs
 set_output_delay -clock clk -add_delay -max 1.667 [get_ports spi_miso]
 set_output_delay -clock clk -add_delay -min 0.0 [get_ports spi_miso]
 
-# rec_clk is a plain tester output in shift mode only, where the tester budget leaves it 40 ns. It
-# gets no budget against the 8.333 ns clk here: the divider, the tree and the pad's 4.6 ns into
-# 5 pF miss that by over 3 ns, and repair would only upsize the record port for nothing.
+# rec_clk is a plain tester output in shift mode only, where the tester budget leaves it 40 ns of
+# the 50 ns period. It keeps that same 40 ns against the 8.333 ns clk here (an output delay of
+# 8.333 - 40 ns), since the tester budget of the 8.333 ns clk would be missed by the divider, tree
+# and pad (4.6 ns into 5 pF) and repair would only upsize the record port for nothing.
+set_output_delay -clock clk -max -31.667 [get_ports rec_clk]
+set_output_delay -clock clk -min 0.0 [get_ports rec_clk]
 
 # With test_mode free, the SPI and front-end flops also hang on clk behind the test clock muxes.
 # The functional budgets of their pins, taken against clk, describe no real transfer.
