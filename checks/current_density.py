@@ -63,8 +63,9 @@ def read_lef(paths):
                 elif key == "RECT" and pin is not None:
                     pin["rects"].append((pin_layer, *map(float, words[-4:])))
                 elif key == "END" and pin is not None and len(words) > 1 and words[1] == pin["name"]:
-                    if pin["use"] in ("POWER", "GROUND"):
-                        macro["pins"].append(pin)
+                    # Every pin is kept: the DEF's supply connections tell which carry supply,
+                    # and the bond pad's pin is a signal pin in its LEF.
+                    macro["pins"].append(pin)
                     pin = None
                 continue
             if via is not None:
@@ -250,9 +251,9 @@ def transform(rect, size, x, y, orient):
         elif orient == "FS":
             point = (px, height - py)
         elif orient == "FW":
-            point = (height - py, width - px)
-        elif orient == "FE":
             point = (py, px)
+        elif orient == "FE":
+            point = (height - py, width - px)
         else:
             fail(f"unknown orientation {orient}")
         moved.append((point[0] + x, point[1] + y))

@@ -84,12 +84,16 @@ proc place_top_via {swire box} {
     odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
 }
 
-# Wires of a net on one layer, grown by the spacing a strap must keep
-proc keep_out {net layer margin} {
+# Wires of a net on one layer, of the given shape types (all if none), grown by the spacing a
+# strap must keep
+proc keep_out {net layer margin {types {}}} {
     set boxes {}
     foreach wire [[$::block findNet $net] getSWires] {
         foreach shape [$wire getWires] {
             if {[$shape isVia] || [$shape getTechLayer] ne $layer} {
+                continue
+            }
+            if {[llength $types] > 0 && [$shape getWireShapeType] ni $types} {
                 continue
             }
             lappend boxes [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
@@ -110,10 +114,14 @@ proc clear_of {box boxes} {
     return 1
 }
 
-# A pad strap runs under 50 um beside any other line, so 2 um holds on both layers.
+# A pad strap runs under 50 um beside any other line, so 2 um holds on both layers. The core
+# straps of its own net are kept as far away, because a strap that came just short of one
+# would break the spacing rule, and one that overlapped it would put its vias onto the core
+# strap's vias at the ring.
 foreach net {VDD VSS} {
     foreach layer [list $tm1 $tm2] {
         set blocked($net,[$layer getName]) [keep_out $net $layer [um 2.0]]
+        set own_straps($net,[$layer getName]) [keep_out $net $layer [um 2.0] STRIPE]
     }
 }
 
@@ -216,7 +224,8 @@ foreach inst [$block getInsts] {
                 set near [expr {min($a, $b)}]
                 set far [expr {max($a, $b)}]
                 set rect [expr {$vertical ? [list $lo $near $hi $far] : [list $near $lo $far $hi]}]
-                if {![clear_of $rect $blocked($other,[$layer getName])]} {
+                set name [$layer getName]
+                if {![clear_of $rect $blocked($other,$name)] || ![clear_of $rect $own_straps($net,$name)]} {
                     set clear 0
                 }
                 lappend boxes [list $layer $rect]
