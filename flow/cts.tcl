@@ -46,29 +46,10 @@ estimate_parasitics -placement
 # HAND SCHEDULED SINKS
 # A group of clock pins is taken off its leaf and hung from a cell of its own, a buffer or for
 # falling-edge flops an inverter, placed beside them and fed from the tree net whose arrival, with
-# that cell, comes closest to a target. The cell and its input wire take about 0.15 ns and 0.5 ns
-# a millimetre, and a millimetre away costs as much as a 0.1 ns miss. Leaves left without loads go
-# with their nets.
-proc tree_drivers {edge transition} {
-    global block clock_buffers
-    set found {}
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {$master ni $clock_buffers || [string match *_schedule [$inst getName]]} {
-            continue
-        }
-        set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
-        if {$output eq "" || ![sta::is_clock $output]} {
-            continue
-        }
-        set arrival [clock_arrival $output clk $edge slow $transition]
-        if {$arrival ne ""} {
-            lappend found [list $inst [sta::sta_to_db_pin $output] $arrival]
-        }
-    }
-    return $found
-}
-
+# that cell, comes closest to a target by a first estimate: 0.15 ns for the cell and 0.5 ns a
+# millimetre of input wire, with a millimetre away costing as much as a 0.1 ns miss. The SRAM
+# clocks keep that estimate, and the record port groups are timed and moved further below. Leaves
+# left without loads go with their nets.
 proc remove_empty_leaves {net} {
     while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
         set leaf [[lindex [$net getITerms] 0] getInst]
@@ -187,19 +168,56 @@ dict for {name target} $sram_targets {
 
 # RECORD PORT CLOCKS
 # rec_clk leaves through the divider flop on the rising clk edge, and rec_data and rec_valid
-# through falling-edge flops behind the tree's inverter. Both groups sit on port paths, so they are
-# brought to the mean arrival of the clk registers, which also lines them up with each other for
-# the output window at every corner.
+# through falling-edge flops behind an inverter. Both groups are brought to the mean arrival of the
+# clk registers, which sign-off holds their port paths to and which keeps rec_clk and the data
+# framed at every corner. A falling edge crosses the tree about 0.6 ns later than a rising one at
+# the slow corner, so the inverters hang well up the tree, where the placement model of a long wire
+# is poor. Each group is therefore timed where it hangs, and moved until it lands within the
+# tolerance.
 set divider [get_pins -of_objects [get_cells -hierarchical *u_record_port.rec_clk_q*] -filter "name == CLK"]
 set data_flops [get_cells -hierarchical {*u_record_port.rec_data_q* *u_record_port.rec_valid_q*}]
 set data_clock_pins [get_pins -of_objects $data_flops -filter "name == CLK"]
 if {[llength $divider] != 1 || [llength $data_clock_pins] != 9} {
     error "record port: [llength $divider] divider and [llength $data_clock_pins] data clock pins found"
 }
-hang_from_tree [list [sta::sta_to_db_pin $divider]] $clock_mean record_divider $schedule_buffer
+set port_target [register_clock_mean slow]
+puts [format "record port target: %.3f ns, the mean over every clk register" $port_target]
+hang_from_tree [list [sta::sta_to_db_pin $divider]] $port_target record_divider $schedule_buffer
 set data_iterms [lmap pin $data_clock_pins {sta::sta_to_db_pin $pin}]
-hang_from_tree [lrange $data_iterms 0 4] $clock_mean record_data_0 $schedule_inverter
-hang_from_tree [lrange $data_iterms 5 end] $clock_mean record_data_1 $schedule_inverter
+hang_from_tree [lrange $data_iterms 0 4] $port_target record_data_0 $schedule_inverter
+hang_from_tree [lrange $data_iterms 5 end] $port_target record_data_1 $schedule_inverter
+
+foreach name $record_groups {
+    lassign [schedule_edges $name] edge transition
+    set tried {}
+    set best {}
+    for {set trial 1} {1} {incr trial} {
+        estimate_parasitics -placement
+        set source [[[$block findInst ${name}_schedule] findITerm A] getNet]
+        set miss [expr {[schedule_arrival $name slow] - $port_target}]
+        puts [format "%s, trial %d: from %s, %+.3f ns from the target" $name $trial [$source getName] $miss]
+        lappend tried $source
+        if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
+            set best [list $source $miss]
+        }
+        if {abs($miss) <= $record_clock_tolerance || $trial == $record_clock_trials} {
+            break
+        }
+        set drivers [tree_drivers $edge $transition]
+        if {[move_schedule_source $name $port_target [schedule_hop $name $drivers] $drivers $tried] eq ""} {
+            break
+        }
+    }
+    set input [[$block findInst ${name}_schedule] findITerm A]
+    if {[$input getNet] ne [lindex $best 0]} {
+        $input disconnect
+        $input connect [lindex $best 0]
+    }
+    if {abs([lindex $best 1]) > $record_clock_tolerance} {
+        puts [format "%s: best found %+.3f ns from the target, over the tolerance of %.2f ns" $name \
+            [lindex $best 1] $record_clock_tolerance]
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 set data_arrivals [lmap pin $data_clock_pins {clock_arrival $pin clk v slow}]

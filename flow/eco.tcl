@@ -2,7 +2,10 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join $flow_dir timing_report.tcl]
 
 # READ
-read_corner_libraries
+# The typical corner is read too, for the record port check.
+set eco_views [dict merge $corner_views $typical_view]
+set eco_scale [dict merge $extraction_scale {typ 1.0}]
+read_corner_libraries $eco_views
 set routed_db $run_dir/9_detail_route.odb
 read_db $routed_db
 source $wire_rc_script
@@ -21,13 +24,13 @@ set block [ord::get_db_block]
 # Sign-off's own extraction where it was made from this very layout, else the flow's, scaled for
 # each corner as sign-off scales it.
 proc read_parasitics {} {
-    global eco_spef_dir routed_db corner_views extraction_rules extraction_scale final_dir design run_dir
+    global eco_spef_dir routed_db eco_views extraction_rules eco_scale final_dir design run_dir
     set usable [expr {$eco_spef_dir ne "" && [file exists $final_dir/$design.def]}]
     if {$usable} {
         set usable [expr {![catch {exec cmp -s $final_dir/$design.def [file rootname $routed_db].def}]}]
     }
     # Sign-off changes the divider where names hold a slash, which the reader here can't follow.
-    dict for {corner views} $corner_views {
+    dict for {corner views} $eco_views {
         set file $eco_spef_dir/[lindex $views 0].spef
         if {!$usable || ![file exists $file] || [file mtime $file] < [file mtime $routed_db]
             || [lindex [exec grep -m1 {^\*DIVIDER} $file] 1] ne "/"} {
@@ -35,7 +38,7 @@ proc read_parasitics {} {
         }
     }
     if {$usable} {
-        dict for {corner views} $corner_views {
+        dict for {corner views} $eco_views {
             read_spef -corner $corner $eco_spef_dir/[lindex $views 0].spef
         }
         return "sign-off's extraction in $eco_spef_dir"
@@ -63,16 +66,17 @@ proc read_parasitics {} {
     }
     set text $head[join $kept \n]
     puts "port nets left unextracted: $dropped"
-    dict for {corner scale} $extraction_scale {
+    dict for {corner scale} $eco_scale {
         set file $run_dir/eco_$corner.spef
         set output [open $file w]
         puts -nonewline $output [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
         close $output
         read_spef -corner $corner $file
     }
-    return "extracted, capacitance scaled by $extraction_scale"
+    return "extracted, capacitance scaled by $eco_scale"
 }
 set eco_spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+file mkdir $run_dir/reports
 puts "parasitics: [read_parasitics]"
 
 # VIOLATIONS
@@ -95,11 +99,47 @@ lassign [violations] setup_before hold_before limits_before
 puts [format "before the ECO: setup %.3f ns, hold %.3f ns, %d pins over a limit" \
     $setup_before $hold_before $limits_before]
 
+# RECORD PORT CLOCKS
+# Each group's arrival against the mean over every clk register at each corner, read in functional
+# mode. Returns the groups with the worst miss of each.
+proc record_clock_misses {label} {
+    global record_groups eco_views
+    set_case_analysis 0 [get_ports test_mode]
+    set misses {}
+    foreach scene [dict keys $eco_views] {
+        set register_mean [register_clock_mean $scene]
+        puts [format "%s: mean clk register arrival %.3f ns at %s" $label $register_mean $scene]
+        foreach name $record_groups {
+            dict set misses $name $scene [expr {[schedule_arrival $name $scene] - $register_mean}]
+        }
+    }
+    unset_case_analysis [get_ports test_mode]
+    set worst {}
+    dict for {name by_scene} $misses {
+        set line "$label: $name"
+        set largest 0.0
+        dict for {scene miss} $by_scene {
+            append line [format " %+.3f ns %s" $miss $scene]
+            set largest [expr {max($largest, abs($miss))}]
+        }
+        puts $line
+        dict set worst $name $largest
+    }
+    return $worst
+}
+set clock_moves {}
+dict for {name miss} [record_clock_misses "before the ECO"] {
+    if {$miss > $record_clock_move} {
+        lappend clock_moves $name
+    }
+}
+
 # REPAIR
-# Only when something fails. Cells that stand are locked while the new ones are placed, and the
-# wires of every net whose pins changed or moved are routed again.
+# Only when something fails or a record port group is off. Cells that stand are locked while the
+# new ones are placed, and the wires of every net whose pins changed or moved are routed again.
 set repaired 0
-if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
+set timing_fails [expr {$setup_before < 0 || $hold_before < 0 || $limits_before > 0}]
+if {$timing_fails || [llength $clock_moves] > 0} {
     set repaired 1
     remove_fillers
     set signatures {}
@@ -121,9 +161,27 @@ if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
     }
 
     global_route -start_incremental
-    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-    repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin
+
+    # A group that is off takes its scheduling cell's input to another tree net, chosen with the
+    # extracted arrivals and the group's own measured hop.
+    if {[llength $clock_moves] > 0} {
+        set_case_analysis 0 [get_ports test_mode]
+        set port_target [register_clock_mean slow]
+        foreach name $clock_moves {
+            lassign [schedule_edges $name] edge transition
+            set drivers [tree_drivers $edge $transition]
+            if {[move_schedule_source $name $port_target [schedule_hop $name $drivers] $drivers] eq ""} {
+                error "$name: no tree net has room for it"
+            }
+        }
+        unset_case_analysis [get_ports test_mode]
+    }
+
+    if {$timing_fails} {
+        repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+        repair_timing -setup
+        repair_timing -hold -hold_margin $hold_margin
+    }
     # Repair may have removed some of them.
     set locked {}
     foreach name $standing {
@@ -185,11 +243,21 @@ file copy -force $run_dir/10_eco.odb $final_dir/$design.odb
 file copy -force $run_dir/10_eco.def $final_dir/$design.def
 
 # REPORTS
+# A record port group still off after the ECO stops the flow, and its outputs are taken back.
 if {$repaired} {
     puts "parasitics: [read_parasitics]"
     lassign [violations] setup_after hold_after limits_after
     puts [format "after the ECO: setup %.3f ns, hold %.3f ns, %d pins over a limit" \
         $setup_after $hold_after $limits_after]
+    set final_misses [record_clock_misses "after the ECO"]
+} else {
+    set final_misses [record_clock_misses "final"]
+}
+dict for {name miss} $final_misses {
+    if {$miss > $record_clock_limit} {
+        file delete $run_dir/10_eco.odb $run_dir/10_eco.def $final_dir/$design.odb $final_dir/$design.def
+        error [format "%s lands %.3f ns from the mean clk arrival, over %.2f ns" $name $miss $record_clock_limit]
+    }
 }
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators

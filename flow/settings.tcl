@@ -112,10 +112,13 @@ set corner_views {
     slow {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
     fast {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 }
-proc read_corner_libraries {} {
+proc read_corner_libraries {{views_by_corner {}}} {
     global kit sram_masters corner_views
-    define_corners {*}[dict keys $corner_views]
-    dict for {corner views} $corner_views {
+    if {$views_by_corner eq ""} {
+        set views_by_corner $corner_views
+    }
+    define_corners {*}[dict keys $views_by_corner]
+    dict for {corner views} $views_by_corner {
         lassign $views cells pads memories
         read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
         read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
@@ -150,6 +153,21 @@ set sram_neighbourhood 150.0
 set schedule_buffer sg13g2_buf_8
 set schedule_inverter sg13g2_inv_8
 set forward_buffer sg13g2_buf_8
+# Record port groups: the divider flop and the two halves of the data flops. Sign-off allows their
+# port paths 0.5 ns from the mean clk arrival at each corner. The clock tree stage aims within
+# 0.1 ns at the slow corner, and the ECO stage moves a group that the extracted wires put more than
+# 0.2 ns off at any corner, and fails at 0.4 ns, which leaves room for sign-off's own extraction.
+set record_groups {record_divider record_data_0 record_data_1}
+set record_clock_tolerance 0.10
+set record_clock_trials 5
+set record_clock_move 0.20
+set record_clock_limit 0.40
+# Moving a scheduling cell's source is priced at 0.2 ns a millimetre of input wire, and a
+# millimetre counts as a 0.2 ns miss, so that near nets are taken first.
+set schedule_wire_delay 0.2
+set schedule_distance_cost 0.2
+# The ECO stage also checks the record port at the typical corner, with nominal wires.
+set typical_view {typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}}
 
 # TIMING REPAIR
 set cts_setup_margin 0.05

@@ -83,6 +83,143 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# Mean clk arrival over every register, each taken at the edge that clocks it, as sign-off takes it
+# for its port budgets. Read with test_mode held at 0.
+proc register_clock_mean {scene} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            continue
+        }
+        set arrival [clock_arrival $pin clk ^ $scene]
+        if {$arrival eq ""} {
+            set arrival [clock_arrival $pin clk v $scene]
+        }
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        error "no clk register has an arrival at $scene"
+    }
+    return [mean $arrivals]
+}
+
+# HAND SCHEDULED CLOCK PINS
+# Outputs of the tree's buffers, with the arrival at each of one transition of clk
+proc tree_drivers {edge transition {scene slow}} {
+    global clock_buffers
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $clock_buffers || [string match *_schedule [$inst getName]]} {
+            continue
+        }
+        set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
+        if {$output eq "" || ![sta::is_clock $output]} {
+            continue
+        }
+        set arrival [clock_arrival $output clk $edge $scene $transition]
+        if {$arrival ne ""} {
+            lappend found [list $inst [sta::sta_to_db_pin $output] $arrival]
+        }
+    }
+    return $found
+}
+
+# Shortest distance in um from a point to the pins of a net
+proc net_distance {net x y} {
+    set shortest ""
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found px py
+        if {!$found} {
+            continue
+        }
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$shortest eq "" || $distance < $shortest} {
+            set shortest $distance
+        }
+    }
+    if {$shortest eq ""} {
+        return ""
+    }
+    return [expr {$shortest / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# The clock pins that a scheduling cell drives, as timer pins
+proc schedule_pins {name} {
+    get_pins -of_objects [get_nets ${name}_clock] -filter "direction == input"
+}
+
+# Clock edge and transition at the source net of a scheduling cell. An inverter's flops take the
+# falling clk edge, which reaches its source net as a fall.
+proc schedule_edges {name} {
+    set inst [[ord::get_db_block] findInst ${name}_schedule]
+    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        return {v f}
+    }
+    return {^ r}
+}
+
+# Mean arrival of a scheduled group at one corner
+proc schedule_arrival {name scene} {
+    lassign [schedule_edges $name] edge transition
+    mean [lmap pin [schedule_pins $name] {clock_arrival $pin clk $edge $scene}]
+}
+
+# What a group's own cell and wires take at the slow corner (the hop), less the wire estimate for
+# the distance to its source net
+proc schedule_hop {name drivers} {
+    global schedule_wire_delay
+    set inst [[ord::get_db_block] findInst ${name}_schedule]
+    set source [[$inst findITerm A] getNet]
+    lassign [$inst getLocation] x y
+    foreach entry $drivers {
+        lassign $entry driver output arrival
+        if {[$output getNet] eq $source} {
+            set distance [net_distance $source $x $y]
+            return [expr {[schedule_arrival $name slow] - $arrival - $schedule_wire_delay * 1e-3 * $distance}]
+        }
+    }
+    error "$name: its source net [$source getName] is not driven by the tree"
+}
+
+# Moves a scheduling cell's input to the tree net whose arrival, with the measured hop and the wire
+# to the cell, comes closest to the target. Nets already tried and nets without room are passed
+# over, and each millimetre of new wire counts as a miss of schedule_distance_cost. Returns the
+# net taken, or an empty string where no net has room.
+proc move_schedule_source {name target hop drivers {passed {}}} {
+    global max_fanout schedule_wire_delay schedule_distance_cost
+    set inst [[ord::get_db_block] findInst ${name}_schedule]
+    set input [$inst findITerm A]
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach entry $drivers {
+        lassign $entry driver output arrival
+        set net [$output getNet]
+        if {$net in $passed || $net eq [$input getNet] || [llength [$net getITerms]] > $max_fanout} {
+            continue
+        }
+        set distance [net_distance $net $x $y]
+        if {$distance eq ""} {
+            continue
+        }
+        set predicted [expr {$arrival + $hop + $schedule_wire_delay * 1e-3 * $distance}]
+        set cost [expr {abs($predicted - $target) + $schedule_distance_cost * 1e-3 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 1]} {
+            set best [list $net $cost $predicted $distance]
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    lassign $best net cost predicted distance
+    $input disconnect
+    $input connect $net
+    puts [format "%s: moved to %s, %.0f um away, %.3f ns expected" $name [$net getName] $distance $predicted]
+    return $net
+}
+
 # ROUTER DRC
 # Violations of a drt::check_drc report as a list: those on supply nets alone, and the rest.
 proc drc_counts {path} {
