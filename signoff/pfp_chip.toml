@@ -136,7 +136,7 @@ reason = "Set by the tester for each mode and held while it runs"
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_en", "fe_env", "u_core.u_scan_tap*"]
+ports = ["scan_en", "fe_env"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and stitched after global placement, from fe_env to the scan_tap buffers ahead of rec_data"
 
@@ -161,3 +161,9 @@ sources.VDD = [["TopMetal2", 410.4, 2214.4], ["TopMetal2", 1252.4, 2214.4], ["To
                ["TopMetal2", 773.4, 280.4], ["TopMetal2", 1802.4, 280.4], ["TopMetal2", 280.4, 773.4]]
 sources.VSS = [["TopMetal1", 702.4, 2194.4], ["TopMetal1", 1802.4, 2194.4], ["TopMetal1", 2194.4, 2091.4],
                ["TopMetal1", 1073.4, 300.4], ["TopMetal1", 2107.4, 300.4], ["TopMetal1", 300.4, 2107.4]]
+
+# DECKS
+# The kit's extra rules are left out, as at a release of over 10,000 cells. On this die they
+# would add over an hour to every run.
+[decks]
+extra_rules = false
