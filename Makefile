@@ -9,7 +9,7 @@ include tools/tools.mk
 include tools/checks_tools.mk
 include checks/checks.mk
 
-.PHONY: all rtl synth place route views picture check-place equiv model-check bench early ci signoff clean FORCE
+.PHONY: all rtl synth place route gds views picture check-place equiv model-check bench early ci signoff clean FORCE
 all: place picture
 
 # INPUT DIGESTS
@@ -133,6 +133,26 @@ views: $(VIEW_FILES) flow/views_check.tcl flow/views_check_lef.tcl
 	RUN_DIR=$(RUN) openroad -no_splash -exit flow/views_check_lef.tcl > $(RUN)/logs/views_check_lef.log 2>&1 \
 		|| { tail -20 $(RUN)/logs/views_check_lef.log; exit 1; }
 	@grep -h "^PASS" $(RUN)/logs/views_check.log $(RUN)/logs/views_check_lef.log
+
+# GDS
+# Streamed from the final DEF with the kit's cell, pad, SRAM and bond-pad layouts, then the seal
+# ring and the fill are added to the top cell.
+$(RUN)/final/$(TOP).stream.gds: $(RUN)/final/$(TOP).def flow/gds_stream.py
+	@mkdir -p $(RUN)/logs
+	klayout -zz -r flow/gds_stream.py -rd def_file=$< -rd gds_file=$@ -rd work_dir=$(RUN)/final/klayout \
+		> $(RUN)/logs/gds_stream.log 2>&1
+$(RUN)/final/sealring.gds: $(RUN)/final/$(TOP).def flow/seal_ring.py
+	python3 flow/seal_ring.py --def $< --out $@ > $(RUN)/logs/seal_ring.log 2>&1
+$(RUN)/final/$(TOP).gds: $(RUN)/final/$(TOP).stream.gds $(RUN)/final/sealring.gds flow/fill.py
+	python3 flow/fill.py --gds $< --seal $(RUN)/final/sealring.gds --out $@ > $(RUN)/logs/fill.log 2>&1
+
+gds: $(RUN)/final/$(TOP).gds
+
+# SIGN-OFF
+# The whole command on the final layout, then the project's own checks of what it does not measure.
+signoff: $(RUN)/final/$(TOP).gds views
+	$(SIGNOFF) --out build/signoff/$(TOP)
+	$(MAKE) checks SIGNOFF_OUT=build/signoff/$(TOP) FINAL_NETLIST=$(RUN)/views/$(TOP).v
 
 # MODEL
 model-check:

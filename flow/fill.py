@@ -20,17 +20,16 @@ POLY_BOX = 4.8
 FRONT_PITCH = 5.7
 
 # METALS
-# Box sizes are tried from the largest down, and each layer takes the largest that keeps its
-# global density at or under the target. Fill boxes stand 1.2 um apart and 0.5 um from drawn
-# metal (MFil.c asks 0.42). TopMetal fill is 5 to 10 um wide and 3 um from anything (TM1Fil,
-# TM2Fil).
+# Patterns are tried from the densest down, and later ones fill the gaps that earlier ones
+# leave, as long as the layer's global density stays under the target. A pattern is a box size
+# and its pitch. Fill stands 0.45 um from drawn metal (MFil.c asks 0.42) and at least 0.6 um
+# from other fill (MFil.b asks 0.42). TopMetal fill is 5 to 10 um wide and keeps 3.2 um from
+# anything (TM1Fil and TM2Fil ask 3).
 METALS = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
 TOP_METALS = [("TopMetal1", 126), ("TopMetal2", 134)]
-METAL_BOXES = [4.0, 3.5, 3.0, 2.5, 2.0, 1.5]
-METAL_GAP = 1.2
-METAL_SPACE = 0.5
-TOP_BOXES = [9.0, 8.0, 7.0, 6.0, 5.0]
-TOP_GAP = 3.2
+METAL_PATTERNS = [(4.0, 5.2), (3.0, 4.2), (3.0, 6.0), (2.0, 2.8), (2.0, 4.0), (1.5, 2.1), (1.0, 1.6)]
+METAL_SPACE = 0.45
+TOP_PATTERNS = [(9.0, 12.2), (7.0, 10.2), (5.0, 8.2), (5.0, 12.0)]
 TOP_SPACE = 3.2
 TARGET_DENSITY = 0.47       # the kit allows 35 to 60% over the die
 
@@ -81,16 +80,20 @@ def flat(cell, layer, skip=()):
     return db.Region(shapes)
 
 
-def choose(frame, blocked, drawn, boxes, gap, die_area, dbu):
-    """The largest fill pattern whose global density stays at or under the target."""
-    chosen = None
-    for box in boxes:
-        squares = grid(frame, blocked, box, box + gap, dbu)
-        density = (drawn + squares.area()) / die_area
-        chosen = (box, squares, density)
-        if density <= TARGET_DENSITY:
+def fill_layer(frame, blocked, drawn, patterns, die_area, dbu):
+    """Fill in passes, densest pattern first. A pass that would lift the global density over the
+    target is left out, and the passes end once the density is within 2 points of it."""
+    placed = db.Region()
+    used = []
+    for box, pitch in patterns:
+        squares = grid(frame, blocked + placed.sized(um(pitch - box, dbu)), box, pitch, dbu)
+        if (drawn + placed.area() + squares.area()) / die_area > TARGET_DENSITY:
+            continue
+        placed += squares
+        used.append(f"{squares.count()} of {box}/{pitch}")
+        if (drawn + placed.area()) / die_area >= TARGET_DENSITY - 0.02:
             break
-    return chosen
+    return placed, used, (drawn + placed.area()) / die_area
 
 
 def main():
@@ -168,19 +171,20 @@ def main():
     # METALS
     for name, layer in METALS + TOP_METALS:
         is_top = (name, layer) in TOP_METALS
-        blocked = outside_seal + outlines["pads"].sized(um(MACRO_CLEARANCE, dbu))
+        space = TOP_SPACE if is_top else METAL_SPACE
+        blocked = outside_seal + outlines["pads"].sized(um(max(space, MACRO_CLEARANCE), dbu))
         if layer <= SRAM_TOP_LAYER:
             blocked += outlines["srams"].sized(um(MACRO_CLEARANCE, dbu))
         if layer == 8:
-            blocked += outlines["cells"]
+            blocked += outlines["cells"].sized(um(space, dbu))
         # Every cell's metal lies inside its outline, so only the routing and vias are read here.
         routing = flat(top, layout.layer(layer, 0), masters) + flat(top, layout.layer(layer, 2), masters)
-        blocked += routing.sized(um(TOP_SPACE if is_top else METAL_SPACE, dbu))
+        blocked += routing.sized(um(space, dbu))
         drawn = (flat(top, layout.layer(layer, 0)) + flat(top, layout.layer(layer, 2))).merged().area()
-        box, squares, density = choose(frame, blocked, drawn, TOP_BOXES if is_top else METAL_BOXES,
-                                       TOP_GAP if is_top else METAL_GAP, die_area, dbu)
+        squares, used, density = fill_layer(frame, blocked, drawn, TOP_PATTERNS if is_top else METAL_PATTERNS,
+                                            die_area, dbu)
         top.shapes(layout.layer(layer, FILL_PURPOSE)).insert(squares)
-        print(f"fill: {name:9s} {squares.count():7d} squares of {box} um, "
+        print(f"fill: {name:9s} squares {', '.join(used) or 'none'} um, "
               f"density {100 * drawn / die_area:.1f}% drawn, {100 * density:.1f}% filled")
 
     options = db.SaveLayoutOptions()
