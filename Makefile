@@ -150,9 +150,11 @@ gds: $(RUN)/final/$(TOP).gds
 
 # SIGN-OFF
 # The whole command on the final layout, then the project's own checks of what it does not measure.
+# Both run to the end, and either one's failure fails the target.
 signoff: $(RUN)/final/$(TOP).gds views
-	$(SIGNOFF) --out build/signoff/$(TOP)
-	$(MAKE) checks SIGNOFF_OUT=build/signoff/$(TOP) FINAL_NETLIST=$(RUN)/views/$(TOP).v
+	verdict=0; $(SIGNOFF) --out build/signoff/$(TOP) || verdict=1; \
+	$(MAKE) -k checks SIGNOFF_OUT=build/signoff/$(TOP) FINAL_NETLIST=$(RUN)/views/$(TOP).v || verdict=1; \
+	exit $$verdict
 
 # MODEL
 model-check:

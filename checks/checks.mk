@@ -71,7 +71,7 @@ check-tm2-spacing-bad:
 CLOCK_SLEW_MODES   ?= func shift bist
 CLOCK_SLEW_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-clock_slew_run = CLOCK_SLEW_DEF=$(FINAL_DEF) CLOCK_SLEW_SDC="$(or $(CLOCK_SLEW_SDC_$(1)),$(call mode_sdc,$(1))) $(3)" \
+clock_slew_run = CLOCK_SLEW_DEF=$(FINAL_DEF) CLOCK_SLEW_LEF="$(LAYOUT_LEFS)" CLOCK_SLEW_SDC="$(or $(CLOCK_SLEW_SDC_$(1)),$(call mode_sdc,$(1))) $(3)" \
     CLOCK_SLEW_MODE=$(1) \
     CLOCK_SLEW_CORNER=$(2) CLOCK_SLEW_SPEF=$(SIGNOFF_OUT)/parasitics/$(2).spef \
     $(call pnr_run,checks/clock_slew.tcl,$(CHECKS)/clock_slew/$(1)_$(2)$(4).log)
