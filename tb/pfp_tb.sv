@@ -142,13 +142,17 @@ module pfp_tb;
     end
   end
 
+  // In test mode the front end runs on clk, and the tester parks fe_clk
+  bit fe_clk_parked;
+
   initial begin
-    fe_clk = 1'b0;
+    fe_clk        = 1'b0;
+    fe_clk_parked = 1'b0;
     #0.001;
     #(fe_phase_ns);
     forever begin
       #(FE_PERIOD_NS / 2.0);
-      fe_clk = ~fe_clk;
+      fe_clk = fe_clk_parked ? 1'b0 : ~fe_clk;
     end
   end
 
@@ -620,8 +624,10 @@ module pfp_tb;
   // ==========================================================================
   // RESETS
   // ==========================================================================
+  // rst_n starts high and every run pulls it low, so the asynchronous resets
+  // of a netlist that starts from random states see a real falling edge.
   initial begin
-    rst_n             = 1'b0;
+    rst_n             = 1'b1;
     test_mode         = 1'b0;
     scan_en           = 1'b0;
     reset_seen        = 1'b0;
@@ -708,9 +714,11 @@ module pfp_tb;
   // pulse_* hold the samples s .. e-1 of one pulse. The closing sample e and
   // the pre-trigger samples are idle (env 0, no edge).
   int         pulse_len;
-  logic [7:0] pulse_env  [0:1023];
-  bit         pulse_edge [0:1023];
-  int         pulse_fine [0:1023];
+  localparam int MAX_PULSE = 1 << 17;
+
+  logic [7:0] pulse_env  [0:MAX_PULSE-1];
+  bit         pulse_edge [0:MAX_PULSE-1];
+  int         pulse_fine [0:MAX_PULSE-1];
 
   // Flat top at level with the peak in the middle, an edge every `edge_step`
   // samples (0: none), fine times from a quadratic so residuals are not zero.
@@ -722,7 +730,7 @@ module pfp_tb;
     for (int k = 0; k < len; k++) begin
       pulse_env[k]  = (k == len / 2) ? peak[7:0] : level[7:0];
       pulse_edge[k] = (edge_step != 0) && (k % edge_step == 0) && (edges < edge_limit);
-      pulse_fine[k] = (seed * 97 + k * 13 + k * k * 5) % 4096;
+      pulse_fine[k] = int'((longint'(seed) * 97 + longint'(k) * 13 + longint'(k) * k * 5) % 4096);
       if (pulse_edge[k])
         edges++;
     end
@@ -865,15 +873,17 @@ module pfp_tb;
   endfunction
 
   // Reads every bin up to one past the last that the expectation uses, and a
-  // sample of the rest, to keep SPI time within the run budget.
-  task automatic compare_banks(input string what);
+  // sample of the rest, to keep SPI time within the run budget. Past
+  // dense_bins only the sample and the bins with residuals are read.
+  task automatic compare_banks(input string what, input int dense_bins = 512);
     int last;
     int misses;
     last   = last_used_bin();
     misses = 0;
     for (int b = 0; b < 5; b++) begin
       for (int n = 0; n < 512; n++) begin
-        if (n <= last + 1 || n % 61 == 60 || n == 511) begin
+        if ((n <= last + 1 && n < dense_bins) || n % 61 == 60 || n == 511 ||
+            exp_bank[1536 + n] != 32'h0 || exp_bank[2048 + n] != 32'h0) begin
           logic [31:0] value;
           spi_read(REG_BANK + 15'(b * 512 + n), value);
           if (value !== exp_bank[b * 512 + n]) begin
@@ -1293,6 +1303,12 @@ module pfp_tb;
     longint      start;
     int          first;
     int          gated;
+    int          done_before;
+    int          long_edges [0:9];
+    int          far_edges [0:4];
+
+    long_edges = '{160, 3379, 3559, 3979, 4035, 4702, 10433, 12334, 15209, 15517};
+    far_edges  = '{65112, 65331, 65500, 65547, 65690};
 
     // ONE-PULSE RUN
     set_config(32'h0000_4080, 32'h0000_0133);
@@ -1375,15 +1391,17 @@ module pfp_tb;
     compare_banks("run after abort");
 
     // SHORT PULSE BEHIND A LONG ONE
-    // The 512-edge pulse replays for about 550 cycles. The short pulse behind
-    // it finishes after it, and the run ends only then.
+    // The 512-edge pulse replays for about 550 cycles. The one-edge pulse
+    // behind it skips the solve but finishes after it, and the run ends only
+    // once both have finished.
     set_config(32'h0000_4080, 32'h0000_0F40);
     expect_clear();
-    first = records.size();
+    first       = records.size();
+    done_before = done_rises;
     start_run(32'h2);
     build_pulse(530, 8'h90, 8'hD0, 1, 512, 31);
     send_pulse(1'b1, 20, start);
-    build_pulse(3, 8'hC0, 8'hC0, 0, 0, 0);
+    build_pulse(3, 8'hC0, 8'hC0, 1, 1, 32);
     send_pulse(1'b1, 17, start);
     wait_fed();
     read_status(value);
@@ -1393,11 +1411,54 @@ module pfp_tb;
     push_idle(100);
     wait_fed();
     wait_run_end(40.0, "long and short");
+    check_equal("finishes when the long and short run ended", done_rises - done_before, 2);
+    expect_reg(REG_TAGGED, 32'h0002_0002, "long and short TAGGED");
     wait_records(first, 2, 20.0, "long and short");
     write_ctrl(CTRL_ERR_CLEAR);
     expect_compose();
     compare_records("long and short", first);
     compare_banks("long and short");
+
+    // LONG-PERIOD PULSE
+    // Edges about 1,700 samples apart give a 31-bit period (L = 31), and they
+    // lie up to two periods off the line. Residuals beyond 2^L saturate at
+    // 255, those beyond half a period clamp, and the rest stay exact, one of
+    // them 0.44 of a period below the line. Edges past bin 511 count in the
+    // fit only. Width and period saturate in the record.
+    set_config(32'h0000_4080, 32'h0000_0F00);
+    expect_clear();
+    first = records.size();
+    start_run(32'h1);
+    build_pulse(15530, 8'h9A, 8'hE3, 0, 0, 61);
+    foreach (long_edges[j])
+      pulse_edge[long_edges[j]] = 1'b1;
+    send_pulse(1'b1, 20, start);
+    push_idle(60);
+    wait_fed();
+    wait_run_end(20.0, "long period");
+    wait_records(first, 1, 20.0, "long period");
+    expect_compose();
+    compare_records("long period", first);
+    compare_banks("long period", 4);
+
+    // EDGES PAST POSITION 65,535
+    // A pulse of 65,700 samples. Its last edges lie past the 16-bit position
+    // and must be left out of the fit, which changes the record's period.
+    set_config(32'h0000_4080, 32'h0000_0F00);
+    expect_clear();
+    first = records.size();
+    start_run(32'h1);
+    build_pulse(65700, 8'hA6, 8'hD9, 0, 0, 71);
+    foreach (far_edges[j])
+      pulse_edge[far_edges[j]] = 1'b1;
+    send_pulse(1'b1, 20, start);
+    push_idle(60);
+    wait_fed();
+    wait_run_end(20.0, "position limit");
+    wait_records(first, 1, 20.0, "position limit");
+    expect_compose();
+    compare_records("position limit", first);
+    compare_banks("position limit", 4);
     gate_check_drain("runctl");
   endtask
 
@@ -1415,6 +1476,7 @@ module pfp_tb;
   task automatic test_recport();
     logic [31:0] value;
     int          first;
+    int          gated;
 
     set_config(32'h0000_4080, 32'h0000_0000);
 
@@ -1444,8 +1506,28 @@ module pfp_tb;
     wait_records(first, 40, 20.0, "back-to-back records");
     compare_records("back-to-back records", first);
 
+    // CLOSE AS THE HEAD FINISHES
+    // A one-sample pulse closes at offsets that sweep across the finish of
+    // the four-edge pulse ahead of it, so in some pass a gate closes in the
+    // cycle the finish queue lets its head go. Records stay in order.
+    expect_clear();
+    first = records.size();
+    for (int gap = 8; gap < 60; gap++) begin
+      longint start;
+      build_pulse(10, 8'hB0, 8'hC4, 2, 4, gap);
+      send_pulse(1'b0, 30, start);
+      build_pulse(1, 8'hB8, 8'hB8, 0, 0, 0);
+      send_pulse(1'b0, gap, start);
+    end
+    push_idle(60);
+    wait_fed();
+    wait_records(first, 104, 20.0, "close as the head finishes");
+    compare_records("close as the head finishes", first);
+
     // DISABLE WHILE A RECORD IS SENT
-    // The record in progress completes, the rest wait
+    // The record in progress completes, the rest wait. The port may already
+    // have read the next record from the ring, and that one no longer counts
+    // in RING, so RING and the records out may add up to one short.
     expect_clear();
     first = records.size();
     short_pulse_train(60, 6);
@@ -1454,8 +1536,12 @@ module pfp_tb;
     set_rec_enable(1'b0);
     wait_clk(40);
     spi_read(REG_RING, value);
-    if (value == 0 || value + (records.size() - first) != 60)
-      fail($sformatf("RING %0d with %0d of 60 records out", value, records.size() - first));
+    gated = records.size() - first;
+    if (value == 0 || value + gated > 60 || value + gated < 59)
+      fail($sformatf("RING %0d with %0d of 60 records out", value, gated));
+    wait_clk(200);
+    if (records.size() - first != gated)
+      fail("a record started with rec_enable 0");
     set_rec_enable(1'b1);
     wait_records(first, 60, 20.0, "disable mid-record");
     compare_records("disable mid-record", first);
@@ -1472,7 +1558,7 @@ module pfp_tb;
     wait_clk(100);
     expect_reg(REG_RING, 32'd512, "RING when full");
     expect_reg(REG_DROPS, 32'h0003_0000, "DROPS with the ring full");
-    expect_reg(REG_PULSES, 32'd635, "PULSES with the ring full");
+    expect_reg(REG_PULSES, 32'(20 + 40 + 104 + 60 + 515), "PULSES with the ring full");
     exp_rec_count = 512;
     set_rec_enable(1'b1);
     wait_records(first, 512, 100.0, "full ring");
@@ -1836,18 +1922,101 @@ module pfp_tb;
   // ==========================================================================
   // TEST: MEMORY BIST
   // ==========================================================================
+  // In test mode the front end runs on clk and fe_clk is parked, so samples
+  // change once per clk cycle. A burst of `high` samples above thr_high
+  // (reset thresholds, width 1) must raise gate_out for exactly `high` clk
+  // cycles. Its edges keep the functional SRAM ports busy while the BIST runs.
+  task automatic test_mode_gate(input int high);
+    int rise_at;
+    int fall_at;
+    rise_at = -1;
+    fall_at = -1;
+    for (int cycle = 0; cycle < high + 40; cycle++) begin
+      @(posedge clk);
+      if (gate_out === 1'b1 && rise_at < 0)
+        rise_at = cycle;
+      if (gate_out !== 1'b1 && rise_at >= 0 && fall_at < 0)
+        fall_at = cycle;
+      test_mode_sample(cycle < high, cycle);
+    end
+    if (rise_at < 2 || rise_at > GATE_LIMIT_CYCLES + 1)
+      fail($sformatf("test mode: gate_out rose %0d clk cycles after the first sample was driven", rise_at));
+    else if (fall_at - rise_at != high)
+      fail($sformatf("test mode: gate_out high for %0d cycles for %0d samples", fall_at - rise_at, high));
+  endtask
+
+  // One sample on the fe pads, driven after a clk edge in test mode
+  task automatic test_mode_sample(input bit high, input int index);
+    #(FE_DELAY_NS);
+    fe_env  = high ? 8'hC0 : 8'h00;
+    fe_edge = high && (index % 2 == 0);
+    fe_time = 12'(index * 211);
+  endtask
+
   // BIST mode, rst_n released at several phases against clk. The pass run
-  // expects sts_err low throughout, the fault run expects it to rise.
+  // expects sts_err low throughout, the fault run expects it to rise. The
+  // SRAM models check that MEN and BIST_MEN are low around every BIST_EN
+  // change, which the bench makes in mid-pulse, in mid-BIST and on the way
+  // back to func mode.
   task automatic test_bist(input bit planted);
     real phases [0:3];
-    phases = '{0.4, 2.3, 4.6, 7.1};
+    int  cut_cycles [0:3];
+    phases     = '{0.4, 2.3, 4.6, 7.1};
+    cut_cycles = '{0, 5, 2000, 5133};
     receiver_on = 1'b0;
     gate_check_stop();
-    test_mode = 1'b1;
-    scan_en   = 1'b0;
+
+    // INTO BIST MODE IN MID-PULSE
+    // The tester enters bist mode while a pulse is being stored. Its edge
+    // writes go on, and the functional enables must already be held off when
+    // BIST_EN rises a few cycles later.
+    #(100.0);
+    pulse_rst_n(100.0);
+    wait_clk(4);
+    build_pulse(400, 8'hB0, 8'hC8, 1, 512, 81);
+    push_idle(10);
+    for (int k = 0; k < pulse_len; k++)
+      push_sample(pulse_edge[k], pulse_fine[k], pulse_env[k]);
+    wait_clk(100);
+    reset_seen    = 1'b0;
+    fe_clk_parked = 1'b1;
+    test_mode     = 1'b1;
+    sample_queue.delete();
+    for (int cycle = 0; cycle < 48; cycle++) begin
+      @(posedge clk);
+      test_mode_sample(cycle < 40, cycle);
+    end
+
+    // That BIST runs to its end before the first rst_n below
+    repeat (20000) begin
+      if (sts_done === 1'b1)
+        break;
+      @(posedge clk);
+    end
+    if (sts_done !== 1'b1)
+      fail("BIST entered in mid-pulse never finished");
+
+    scan_en = 1'b0;
     for (int p = 0; p < (planted ? 1 : 4); p++) begin
       bit  err_seen;
       real deadline;
+
+      // A BIST cut short by a return to func mode, in its start-up, its
+      // March C- and its power-of-two pass, must leave no trace in the one
+      // after rst_n. Shift mode would scramble the netlist's flops instead.
+      if (cut_cycles[p] != 0) begin
+        rst_n = 1'b0;
+        wait_clk(6);
+        @(posedge clk);
+        #(phases[p]);
+        rst_n = 1'b1;
+        wait_clk(cut_cycles[p]);
+        reset_seen = 1'b0;
+        test_mode  = 1'b0;
+        wait_clk(8);
+        test_mode  = 1'b1;
+      end
+
       rst_n = 1'b0;
       wait_clk(6);
       reset_seen = 1'b1;
@@ -1857,6 +2026,10 @@ module pfp_tb;
       #(phases[p]);
       rst_n    = 1'b1;
       err_seen = 1'b0;
+      if (p == 0) begin
+        wait_clk(200);
+        test_mode_gate(37);
+      end
       deadline    = $realtime + 4.0e6;
       while (sts_done !== 1'b1 && $realtime < deadline) begin
         @(posedge clk);
@@ -1877,6 +2050,14 @@ module pfp_tb;
       if (!planted && err_seen)
         fail($sformatf("BIST failed (release %0.1f ns after clk)", phases[p]));
     end
+
+    // BACK TO FUNC MODE
+    // Leaving test mode drops every BIST_EN while the functional enables are
+    // open again. Outputs after a mode change without rst_n are not judged.
+    reset_seen = 1'b0;
+    wait_clk(20);
+    test_mode = 1'b0;
+    wait_clk(20);
   endtask
 
   // ==========================================================================

@@ -97,4 +97,38 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
 
   assign A_DOUT = dout_q;
 
+  // BIST HAND-OVER
+  // A_MEN and A_BIST_MEN must be low on the clock edge before and the edge
+  // after each A_BIST_EN change. The check arms once A_BIST_EN has been low
+  // for eight edges, so a netlist that starts from random states is judged
+  // only after its reset has acted.
+  reg       a_handover_armed;
+  reg [3:0] a_handover_quiet;
+  reg       a_bist_en_last;
+  reg       a_men_last;
+
+  initial begin
+    a_handover_armed = 1'b0;
+    a_handover_quiet = 4'd0;
+  end
+
+  always @(posedge A_CLK) begin
+    if ($isunknown({A_BIST_EN, A_MEN, A_BIST_MEN})) begin
+      a_handover_armed <= 1'b0;
+      a_handover_quiet <= 4'd0;
+    end else begin
+      if (a_handover_armed && A_BIST_EN != a_bist_en_last && (a_men_last || A_MEN || A_BIST_MEN))
+        $error("%m: A_MEN or A_BIST_MEN high next to an A_BIST_EN change (MEN or BIST_MEN before %b, MEN %b, BIST_MEN %b after)",
+               a_men_last, A_MEN, A_BIST_MEN);
+      if (A_BIST_EN)
+        a_handover_quiet <= 4'd0;
+      else if (a_handover_quiet != 4'd8)
+        a_handover_quiet <= a_handover_quiet + 4'd1;
+      else
+        a_handover_armed <= 1'b1;
+    end
+    a_bist_en_last <= A_BIST_EN;
+    a_men_last     <= A_MEN | A_BIST_MEN;
+  end
+
 endmodule

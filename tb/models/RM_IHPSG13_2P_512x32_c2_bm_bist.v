@@ -136,4 +136,72 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   assign A_DOUT = a_dout_q;
   assign B_DOUT = b_dout_q;
 
+  // PORT A BIST HAND-OVER
+  // A_MEN and A_BIST_MEN must be low on the clock edge before and the edge
+  // after each A_BIST_EN change. The check arms once A_BIST_EN has been low
+  // for eight edges, so a netlist that starts from random states is judged
+  // only after its reset has acted.
+  reg       a_handover_armed;
+  reg [3:0] a_handover_quiet;
+  reg       a_bist_en_last;
+  reg       a_men_last;
+
+  initial begin
+    a_handover_armed = 1'b0;
+    a_handover_quiet = 4'd0;
+  end
+
+  always @(posedge A_CLK) begin
+    if ($isunknown({A_BIST_EN, A_MEN, A_BIST_MEN})) begin
+      a_handover_armed <= 1'b0;
+      a_handover_quiet <= 4'd0;
+    end else begin
+      if (a_handover_armed && A_BIST_EN != a_bist_en_last && (a_men_last || A_MEN || A_BIST_MEN))
+        $error("%m: A_MEN or A_BIST_MEN high next to an A_BIST_EN change (MEN or BIST_MEN before %b, MEN %b, BIST_MEN %b after)",
+               a_men_last, A_MEN, A_BIST_MEN);
+      if (A_BIST_EN)
+        a_handover_quiet <= 4'd0;
+      else if (a_handover_quiet != 4'd8)
+        a_handover_quiet <= a_handover_quiet + 4'd1;
+      else
+        a_handover_armed <= 1'b1;
+    end
+    a_bist_en_last <= A_BIST_EN;
+    a_men_last     <= A_MEN | A_BIST_MEN;
+  end
+
+  // PORT B BIST HAND-OVER
+  // B_MEN and B_BIST_MEN must be low on the clock edge before and the edge
+  // after each B_BIST_EN change. The check arms once B_BIST_EN has been low
+  // for eight edges, so a netlist that starts from random states is judged
+  // only after its reset has acted.
+  reg       b_handover_armed;
+  reg [3:0] b_handover_quiet;
+  reg       b_bist_en_last;
+  reg       b_men_last;
+
+  initial begin
+    b_handover_armed = 1'b0;
+    b_handover_quiet = 4'd0;
+  end
+
+  always @(posedge B_CLK) begin
+    if ($isunknown({B_BIST_EN, B_MEN, B_BIST_MEN})) begin
+      b_handover_armed <= 1'b0;
+      b_handover_quiet <= 4'd0;
+    end else begin
+      if (b_handover_armed && B_BIST_EN != b_bist_en_last && (b_men_last || B_MEN || B_BIST_MEN))
+        $error("%m: B_MEN or B_BIST_MEN high next to a B_BIST_EN change (MEN or BIST_MEN before %b, MEN %b, BIST_MEN %b after)",
+               b_men_last, B_MEN, B_BIST_MEN);
+      if (B_BIST_EN)
+        b_handover_quiet <= 4'd0;
+      else if (b_handover_quiet != 4'd8)
+        b_handover_quiet <= b_handover_quiet + 4'd1;
+      else
+        b_handover_armed <= 1'b1;
+    end
+    b_bist_en_last <= B_BIST_EN;
+    b_men_last     <= B_MEN | B_BIST_MEN;
+  end
+
 endmodule
