@@ -90,8 +90,9 @@ where the case is exercised, not that it has passed. Where a test covers only pa
      - The sequencer has its own two-flop synchronizer, which bist mode never bypasses. ``MEN`` and ``BIST_MEN`` are
        0 around each ``BIST_EN`` change.
      - bench ``+test=bist`` (``rst_n`` released at four phases of ``clk``) and ``+test=bist_fault`` (a stuck bit in
-       ``u_ring``), both on the RTL. ``check-bist`` runs them on the final netlist and has not yet been run on one.
-       No test checks the ``MEN`` spacing around ``BIST_EN``
+       ``u_ring``), both on the RTL. The bench's SRAM models check that ``MEN`` and ``BIST_MEN`` are low on the
+       edge before and after every ``BIST_EN`` change, and ``+test=bist`` changes ``BIST_EN`` while a pulse is
+       stored and by leaving bist mode early. Sign-off's gate-level runs repeat both on the final netlist
    * - R10
      - A 64-edge pulse followed by two one-sample echoes. The third pulse took the edge SRAM that the first was still
        waiting to replay, and needed a third set of sums.
@@ -150,13 +151,14 @@ where the case is exercised, not that it has passed. Where a test covers only pa
      - A 64-bit record cannot carry the 36-bit period beside start, width and peak.
      - minor
      - The plan sets the field widths, the period's rounding and its saturation.
-     - every model case compares its records with the model. Width saturation is reached only in the model's own
-       tests, and no test reaches period saturation
+     - every model case compares its records with the model, and bench ``+test=runctl`` reaches width and period
+       saturation
    * - M6
      - ``res_sq`` over 65,536 edges bounds the size of a residual fraction.
      - minor
      - The fraction is signed 9 bits, clamped to plus or minus 255, as derived in the plan.
-     - bench ``+test=full`` (65,536 edges in one bin), and the model's own tests for the clamp
+     - bench ``+test=full`` (65,536 edges in one bin), and ``+test=runctl`` for the clamp and the saturation of a
+       residual far from the line
    * - M7
      - A gap shorter than the pre-trigger would need two bank updates for one sample.
      - minor
@@ -173,7 +175,7 @@ where the case is exercised, not that it has passed. Where a test covers only pa
      - The 5 pF board load is above the output pads' Liberty limits.
      - minor
      - The pads' outside pins are listed as macro pins in the sign-off configuration, with the reason.
-     - sign-off electrical check, not yet run
+     - sign-off electrical check (passes on the routed chip, run 002)
    * - M10
      - The plan left open what a soft reset does to a run and to a record half sent, and how ``spi_cs_n`` acts in
        test mode.
@@ -201,13 +203,15 @@ where the case is exercised, not that it has passed. Where a test covers only pa
      - Only the first 512 edges are stored, summed and replayed, and the live stream masks the flags of later
        edges. Both streams skip positions past bin 511.
      - bench ``+test=short`` (``edges``: a 600-edge pulse of 610 samples at bin width 1, which also runs past bin
-       511). The edge limit at position 65,535 is covered only by the model's own tests
+       511), ``+test=runctl`` (pulses past bin 511 at bin width 16, and edges past position 65,535, which stay out
+       of the fit)
    * - S3
      - A short last pulse could end the run while an earlier, longer pulse was still in replay.
      - serious
      - Pulses finish through one in-order queue, and the run ends only when every tagged pulse has finished both
        streams.
-     - bench ``+test=runctl`` (a 3-sample pulse behind a 512-edge pulse in a two-pulse run)
+     - bench ``+test=runctl`` (a one-edge pulse behind a 512-edge pulse in a two-pulse run: two finishes, records in
+       order, and the run ends only after both)
    * - L1
      - Scan data shifted through the BIST's reset synchronizer, which was never bypassed, reset the BIST
        registers in the middle of a shift and broke six of the eight chains.

@@ -8,7 +8,7 @@ import sys
 
 # SIZING
 TARGET_UTILIZATION = 0.56   # macros plus standard cells over the core, after tree and repair
-TREE_REPAIR_GROWTH = 0.18   # cell area added by the clock tree and timing repair (15 to 20% on this kit)
+TREE_REPAIR_GROWTH = 0.10   # cell area added by the clock tree and repair, measured in run 002 (0.579 to 0.637 mm2)
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 TRACK_STEP = 3.36           # common multiple of the 0.42 and 0.48 track pitches

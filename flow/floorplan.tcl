@@ -132,6 +132,33 @@ foreach entry $fp_macros {
 }
 cut_rows -halo_width_x $fp_macro_halo -halo_width_y $fp_macro_halo
 
+# GAPS INSIDE A MACRO ROW
+# The narrow gap between two macros of one row is no crossing: the columns at the rows' ends are.
+# Metal2 to Metal4 are closed across each such gap, so that the router does not crowd into it
+# and overflow at its mouth, as it did between u_bank_res_sum and u_bank_res_sq.
+set placed_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend placed_macros $inst
+    }
+}
+foreach left $placed_macros {
+    set a [$left getBBox]
+    foreach right $placed_macros {
+        set b [$right getBBox]
+        set gap [expr {[$b xMin] - [$a xMax]}]
+        if {$gap <= 0 || $gap > 4 * $halo || [$a yMin] != [$b yMin] && [$a yMax] != [$b yMax]} {
+            continue
+        }
+        set y0 [expr {max([$a yMin], [$b yMin])}]
+        set y1 [expr {min([$a yMax], [$b yMax])}]
+        foreach layer {Metal2 Metal3 Metal4} {
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$a xMax] $y0 [$b xMin] $y1
+        }
+        puts "row gap closed between [$left getName] and [$right getName]"
+    }
+}
+
 # CROSSING COLUMNS
 foreach box $fp_columns {
     create_blockage -region $box -max_density $fp_column_density

@@ -185,11 +185,13 @@ set routing_layer_max Metal5
 # Capacity held back by the global router on each layer. Metal2 and Metal3 lose the most to
 # pin access and vias under the cells. Metal5 is kept at the value of Metal4, since it is the
 # only layer that crosses the macro strips and the crossing columns. At 0.50 on Metal3, three
-# gcell edges above u_edge1's pin edge were one track over, with free tracks beneath.
+# gcell edges above u_edge1's pin edge were one track over, with free tracks beneath. At 0.15
+# on Metal4, two edges at u_bank_res_sq's pin edge were one track over once the core was sized
+# from the measured growth.
 set routing_adjustments {
     Metal2 0.60
     Metal3 0.45
-    Metal4 0.15
+    Metal4 0.10
     Metal5 0.15
 }
 # Diodes repair antennas with some margin below the kit's ratios, since later reroutes lengthen wires.

@@ -157,10 +157,10 @@ reason = "Lockup latches join scan chain segments on different clock trees; they
 workload = "test=workload"
 from_ns = 30000
 to_ns = 55000
-sources.VDD = [["TopMetal2", 410.4, 2214.4], ["TopMetal2", 1252.4, 2214.4], ["TopMetal2", 2214.4, 402.4],
-               ["TopMetal2", 773.4, 280.4], ["TopMetal2", 1802.4, 280.4], ["TopMetal2", 280.4, 773.4]]
-sources.VSS = [["TopMetal1", 702.4, 2194.4], ["TopMetal1", 1802.4, 2194.4], ["TopMetal1", 2194.4, 2091.4],
-               ["TopMetal1", 1073.4, 300.4], ["TopMetal1", 2107.4, 300.4], ["TopMetal1", 300.4, 2107.4]]
+sources.VDD = [["TopMetal2", 2187.4, 402.4], ["TopMetal2", 408.4, 2187.4], ["TopMetal2", 1223.4, 2187.4],
+               ["TopMetal2", 773.4, 280.4], ["TopMetal2", 1773.4, 280.4], ["TopMetal2", 280.4, 773.4]]
+sources.VSS = [["TopMetal1", 2167.4, 2063.4], ["TopMetal1", 673.4, 2167.4], ["TopMetal1", 1773.4, 2167.4],
+               ["TopMetal1", 1073.4, 300.4], ["TopMetal1", 2102.4, 300.4], ["TopMetal1", 300.4, 2089.4]]
 
 # DECKS
 # The kit's extra rules are left out, as at a release of over 10,000 cells. On this die they
