@@ -164,7 +164,7 @@ model-check:
 # SIGN-OFF GROUPS
 # Each run gets its own folder, since a run empties the one it writes.
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 early: $(RUN)/6_detail_place.odb
 	$(SIGNOFF) --early $(RUN)/6_detail_place.def --out build/signoff/early

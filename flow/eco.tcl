@@ -138,7 +138,7 @@ dict for {name miss} [record_clock_misses "before the ECO"] {
 # Only when something fails or a record port group is off. Cells that stand are locked while the
 # new ones are placed, and the wires of every net whose pins changed or moved are routed again.
 set repaired 0
-set timing_fails [expr {$setup_before < 0 || $hold_before < 0 || $limits_before > 0}]
+set timing_fails [expr {$setup_before < $eco_setup_margin || $hold_before < 0 || $limits_before > 0}]
 if {$timing_fails || [llength $clock_moves] > 0} {
     set repaired 1
     remove_fillers
@@ -179,7 +179,7 @@ if {$timing_fails || [llength $clock_moves] > 0} {
 
     if {$timing_fails} {
         repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-        repair_timing -setup
+        repair_timing -setup -setup_margin $eco_setup_margin
         repair_timing -hold -hold_margin $hold_margin
     }
     # Repair may have removed some of them.

@@ -177,6 +177,9 @@ set repair_slew_margin 10
 set repair_cap_margin 15
 # IHP SRAM inputs need a hold margin of 0.1 ns, and the fast corner the same.
 set hold_margin 0.10
+# The ECO repairs setup down to this margin. Run 003's sign-off read spi_miso in bist mode at
+# -0.049 ns where the flow's own extraction still read it positive.
+set eco_setup_margin 0.15
 
 # ROUTING
 # Metal1 holds the rails and the cells' pins, so signals start on Metal2.
