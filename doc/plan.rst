@@ -18,6 +18,29 @@ module per file, and the floorplan places each unit in a region of the core.
 The ports, the register map and the outcome of requests that meet are specified in the interface notes
 (``doc/interface.rst``). Board-level use is in the integration notes (``doc/integration.rst``).
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``da6bf0d``, the last change to ``rtl/`` (the BIST synchronizer's bypass while
+shifting). The freeze fixes these figures, all from the sign-off command's own count and the layout of run 003:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesized cells (sign-off ``synth_cells``, pads and SRAMs included)
+     - 33,517
+   * - ``QUOTIENT_BITS``
+     - 4
+   * - core
+     - 1742.40 x 1742.58 um
+   * - die
+     - 2468.34 um square
+
+A later change to the RTL, an RTL test or the outline is an ECO: it is made as a patch on this frozen design, with
+its own sign-off configuration and the same limits.
+
 Clocks
 ======
 
