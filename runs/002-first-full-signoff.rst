@@ -1,6 +1,6 @@
-===========================================
+=============================================
 002: routed, filled and sealed, full sign-off
-===========================================
+=============================================
 
 The first run to a filled GDS with seal ring, and the first whole sign-off run on it. Layout from
 commit ``f749da3`` (clock tree, routing and the record-port ECO), GDS and sign-off configuration from

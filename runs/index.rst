@@ -3,8 +3,8 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the slow corner (slow_1p08V_125C) with
-the flow's SDC, 5% derates and the specification's uncertainty. "Placed" figures use placement
-parasitics and ideal clocks, so hold is not yet meaningful there.
+5% derates and the specification's uncertainty. Rows 001 use placement parasitics and ideal clocks;
+the others are the sign-off command's figures on the extracted layout.
 
 .. list-table::
    :header-rows: 1
@@ -14,18 +14,48 @@ parasitics and ideal clocks, so hold is not yet meaningful there.
      - stage reached
      - WNS (ns)
      - TNS (ns)
-     - hold
+     - hold (ns)
      - overflow
      - DRC
      - area
      - record
    * - 001
      - da6bf0d
-     - global route (congestion only)
-     - -0.016 placed, -0.42 at global route
-     - -0.028 placed, -0.99 at global route
+     - placement, global route for congestion
+     - -0.016 placed
+     - -0.028 placed
      - not judged
      - 0
      - not run
-     - die 2495.04 um square, core 1769.28 x 1769.04 um, 53.6% placed
+     - die 2495.04 um, core 1769.28 um, 53.6% placed
      - ``001-trial-placement.rst``
+   * - 002
+     - 3849b9b
+     - filled, sealed GDS; whole sign-off
+     - +0.101
+     - 0
+     - +0.132
+     - 0
+     - 0 (lvs pass)
+     - die 2495.04 um, 54.3%
+     - ``002-first-full-signoff.rst``
+   * - 003
+     - 944bfa7
+     - filled, sealed GDS; whole sign-off
+     - -0.049 (bist, spi_miso)
+     - -0.049
+     - +0.133
+     - 0
+     - 0 (lvs pass)
+     - die 2468.34 um, core 1742.40 um, 56.3%
+     - ``003-sized-core.rst``
+   * - 004
+     - bf3d569
+     - filled, sealed GDS; whole sign-off, SIGNOFF OPEN
+     - -0.049 (bist, spi_miso; pending)
+     - -0.049
+     - +0.133
+     - 0
+     - 0 (lvs pass)
+     - die 2468.34 um, core 1742.40 um, 56.3%
+     - ``004-spi-miso.rst``
