@@ -126,3 +126,9 @@ max = 104                          # N + 40 for 64-edge pulses
 [[goal]]
 figure = "bench_lost_pulses"
 max = 0
+
+# Outline at 56% core utilization, fixed at RTL freeze: macros and cells of 1.709 mm2 need a
+# square core of 1747 um, and the pad ring adds 363 um a side, so a 2473 um square die.
+[[goal]]
+figure = "die_area_um2"
+max = 6120000
