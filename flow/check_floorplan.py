@@ -8,9 +8,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import floorplan  # noqa: E402
 
-# A placed design may sit one point away from the 56% target. The core grows to whole rows and
-# sites from the derived side (up to 0.3 points), and the stitch adds lockup latches and their
-# ties. A larger miss means that the core no longer fits its netlist.
+# A placed design may sit one point away from the 56% target. The frozen core was sized to whole
+# rows and sites (up to 0.3 points), and the stitch adds lockup latches and their ties. A larger
+# miss means that the netlist no longer fits the frozen outline.
 UTILIZATION_TOLERANCE = 0.01
 CHAIN_SPREAD = 2            # a synchronizer pair is never split, so lengths may differ by two
 CHANNEL_CLEARANCE = 200.0   # free depth in front of every macro pin edge, in um
@@ -247,14 +247,17 @@ class Checks:
         return (x0, y0, x1, y1)
 
     def outline(self):
+        # The core and die stay as frozen with the RTL, and are not sized again from the netlist.
         die = self.design["die"]
         core = self.core()
         die_square = abs((die[2] - die[0]) - (die[3] - die[1])) < 0.001
         core_width, core_height = core[2] - core[0], core[3] - core[1]
-        core_square = abs(core_width - core_height) <= floorplan.SITE_WIDTH
+        frozen_width, frozen_height = floorplan.FROZEN_CORE
+        frozen = abs(core_width - frozen_width) < 0.001 and abs(core_height - frozen_height) < 0.001
         planned = contains(core, self.plan["core"], 0.01) and contains(self.plan["core"], core, 0.01)
-        self.result("outline", die_square and core_square and planned,
+        self.result("outline", die_square and frozen and planned,
                     f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f}, core {core_width:.2f} x {core_height:.2f} um"
+                    + (", the frozen outline" if frozen else f", not the frozen core {frozen_width} x {frozen_height} um")
                     + ("" if planned else f", planned core {self.plan['core']}"))
 
     def utilization(self):

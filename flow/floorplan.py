@@ -9,6 +9,10 @@ import sys
 # SIZING
 TARGET_UTILIZATION = 0.56   # macros plus standard cells over the core, after tree and repair
 TREE_REPAIR_GROWTH = 0.10   # cell area added by the clock tree and repair, measured in run 002 (0.579 to 0.637 mm2)
+# The outline was sized from the netlist at the RTL freeze and is kept from then on. A netlist
+# that no longer fits it at the target utilization stops the stage.
+FROZEN_CORE = (1742.40, 1742.58)
+FIT_TOLERANCE = 0.01        # utilization points a netlist may lie over the target
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 TRACK_STEP = 3.36           # common multiple of the 0.42 and 0.48 track pitches
@@ -34,6 +38,7 @@ EDGE_PAIR_GAP = 80.0        # between u_edge0 and u_edge1, a passage for the sou
 MIN_COLUMN = 100.0          # least width of each crossing column beside the middle rows
 MIN_CHANNEL = 300.0         # least height of channels A and B
 COLUMN_DENSITY = 40         # percent; the columns carry the nets between channels A and B
+PAD_STRIP = 10.0            # along the core edge, left out of the column blockages for the pad-side cells
 
 SRAM_1P_32 = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 SRAM_1P_64 = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -199,9 +204,12 @@ def derive(area, macros):
     row_heights = [max(size[n][1] for n, _ in row) for _, _, _, row in MACRO_ROWS]
     side_fit = max(max(row_widths) + 2 * MIN_COLUMN, sum(row_heights) + MIDDLE_GAP + 2 * MIN_CHANNEL)
 
-    # Whole rows up and whole sites across, so the core is square to within half a site.
-    height = snap_up(max(side_util, side_fit), ROW_HEIGHT)
-    width = round(height / SITE_WIDTH) * SITE_WIDTH
+    # The frozen core: whole rows up and whole sites across, square to within half a site.
+    width, height = FROZEN_CORE
+    projected = (area["macros"] + final_cells) / (width * height)
+    if projected > TARGET_UTILIZATION + FIT_TOLERANCE or side_fit > min(width, height):
+        sys.exit(f"floorplan: the netlist no longer fits the frozen core {width} x {height} um "
+                 f"(projected utilization {projected:.1%}, macro rows need {side_fit:.1f} um)")
 
     margin = snap_up(IO_OFFSET + PAD_DEPTH + RING_SPACE, MARGIN_STEP)
     die = max(width, height) + 2 * margin
@@ -249,8 +257,8 @@ def derive(area, macros):
     column_low = lower_y
     column_high = upper_y + row_heights[2]
     columns = [
-        (margin, margin + column_low, margin + column - MACRO_HALO, margin + column_high),
-        (margin + width - column + MACRO_HALO, margin + column_low, margin + width, margin + column_high),
+        (margin + PAD_STRIP, margin + column_low, margin + column - MACRO_HALO, margin + column_high),
+        (margin + width - column + MACRO_HALO, margin + column_low, margin + width - PAD_STRIP, margin + column_high),
     ]
 
     return {
@@ -258,6 +266,8 @@ def derive(area, macros):
         "core": [round(c, 3) for c in core],
         "core_width": round(width, 3),
         "core_height": round(height, 3),
+        "frozen_core": list(FROZEN_CORE),
+        "projected_utilization": round(projected, 4),
         "side_from_utilization": round(side_util, 1),
         "side_from_macros": round(side_fit, 1),
         "channel_height": round(channel, 1),
@@ -308,7 +318,7 @@ def write_tcl(plan, path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Size the pfp_chip floorplan from its netlist.")
+    parser = argparse.ArgumentParser(description="Lay out the pfp_chip floorplan in its frozen outline.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--tcl", required=True, help="data file for the floorplan stage")
     parser.add_argument("--json", required=True, help="data file for the placement check")
@@ -333,12 +343,12 @@ def main():
     with open(args.json, "w") as out:
         json.dump(plan, out, indent=1)
 
-    bound = "utilization" if plan["side_from_utilization"] >= plan["side_from_macros"] else "macro rows"
     print(f"cells {area['count']}, {area['cells'] / 1e6:.3f} mm2, {area['flops']} flops "
           f"(+{area['scan'] / 1e6:.3f} mm2 scan), macros {area['macros'] / 1e6:.3f} mm2")
-    print(f"core {plan['core_width']} x {plan['core_height']} um (set by {bound}: {plan['side_from_utilization']} against "
-          f"{plan['side_from_macros']}), die {plan['die'][2]} um, channels {plan['channel_height']} um, "
-          f"columns {plan['column_width']} um")
+    print(f"frozen core {plan['core_width']} x {plan['core_height']} um, projected utilization "
+          f"{plan['projected_utilization']:.1%} (the netlist alone would size {plan['side_from_utilization']} um, "
+          f"the macro rows {plan['side_from_macros']} um), die {plan['die'][2]} um, channels "
+          f"{plan['channel_height']} um, columns {plan['column_width']} um")
 
 
 if __name__ == "__main__":
