@@ -213,6 +213,17 @@ set open_outputs 0
 proc output_net {flop} {
     set q [$flop findITerm Q]
     set net [$q getNet]
+    # A flop that drives an output pad keeps its pad net to itself, and the chain goes on from the
+    # buffer beside it.
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                return [[$inst findITerm X] getNet]
+            }
+        }
+        error "[$flop getName] drives a kept net without a buffer for the chain"
+    }
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $::block "scan_q_$::open_outputs"]
         incr ::open_outputs
@@ -338,6 +349,8 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
             set net [[$driver findITerm SCD] getNet]
         } elseif {$master eq $lockup_latch} {
             set net [[$driver findITerm D] getNet]
+        } elseif {[string match sg13g2_buf_* $master] && [[[$driver findITerm A] getNet] isDoNotTouch]} {
+            set net [[$driver findITerm A] getNet]
         } else {
             break
         }

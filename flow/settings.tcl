@@ -85,6 +85,16 @@ set kept_cells {
 # The kit's Liberty fanout limit, which repair applies to the scan enable and reset trees too
 set max_fanout 8
 
+# PAD-SIDE OUTPUT CELLS
+# The cell that drives an output pad's c2p pin (37 fF) stands at the nearest free site to it, over
+# a net that repair leaves alone. A pad behind logic gets this buffer, a pad behind a flop the flop
+# itself at its strongest size.
+set output_pad_pattern sg13g2_IOPadOut*
+set pad_buffer sg13g2_buf_4
+set pad_flop_upsize {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+# rec_clk keeps the forward buffer of the clock tree stage, timed as a pair with its divider.
+set pad_side_skip {u_pad_rec_clk}
+
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
