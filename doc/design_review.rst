@@ -3,10 +3,11 @@ Rupert-PFP design review
 ========================
 
 Each row is a concrete case that broke the first plan, with the fix that the plan now carries and the test or run
-that exercises it. Rows R are serious and rows M minor. Rows S1 to S3 came from a second review of the fixed plan,
-and row L1 turned up in the first layout run. A bench run is a plusarg of the testbench ``pfp_tb``, and the names in
-parentheses are its model cases (``tests/cases``) or the sections of the run that matter. Naming a test here says
-where the case is exercised, not that it has passed. Where a test covers only part of the case, the row says so.
+that exercises it. Rows R are serious and rows M minor. Rows S1 to S6 came from a second review of the fixed plan
+and the RTL, and row L1 turned up in the first layout run. A bench run is a plusarg of the testbench ``pfp_tb``, and
+the names in parentheses are its model cases (``tests/cases``) or the sections of the run that matter. Naming a test
+here says where the case is exercised, not that it has passed. Where a test covers only part of the case, the row
+says so.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +213,34 @@ where the case is exercised, not that it has passed. Where a test covers only pa
        streams.
      - bench ``+test=runctl`` (a one-edge pulse behind a 512-edge pulse in a two-pulse run: two finishes, records in
        order, and the run ends only after both)
+   * - S4
+     - A tagged pulse with one edge has no solve or replay, but its edge enters ``edge_count`` through the live
+       stream. ``res_sum`` gets no residual for it, so the bin's mean residual is pulled towards 0.
+     - minor
+     - None in the frozen RTL. The bias is stated in the interface notes (Bank words) and listed as a known
+       weakness. A bin holding one edge of an eight-edge pulse at +0.10 of a period reads +0.05 once a one-edge
+       pulse adds its edge there.
+     - bench ``+test=short`` (``edges``: the one-edge pulse and the first echo put their edges in bins that also
+       hold replayed edges), every bin against the model. Partial, since the model has the same rule and no test
+       measures the bias itself
+   * - S5
+     - A pulse finishes while 512 records wait in the ring.
+     - minor
+     - The new record is dropped and the waiting records are kept in order. ``DROPS[31:16]`` counts it, saturating,
+       and the error flag is set. The pulse still counts in ``PULSES``.
+     - bench ``+test=recport`` (ring full: 515 records with the port disabled, ``RING`` 512, ``DROPS[31:16]`` 3,
+       then the 512 records in order, ``STATUS.err`` and ``sts_err``)
+   * - S6
+     - ``rst_n`` inside an SPI frame clears the bit counter, so after the release the rest of the frame would be
+       decoded as a new frame and could make a phantom write.
+     - serious
+     - ``frame_void_q``, reset by ``spi_cs_n`` alone, is set when the counter reads 0 inside a started frame and
+       stops it until ``spi_cs_n`` rises. A frame that starts with the release counts normally.
+     - bench ``+test=resets`` (``rst_n`` released inside a frame: ``THRESH`` writes cut after 3, 16, 20, 40 and 47
+       bits and ``ID`` reads cut after 3, 20 and 28, ``spi_sck`` running or paused, the release just before, just
+       after and half a period from a rising edge. ``THRESH`` and ``CTRL`` keep their reset values and the next
+       frame writes and reads back). Where enough bits remain after the release, they would make a command for a
+       restarted counter. ``+test=spi`` starts a frame with the release
    * - L1
      - Scan data shifted through the BIST's reset synchronizer, which was never bypassed, reset the BIST
        registers in the middle of a shift and broke six of the eight chains.

@@ -416,6 +416,14 @@ A bank read returns the bin's word if no run is active, no clear is running and 
 returns 0 and sets ``STATUS.read_conflict``. A start clears all five banks to 0. The widths and the update rules are
 in the plan's Number formats section.
 
+The mean residual of a bin is ``res_sum`` divided by ``edge_count``, and pulses with one edge pull it towards 0. A
+tagged pulse with one edge adds that edge to ``edge_count`` through the live stream, but it has no fit, so it adds
+nothing to ``res_sum`` or ``res_sq``. At bin width 1, a bin that holds one edge of an eight-edge pulse with a
+residual of +0.10 of a period reads a mean of +0.10. When a one-edge pulse puts its edge in the same bin,
+``edge_count`` becomes 2 and ``res_sum`` is unchanged, so the mean reads +0.05. The mean square from ``res_sq`` is
+lowered in the same way. The bias cannot be removed from the records, because a one-edge pulse and a pulse without
+edges both give a period of 0.
+
 Runs
 ----
 
@@ -517,4 +525,5 @@ Requests that meet
    * - ``spi_cs_n`` high against a write
      - Before the 48th bit the write is lost. After it the write completes
    * - ``rst_n`` during any transfer
-     - Every domain is reset. The transfer is lost and the SPI port accepts the next frame as soon as ``rst_n`` rises
+     - Every domain is reset. The transfer is lost and the SPI port accepts the next frame as soon as ``rst_n`` rises.
+       A frame still open at the release is ignored until ``spi_cs_n`` rises

@@ -114,7 +114,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_target.*"]
 modes = ["func"]
-reason = "The SPI domain leaves reset straight from the pin. spi_sck is idle for many periods around the release, and the held command flops are used only after a whole frame."
+reason = "The SPI domain leaves reset straight from the pin, and rst_n may rise inside a frame. On the first spi_sck edge after the release only flops whose next value differs from their reset value can be upset, which in a started frame are at most the low bit of the bit counter and the shift register. The void flop, which spi_cs_n alone resets, is set by the counter at 0 inside a started frame and stops it for the rest of that frame, so the header, command and read flops, which act only from the 16th bit, keep their reset values until spi_cs_n rises. Bench run +test=resets releases rst_n inside started write and read frames, with spi_sck running or paused, in its section RST_N RELEASED INSIDE A FRAME."
 
 [[crossing]]
 scheme = "reset"

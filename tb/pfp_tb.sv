@@ -1737,10 +1737,73 @@ module pfp_tb;
     gate_check_drain(what);
   endtask
 
+  // A whole frame with rst_n low for 50 ns after its first `cut` rising edges and spi_cs_n
+  // held low. The release comes `lead` ns before a rising edge, or after one where lead is
+  // negative. A paused master stops spi_sck low at the cut, otherwise it keeps clocking.
+  task automatic spi_frame_rst_n(input bit read, input logic [14:0] addr, input logic [31:0] wdata,
+                                 input int cut, input bit paused, input real lead, input string what);
+    logic [55:0] out;
+    int          total;
+    int          first;
+    real         period;
+    real         fall;
+    real         pause;
+    total  = read ? 56 : 48;
+    out    = read ? {read, addr, 40'h0} : {read, addr, wdata, 8'h0};
+    period = 2.0 * spi_half_ns;
+    if (paused) begin
+      fall  = period * cut + spi_half_ns / 2.0;
+      pause = fall + 50.0 + lead - period * cut - spi_half_ns;
+      first = lead < 0.0 ? cut + 1 : cut;
+    end else begin
+      fall  = period * (cut + 1) + spi_half_ns - lead - 50.0;
+      pause = 0.0;
+      first = lead < 0.0 ? cut + 2 : cut + 1;
+    end
+
+    // The bits from the first edge after the release are made a command of their own, so that
+    // a bit counter restarted there would act on them: a read of ID in a write's data word or a
+    // read's data phase, and a THRESH write in the ignored bits of a read.
+    if (first >= 16 && first <= total - 26)
+      out[55 - first -: 16] = {1'b1, REG_ID};
+    else if (read && first >= 2 && first <= 8)
+      out[55 - first -: 48] = {1'b0, REG_THRESH, 32'h0000_1055};
+
+    spi_cs_n = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < total; i++) begin
+          spi_sck  = 1'b0;
+          spi_mosi = out[55 - i];
+          if (paused && i == cut)
+            #(pause);
+          #(spi_half_ns);
+          if (i >= cut && spi_miso !== 1'b0)
+            fail($sformatf("%s: spi_miso %b at bit %0d, after rst_n inside the frame", what, spi_miso, i));
+          else if (i < cut && !(read && i >= 24) && spi_miso !== 1'b0)
+            fail($sformatf("%s: spi_miso %b outside the data phase, bit %0d", what, spi_miso, i));
+          spi_sck = 1'b1;
+          #(spi_half_ns);
+        end
+        spi_sck  = 1'b0;
+        spi_mosi = 1'b0;
+      end
+      begin
+        wait_ns(fall);
+        pulse_rst_n(50.0);
+        wait_ns(spi_half_ns);
+      end
+    join
+    spi_cs_n = 1'b1;
+    #(spi_cs_high_ns);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     longint      start;
     int          first;
+    int          cuts [0:7];
+    real         leads [0:2];
 
     // RST_N IN MID-TRAFFIC
     // Minimum length 50 ns, asserted at offsets that walk through the life
@@ -1779,6 +1842,29 @@ module pfp_tb;
       expect_reg(REG_THRESH, 32'h0000_4080, {what, ": THRESH"});
       expect_reg(REG_CTRL, 32'h0, {what, ": CTRL"});
     end
+
+    // RST_N RELEASED INSIDE A FRAME
+    // The master keeps spi_cs_n low and clocks the rest of the frame after the release. The
+    // frame-void flop must drop those bits, and the first frame after spi_cs_n rises must work.
+    cuts  = '{3, 16, 20, 40, 47, 3, 20, 28};   // five in a THRESH write, three in an ID read
+    leads = '{0.5, -0.5, 20.3};
+    foreach (cuts[c])
+      for (int paused = 0; paused < 2; paused++)
+        foreach (leads[p]) begin
+          string       what;
+          bit          read;
+          logic [31:0] shape;
+          read  = c >= 5;
+          shape = 32'h0000_0A50 + 32'(6 * c + 3 * paused + p);
+          what  = $sformatf("%s cut after %0d bits, spi_sck %s, lead %0.1f ns", read ? "read" : "write",
+                            cuts[c], paused ? "paused" : "running", leads[p]);
+          spi_frame_rst_n(read, read ? REG_ID : REG_THRESH, 32'h0000_1055, cuts[c], paused, leads[p], what);
+          spi_write(REG_SHAPE, shape);
+          expect_reg(REG_SHAPE, shape, {what, ": SHAPE in the next frame"});
+          expect_reg(REG_THRESH, 32'h0000_4080, {what, ": THRESH"});
+          expect_reg(REG_CTRL, 32'h0, {what, ": CTRL"});
+        end
+    spi_write(REG_SHAPE, 32'h0);
     set_rec_enable(1'b1);
     gate_check_start();
 
