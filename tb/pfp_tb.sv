@@ -2086,6 +2086,7 @@ module pfp_tb;
     for (int p = 0; p < (planted ? 1 : 4); p++) begin
       bit  err_seen;
       real deadline;
+      real released;
 
       // A BIST cut short by a return to func mode, in its start-up, its
       // March C- and its power-of-two pass, must leave no trace in the one
@@ -2111,6 +2112,7 @@ module pfp_tb;
       @(posedge clk);
       #(phases[p]);
       rst_n    = 1'b1;
+      released = $realtime;
       err_seen = 1'b0;
       if (p == 0) begin
         wait_clk(200);
@@ -2126,6 +2128,9 @@ module pfp_tb;
       end
       if (sts_done !== 1'b1)
         fail($sformatf("BIST never finished (release %0.1f ns after clk)", phases[p]));
+      else
+        $display("BIST length: %0d clk cycles from the rst_n release to sts_done (release %0.1f ns after clk)",
+                 $rtoi(($realtime - released) / period_ns), phases[p]);
       wait_clk(20);
       if (sts_err !== 1'b0)
         err_seen = 1'b1;
