@@ -121,7 +121,7 @@ foreach pad [$block getInsts] {
         set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] \
             {expr {[$iterm isOutputSignal] || $iterm eq $c2p ? "" : $iterm}}] {}]
         puts "$port: [$driver getName] ([[$driver getMaster] getName]) [put_beside_pad $driver $pin_x $pin_y] from c2p"
-        set buffer [odb::dbInst_create $block [$db findMaster $pad_buffer] ${port}_loads]
+        set buffer [odb::dbInst_create $block [$db findMaster $pad_buffer] ${port}_load_buffer]
         set load_net [odb::dbNet_create $block ${port}_loads]
         foreach iterm $loads {
             $iterm disconnect
@@ -130,7 +130,7 @@ foreach pad [$block getInsts] {
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $load_net
         lassign [$driver getLocation] x y
-        puts "$port: [llength $loads] other loads behind ${port}_loads, [put_beside_pad $buffer $x $y] from the flop"
+        puts "$port: [llength $loads] other loads behind ${port}_load_buffer, [put_beside_pad $buffer $x $y] from the flop"
         if {[string match *u_spi_target.miso_q* [$driver getName]]} {
             set mux [lsearch -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {u_clock_reset\\?[./]u_spi_sck_mux\\?[./]u_mux$}]
             if {$mux eq ""} {
