@@ -250,22 +250,62 @@ estimate_parasitics -placement
 
 # SPI OUTPUT FLOP
 # In bist mode spi_miso has the tester budget of 1.667 ns against clk, which reaches miso_q through
-# the test clock mux. The 16 mA pad takes 3.6 ns into 5 pF, so the flop is clocked straight from
-# the mux, ahead of the spi_sck tree. Its own hold is repaired below.
+# the test clock mux, and the 16 mA pad takes 3.6 ns into 5 pF. The flop is therefore clocked ahead
+# of the rest of the spi_sck tree, from the net of that tree whose bist-mode arrival comes closest
+# to the mean clk arrival less spi_miso_lead. Sign-off holds a port register within 0.5 ns of the
+# mean, and the pad path leaves about as much room on the late side. Its own hold is repaired below.
 set miso_clock [get_pins -of_objects [get_cells -hierarchical *u_spi_target.miso_q*] -filter "name == CLK"]
 set spi_mux [get_cells -hierarchical *u_clock_reset.u_spi_sck_mux.u_mux]
 if {[llength $miso_clock] != 1 || [llength $spi_mux] != 1} {
     error "spi_miso flop: [llength $miso_clock] clock pins and [llength $spi_mux] muxes found"
 }
-set miso_iterm [sta::sta_to_db_pin $miso_clock]
-set mux_net [[[sta::sta_to_db_inst $spi_mux] findITerm X] getNet]
-set old_net [$miso_iterm getNet]
-$miso_iterm disconnect
-$miso_iterm connect $mux_net
-remove_empty_leaves $old_net
-estimate_parasitics -placement
-puts [format "spi_miso flop clocked at %.3f ns" [clock_arrival $miso_clock spi_sck ^ slow]]
+set clk_mean [register_clock_mean slow]
+set miso_target [expr {$clk_mean - $spi_miso_lead}]
 unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The spi_sck tree below the mux, net by net
+set miso_iterm [sta::sta_to_db_pin $miso_clock]
+lassign [$miso_iterm getAvgXY] found miso_x miso_y
+set mux_net [[[sta::sta_to_db_inst $spi_mux] findITerm X] getNet]
+set spi_nets [list $mux_net]
+for {set index 0} {$index < [llength $spi_nets]} {incr index} {
+    foreach iterm [[lindex $spi_nets $index] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $clock_buffers} {
+            lappend spi_nets [[$inst findITerm X] getNet]
+        }
+    }
+}
+set best {}
+foreach net $spi_nets {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] clk ^ slow]
+    if {$arrival eq "" || ($net ne $mux_net && [llength [$net getITerms]] > $max_fanout)} {
+        continue
+    }
+    set distance [net_distance $net $miso_x $miso_y]
+    set estimate [expr {$arrival + $schedule_wire_delay * 1e-3 * $distance}]
+    if {$best eq "" || abs($estimate - $miso_target) < abs([lindex $best 1] - $miso_target)} {
+        set best [list $net $estimate]
+    }
+}
+if {$best eq ""} {
+    error "spi_miso flop: no net of the spi_sck tree has a bist arrival"
+}
+set old_net [$miso_iterm getNet]
+if {[lindex $best 0] ne $old_net} {
+    $miso_iterm disconnect
+    $miso_iterm connect [lindex $best 0]
+    remove_empty_leaves $old_net
+}
+estimate_parasitics -placement
+puts [format "spi_miso flop: fed from %s of %d spi_sck tree nets, bist arrival %.3f ns, %.3f ns ahead of the mean %.3f ns" \
+    [[lindex $best 0] getName] [llength $spi_nets] [clock_arrival $miso_clock clk ^ slow] \
+    [expr {$clk_mean - [clock_arrival $miso_clock clk ^ slow]}] $clk_mean]
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
 
 # TIMING REPAIR
 # Both corners, with the flow SDC's free test_mode and scan_en, so that shift and bist paths are

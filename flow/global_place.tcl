@@ -154,6 +154,24 @@ foreach pad [$block getInsts] {
 }
 global_connect
 
+# SPI BAY
+# The SPI target is held to the free corner of the core behind its pads, where the spi_miso flop
+# and the spi_sck test mux stand. Its clock subtree from the mux then stays short, and the miso
+# flop, clocked straight from the mux, leads the other registers by less than port skew allows.
+set core [$block getCoreArea]
+set side [expr {round($spi_bay_size * $dbu)}]
+set bay [odb::dbRegion_create $block spi_bay]
+$bay setRegionType INCLUSIVE
+odb::dbBox_create $bay [expr {[$core xMax] - $side}] [expr {[$core yMax] - $side}] [$core xMax] [$core yMax]
+set members 0
+foreach inst [$block getInsts] {
+    if {[regexp $spi_bay_cells [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
+        $bay addInst $inst
+        incr members
+    }
+}
+puts "spi bay: $members cells in the north-east $spi_bay_size um of the core"
+
 # GLOBAL PLACEMENT
 # Timing-driven, with ideal clocks. The scan inputs are still open, and are stitched from
 # these places.

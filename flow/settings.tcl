@@ -94,6 +94,10 @@ set pad_buffer sg13g2_buf_4
 set pad_flop_upsize {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 # rec_clk keeps the forward buffer of the clock tree stage, timed as a pair with its divider.
 set pad_side_skip {u_pad_rec_clk}
+# The SPI target's cells are placed in this square at the north-east corner of the core, behind
+# the SPI pads, and free of the macro rows.
+set spi_bay_cells {^u_core\\?[./]u_spi_target\\?[./]}
+set spi_bay_size 300.0
 
 # PLACEMENT
 set place_density 0.62
@@ -145,11 +149,11 @@ set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP
 set extraction_scale {slow 1.12 fast 0.88}
 
 # CLOCK TREE
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 # Leaves drive at most the Liberty fanout limit, which holds on clock nets too.
 set clock_cluster_size $max_fanout
-set clock_cluster_diameter 60
+set clock_cluster_diameter 100
 set clock_max_skew 0.15
 # SRAM clock pins hang from the tree this much ahead of the registers around them, which pays
 # most of the SRAMs' input hold (0.85 to 1.03 ns at the slow corner) and lengthens the read path
@@ -172,6 +176,9 @@ set record_clock_tolerance 0.10
 set record_clock_trials 5
 set record_clock_move 0.20
 set record_clock_limit 0.40
+# The spi_miso flop leads the mean clk arrival by this much in bist mode, halfway between port
+# skew (0.5 ns) and the pad path's own limit (the flop may come no later than the mean).
+set spi_miso_lead 0.25
 # Moving a scheduling cell's source is priced at 0.2 ns a millimetre of input wire, and a
 # millimetre counts as a 0.2 ns miss, so that near nets are taken first.
 set schedule_wire_delay 0.2
