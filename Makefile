@@ -8,8 +8,11 @@ SIGNOFF  := signoff run signoff/$(TOP).toml
 include tools/tools.mk
 include tools/checks_tools.mk
 include checks/checks.mk
+include handover/handover.mk
 
 .PHONY: all rtl synth place route gds views picture check-place equiv model-check bench early ci signoff clean FORCE
+# The included files define targets of their own, so the default is named.
+.DEFAULT_GOAL := all
 all: place picture
 
 # INPUT DIGESTS
@@ -151,8 +154,10 @@ gds: $(RUN)/final/$(TOP).gds
 # SIGN-OFF
 # The whole command on the final layout, then the project's own checks of what it does not measure.
 # Both run to the end, and either one's failure fails the target.
+# SIGNOFF_FLAGS passes further options to the command, --record or --release.
+SIGNOFF_FLAGS ?=
 signoff: $(RUN)/final/$(TOP).gds views
-	verdict=0; $(SIGNOFF) --out build/signoff/$(TOP) || verdict=1; \
+	verdict=0; $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || verdict=1; \
 	$(MAKE) -k checks SIGNOFF_OUT=build/signoff/$(TOP) FINAL_NETLIST=$(RUN)/views/$(TOP).v || verdict=1; \
 	exit $$verdict
 

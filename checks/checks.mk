@@ -44,17 +44,39 @@ checks-bad: check-current-density-bad check-tm2-spacing-bad check-clock-slew-bad
 
 # CURRENT DENSITY
 check-current-density:
-	python3 checks/current_density.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) --ir $(SIGNOFF_OUT)/ir
+	python3 checks/current_density.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) --ir $(SIGNOFF_OUT)/ir \
+	    --config signoff/$(TOP).toml
 
-# Every current of the power run times 200
+# Every current and the power of the run times 200, then the segments that leave the first VDD
+# source point at 50 times their current, which must fail on the VDD pad feed row
 check-current-density-bad:
-	@rm -rf $(CHECKS)/current_density_bad && mkdir -p $(CHECKS)/current_density_bad
+	@rm -rf $(CHECKS)/current_density_bad && mkdir -p $(CHECKS)/current_density_bad/times_200 $(CHECKS)/current_density_bad/feed_50
 	@ls $(SIGNOFF_OUT)/ir/*.current.csv > /dev/null
 	@for file in $(SIGNOFF_OUT)/ir/*.current.csv; do \
-	    awk -F, -v OFS=, 'NR > 1 { $$7 = $$7 * 200 } { print }' $$file > $(CHECKS)/current_density_bad/$$(basename $$file); \
+	    awk -F, -v OFS=, 'NR > 1 { $$7 = $$7 * 200 } { print }' $$file > $(CHECKS)/current_density_bad/times_200/$$(basename $$file); \
+	    log=$${file%.current.csv}.log; \
+	    awk '/^Total power/ { $$4 = $$4 * 200 } { print }' $$log > $(CHECKS)/current_density_bad/times_200/$$(basename $$log); \
 	done
 	@$(call expect_fail,python3 checks/current_density.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
-	    --ir $(CHECKS)/current_density_bad,current 200 times the power run's)
+	    --ir $(CHECKS)/current_density_bad/times_200 --config signoff/$(TOP).toml \
+	    > $(CHECKS)/current_density_bad/times_200.log,current 200 times the power run's)
+	@grep "^CURRENT DENSITY FAIL: over the limit" $(CHECKS)/current_density_bad/times_200.log
+
+	@cp $(SIGNOFF_OUT)/ir/*.log $(SIGNOFF_OUT)/ir/*.current.csv $(CHECKS)/current_density_bad/feed_50
+	@set -- $$(python3 -c "import tomllib; \
+	    print(*tomllib.load(open('signoff/$(TOP).toml', 'rb'))['power']['sources']['VDD'][0])"); \
+	test $$# = 3 || { echo "no VDD source in signoff/$(TOP).toml"; exit 1; }; \
+	awk -F, -v OFS=, -v layer=$$1 -v x=$$2 -v y=$$3 'function near(l, px, py) { \
+	    return l == layer && px - x <= 10 && x - px <= 10 && py - y <= 10 && y - py <= 10 } \
+	    NR > 1 && near($$1, $$2, $$3) != near($$4, $$5, $$6) { $$7 = $$7 * 50 } { print }' \
+	    $(SIGNOFF_OUT)/ir/VDD.current.csv > $(CHECKS)/current_density_bad/feed_50/VDD.current.csv
+	@! cmp -s $(SIGNOFF_OUT)/ir/VDD.current.csv $(CHECKS)/current_density_bad/feed_50/VDD.current.csv \
+	    || { echo "damage did not apply to VDD.current.csv"; exit 1; }
+	@$(call expect_fail,python3 checks/current_density.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
+	    --ir $(CHECKS)/current_density_bad/feed_50 --config signoff/$(TOP).toml \
+	    > $(CHECKS)/current_density_bad/feed_50.log,one VDD feed at 50 times its current)
+	@grep "^VDD [A-Za-z0-9]* pad feed  *[1-9][0-9]*\.[0-9]* " $(CHECKS)/current_density_bad/feed_50.log
+	@grep "^CURRENT DENSITY FAIL: over the limit: .*VDD [A-Za-z0-9]* pad feed" $(CHECKS)/current_density_bad/feed_50.log
 
 # TOPMETAL2 SPACING
 check-tm2-spacing:

@@ -5,12 +5,16 @@ import glob
 import os
 import re
 import sys
-from collections import defaultdict
+import tomllib
+from collections import Counter, defaultdict
 
 PEAK_SCALE = 1.25     # the power run is the peak workload; straps are sized for 1.25 times that
 LIMIT_SHARE = 0.70    # share of the technology's DC current limit that may be used
 BUCKET_UM = 20.0
 TOLERANCE_UM = 0.005
+FIRST_LAYER = "Metal1"
+LAST_LAYER = "TopMetal2"
+BALANCE = 0.02        # fed current against the run's power, as a share
 CSV_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
               "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 
@@ -297,27 +301,86 @@ def crossing_width(rect, horizontal):
     return (top - bottom) if horizontal else (right - left)
 
 
+def narrow_side(rect):
+    return min(rect[2] - rect[0], rect[3] - rect[1])
+
+
+# POWER RUN
+def read_sources(path, nets):
+    try:
+        with open(path, "rb") as handle:
+            config = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read {path}: {error}")
+    sources = config.get("power", {}).get("sources", {})
+    missing = [net for net in nets if not sources.get(net)]
+    if missing:
+        fail(f"{path}: no [power] sources for {', '.join(missing)}")
+    extra = [net for net in sources if net not in nets]
+    if extra:
+        fail(f"{path} feeds {', '.join(extra)}, which has no current file")
+    feeds = {}
+    for net in nets:
+        feeds[net] = []
+        for entry in sources[net]:
+            try:
+                layer, x, y = entry
+                feeds[net].append((str(layer), float(x), float(y)))
+            except (TypeError, ValueError):
+                fail(f"{path}: {net} source {entry} is not [layer, x, y]")
+    return feeds
+
+
+def run_power(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    fields = {}
+    for key in ("Total power", "Supply voltage"):
+        match = re.search(rf"^{key}\s*:\s*(\S+)", text, re.M)
+        if not match:
+            fail(f"{path}: no '{key}' line")
+        try:
+            fields[key] = float(match.group(1))
+        except ValueError:
+            fail(f"{path}: '{key}' reads '{match.group(1)}'")
+    return fields["Total power"], fields["Supply voltage"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="final layout")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells, pads, macros")
-    parser.add_argument("--ir", required=True, help="folder with NET.current.csv of the power-grid analysis")
+    parser.add_argument("--ir", required=True, help="folder with NET.current.csv and NET.log of the power-grid analysis")
+    parser.add_argument("--config", required=True, help="sign-off configuration, for the [power] sources")
     args = parser.parse_args()
 
     csv_files = sorted(glob.glob(os.path.join(args.ir, "*.current.csv")))
     if not csv_files:
         fail(f"no *.current.csv in {args.ir}")
     nets = [os.path.basename(path)[:-len(".current.csv")] for path in csv_files]
+    sources = read_sources(args.config, nets)
+    powers = {net: run_power(os.path.join(args.ir, f"{net}.log")) for net in nets}
+    # The ground rail's log gives 0 V, so every rail's current is taken at the highest supply.
+    supply = max(volts for _, volts in powers.values())
+    if supply <= 0:
+        fail(f"no supply voltage above 0 V in the logs of {args.ir}")
 
     layers, density, lef_vias, macros = read_lef(args.lef)
     names = [layer["name"] for layer in layers]
+    if FIRST_LAYER not in names or LAST_LAYER not in names:
+        fail(f"{args.lef[0]} lacks {FIRST_LAYER} or {LAST_LAYER}")
+    judged_layers = names[names.index(FIRST_LAYER):names.index(LAST_LAYER) + 1]
     units = read_def_units(args.def_file)
     vias = read_def_vias(args.def_file, units, lef_vias)
     components = read_def_components(args.def_file, units)
     wires, via_places, connections = read_def_special_nets(args.def_file, units, set(nets))
 
     worst = {}
-    failures = 0
+    seen = defaultdict(Counter)      # layer -> kind of shape -> segments
+    fed = []
+    balance = []
     for net, path in zip(nets, csv_files):
         if not wires[net]:
             fail(f"net {net} has no special wiring in {args.def_file}")
@@ -336,12 +399,12 @@ def main():
                 if layer in cut_layers:
                     continue
                 index.add(layer, (left + x, bottom + y, right + x, top + y), ("via", (name, cuts, cut_layers)))
-        pad_pins = 0
+        pin_shapes = Counter()
         for instance, (master, x, y, orient) in components.items():
             macro = macros.get(master)
             if macro is None:
                 continue
-            kind = "pad pin" if macro["class"].startswith("PAD") else (
+            kind = "pad pin" if macro["class"].startswith(("PAD", "COVER")) else (
                 "macro pin" if macro["class"].startswith("BLOCK") else "cell pin")
             for pin in macro["pins"]:
                 if not any((pattern_instance == "*" or fnmatch.fnmatchcase(instance, pattern_instance))
@@ -350,7 +413,29 @@ def main():
                     continue
                 for layer, *rect in pin["rects"]:
                     index.add(layer, transform(rect, macro["size"], x, y, orient), (kind, instance))
-                    pad_pins += kind != "cell pin"
+                    pin_shapes[kind] += 1
+
+        # SOURCE POINTS
+        # Each source point must sit on a strap over exactly one pad's own supply pin. Its source
+        # nodes are the grid nodes of that layer within half a strap width of the point.
+        feeds = []
+        for layer, x, y in sources[net]:
+            where = f"{net} source {layer} ({x:.2f}, {y:.2f})"
+            if layer not in density:
+                fail(f"{where}: {layer} has no DCCURRENTDENSITY in {args.lef[0]}")
+            found = index.at(layer, x, y)
+            straps = [rect for rect, item in found if item[0] == "strap"]
+            pads = sorted({item[1] for _, item in found if item[0] == "pad pin"})
+            if not straps:
+                fail(f"{where} lies on no strap of {args.def_file}")
+            if len(pads) != 1:
+                fail(f"{where} lies on the supply pins of {len(pads)} pads ({', '.join(pads) or 'none'}), not one")
+            strap = min(straps, key=narrow_side)
+            vertical = strap[3] - strap[1] >= strap[2] - strap[0]
+            pin_width = max(crossing_width(rect, not vertical) for rect, item in found
+                            if item == ("pad pin", pads[0]))
+            feeds.append({"layer": layer, "x": x, "y": y, "pad": pads[0], "strap": narrow_side(strap),
+                          "pin": pin_width, "amperes": 0.0, "segments": 0})
 
         # SEGMENTS
         try:
@@ -369,72 +454,148 @@ def main():
                 fail(f"{path}:{number}: cannot read '{','.join(row)}'")
             if layer0 not in names or layer1 not in names:
                 fail(f"{path}:{number}: unknown layer in '{','.join(row)}'")
+            for feed in feeds:
+                half = feed["strap"] / 2 + TOLERANCE_UM
+                inside = [layer == feed["layer"] and abs(x - feed["x"]) <= half and abs(y - feed["y"]) <= half
+                          for layer, x, y in ((layer0, x0, y0), (layer1, x1, y1))]
+                if inside[0] != inside[1]:
+                    feed["amperes"] += abs(amperes)
+                    feed["segments"] += 1
             milliamperes = abs(amperes) * 1000.0 * PEAK_SCALE
             where = f"{net} {layer0} ({x0:.2f}, {y0:.2f})-{layer1} ({x1:.2f}, {y1:.2f})"
             if layer0 == layer1:
+                layer = layer0
+                if layer not in density:
+                    fail(f"{path}:{number}: {layer} carries grid segments but has no DCCURRENTDENSITY in {args.lef[0]}")
                 horizontal = abs(y0 - y1) < TOLERANCE_UM
                 vertical = abs(x0 - x1) < TOLERANCE_UM
-                if not horizontal and not vertical:
-                    attachments += 1     # a cell pin tied to the grid by the solver, not a drawn wire
-                    continue
-                at_start = index.at(layer0, x0, y0)
-                at_end = index.at(layer0, x1, y1)
+                at_start = index.at(layer, x0, y0)
+                at_end = index.at(layer, x1, y1)
                 shared = [(rect, item) for rect, item in at_start if (rect, item) in at_end]
-                candidates = shared or (at_start if at_start and at_end else [])
-                candidates = [(rect, item) for rect, item in candidates if item[0] != "via"] or candidates
-                if not candidates:
-                    unmatched.append(where)
-                    continue
-                if all(item[0] == "cell pin" for _, item in candidates):
-                    attachments += 1     # inside a standard cell's own supply pin
-                    continue
-                candidates = [(rect, item) for rect, item in candidates if item[0] != "cell pin"]
-                rect, item = max(candidates, key=lambda entry: crossing_width(entry[0], horizontal))
-                width = crossing_width(rect, horizontal)
-                category = layer0 if item[0] in ("strap", "via") else f"{layer0} {item[0]}"
-                limit = LIMIT_SHARE * density.get(layer0, 0.0) * width
+                if not horizontal and not vertical:
+                    # The solver also joins two nodes of one wide shape across it. Such a segment is
+                    # judged against the shape's narrower side; any other is a cell pin's tie to the grid.
+                    shared = [(rect, item) for rect, item in shared if item[0] != "cell pin"]
+                    if not shared:
+                        attachments += 1
+                        seen[layer]["cell pin"] += 1
+                        continue
+                    shared = [(rect, item) for rect, item in shared if item[0] != "via"] or shared
+                    rect, item = max(shared, key=lambda entry: narrow_side(entry[0]))
+                    width = narrow_side(rect)
+                else:
+                    candidates = shared or (at_start if at_start and at_end else [])
+                    candidates = [(rect, item) for rect, item in candidates if item[0] != "via"] or candidates
+                    if not candidates:
+                        unmatched.append(where)
+                        continue
+                    if all(item[0] == "cell pin" for _, item in candidates):
+                        attachments += 1     # inside a standard cell's own supply pin
+                        seen[layer]["cell pin"] += 1
+                        continue
+                    candidates = [(rect, item) for rect, item in candidates if item[0] != "cell pin"]
+                    rect, item = max(candidates, key=lambda entry: crossing_width(entry[0], horizontal))
+                    width = crossing_width(rect, horizontal)
+                kind = "strap" if item[0] in ("strap", "via") else item[0]
+                seen[layer][kind] += 1
+                category = {"strap": layer, "macro pin": f"{layer} macro pin", "pad pin": "pad pin shapes"}[kind]
+                limit = LIMIT_SHARE * density[layer] * width
                 detail = f"{milliamperes:.3f} mA in {width:.2f} um"
             else:
                 low, high = sorted((names.index(layer0), names.index(layer1)))
                 if high - low != 2 or layers[low + 1]["type"] != "CUT":
                     fail(f"{path}:{number}: {layer0} to {layer1} is not one via level")
-                cut_layer = names[low + 1]
+                layer = names[low + 1]
+                if layer not in density:
+                    fail(f"{path}:{number}: {layer} carries grid segments but has no DCCURRENTDENSITY in {args.lef[0]}")
                 # The solver may put a via's two nodes on the straps beside it, so any via of this
                 # level whose metal meets the box spanned by the two nodes is taken.
                 box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
-                found = [item for layer in (layer0, layer1)
-                         for rect, item in index.overlapping(layer, box)
-                         if item[0] == "via" and cut_layer in item[1][2]]
+                found = [item for metal in (layer0, layer1)
+                         for rect, item in index.overlapping(metal, box)
+                         if item[0] == "via" and layer in item[1][2]]
                 if not found:
                     unmatched.append(where)
                     continue
                 name, cuts, _ = min(found, key=lambda item: item[1][1])[1]
-                category = cut_layer
-                limit = LIMIT_SHARE * density.get(cut_layer, 0.0) * cuts
+                seen[layer]["strap"] += 1
+                category = layer
+                limit = LIMIT_SHARE * density[layer] * cuts
                 detail = f"{milliamperes:.3f} mA through {cuts} cut{'s' if cuts != 1 else ''} of {name}"
-            if category.split()[0] not in density:
-                fail(f"{category.split()[0]} has no DCCURRENTDENSITY in {args.lef[0]}")
             ratio = milliamperes / limit if limit > 0 else float("inf")
             if category not in worst or ratio > worst[category][0]:
                 worst[category] = (ratio, f"{where}: {detail}, limit {limit:.3f} mA")
         print(f"{net}: {len(rows) - 1} segments, {attachments} cell pin segments not judged, "
-              f"{pad_pins} pad and macro pin shapes")
+              f"{pin_shapes['pad pin']} pad pin and {pin_shapes['macro pin']} macro pin shapes")
         if unmatched:
             for where in unmatched[:10]:
                 print(f"  no drawn wire or via for {where}")
             fail(f"{net}: {len(unmatched)} segments match no wire, via or pin of the layout")
 
+        # CURRENT AT EACH PAD
+        for feed in feeds:
+            milliamperes = feed["amperes"] * 1000.0 * PEAK_SCALE
+            share = LIMIT_SHARE * density[feed["layer"]]
+            narrower = "strap" if feed["strap"] <= feed["pin"] else "pad pin"
+            limit = share * min(feed["strap"], feed["pin"])
+            ratio = milliamperes / limit
+            text = (f"{feed['pad']} at ({feed['x']:.2f}, {feed['y']:.2f}): {milliamperes:.3f} mA "
+                    f"fed over {feed['segments']} segments, limit {limit:.3f} mA "
+                    f"({narrower} {min(feed['strap'], feed['pin']):.2f} um)")
+            category = f"{net} {feed['layer']} pad feed"
+            if category not in worst or ratio > worst[category][0]:
+                worst[category] = (ratio, text)
+            fed.append((ratio, feed, net, milliamperes, share))
+        watts = powers[net][0]
+        run_ma = watts / supply * 1000.0
+        fed_ma = sum(feed["amperes"] for feed in feeds) * 1000.0
+        balance.append((net, fed_ma, run_ma, len(feeds), watts))
+
     # WORST RATIO PER LAYER
-    order = {name: position for position, name in enumerate(names)}
     print(f"current at {PEAK_SCALE:g} times the run's power, against {LIMIT_SHARE:.0%} of the DC limit")
     print(f"{'layer':<22} {'ratio':>7}  worst")
-    for category in sorted(worst, key=lambda name: (order.get(name.split()[0], 99), name)):
-        ratio, text = worst[category]
-        print(f"{category:<22} {ratio:7.3f}  {text}")
-        if ratio > 1.0:
-            failures += 1
-    if failures:
-        fail(f"{failures} layers over the limit")
+    order = []
+    for layer in judged_layers:
+        order.append(layer)
+        if layer not in worst:
+            others = [f"{count} on {kind}s" for kind, count in sorted(seen[layer].items()) if kind != "strap"]
+            text = "no grid segment on this layer" + (f" outside pin shapes ({', '.join(others)})" if others else "")
+            print(f"{layer:<22} {'-':>7}  {text}")
+        else:
+            print(f"{layer:<22} {worst[layer][0]:7.3f}  {worst[layer][1]}")
+        if f"{layer} macro pin" in worst:
+            order.append(f"{layer} macro pin")
+            print(f"{order[-1]:<22} {worst[order[-1]][0]:7.3f}  {worst[order[-1]][1]}")
+    pad_rows = [category for category in worst if category.endswith(("pad feed", "pad pin shapes"))]
+    outside = [category for category in worst if category not in order + pad_rows]
+    if outside:
+        fail(f"grid segments outside {FIRST_LAYER} to {LAST_LAYER}: {', '.join(outside)}")
+    for category in sorted(pad_rows, key=lambda name: (name == "pad pin shapes", name)):
+        print(f"{category:<22} {worst[category][0]:7.3f}  {worst[category][1]}")
+
+    # PAD FEEDS
+    print(f"pad feeds at {PEAK_SCALE:g} times the run's power, each against the narrower of its strap and "
+          "the pad's own supply pin")
+    for ratio, feed, net, milliamperes, share in fed:
+        print(f"  {feed['pad']:<14} {net} {feed['layer']} ({feed['x']:.2f}, {feed['y']:.2f})  {milliamperes:8.3f} mA  "
+              f"strap {feed['strap']:.2f} um {share * feed['strap']:.3f} mA  "
+              f"pad pin {feed['pin']:.2f} um {share * feed['pin']:.3f} mA  ratio {ratio:.3f}")
+    print("A pad's current is the sum over the grid segments that leave its source nodes, the grid nodes of the")
+    print("feed layer within half a strap width of the source point in the sign-off configuration.")
+    print("The pad cell's own metal behind its supply pin is the kit's and is not judged.")
+    problems = []
+    for net, fed_ma, run_ma, count, watts in balance:
+        print(f"{net}: {fed_ma:.3f} mA fed at {count} source points in the run, {run_ma:.3f} mA from its "
+              f"{watts * 1000:.1f} mW at {supply:g} V")
+        if abs(fed_ma - run_ma) > BALANCE * run_ma:
+            problems.append(f"{net} feeds sum to {fed_ma:.3f} mA, not the run's {run_ma:.3f} mA")
+    problems += [f"{feed['pad']} meets no grid segment" for _, feed, _, _, _ in fed if not feed["segments"]]
+
+    over = [category for category in order + pad_rows if category in worst and worst[category][0] > 1.0]
+    if over:
+        problems.insert(0, f"over the limit: {', '.join(over)}")
+    if problems:
+        fail("; ".join(problems))
     print("CURRENT DENSITY PASS")
 
 
