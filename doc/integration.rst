@@ -2,144 +2,297 @@
 Rupert-PFP integration notes
 ============================
 
-Rupert-PFP is delivered as one flat die, ``pfp_chip``, with its own pad ring of 63 IHP SG13G2 I/O cells. The board
-provides two supplies, three clocks, a reset and two static mode pins. These notes cover what the board and the
-receiving system must do. Pin functions and timing figures are in the interface notes (``doc/interface.rst``).
+Rupert-PFP is delivered as one flat die, ``pfp_chip``, 2468.34 um square, with its own ring of 63 IHP SG13G2 pads:
+43 signal pads and 20 supply pads. The board provides two supplies, three clocks, a reset and two static mode pins.
+The pin functions and their timing budgets are in the interface notes ("Rupert-PFP interface", sections Pins and Port
+timing), and these notes do not repeat them. Every figure below comes from the layout and the whole sign-off of run
+004 (commit ``bf3d569``), or from the hand-off items that ``make handover`` reads out of that sign-off.
 
-Supplies and pads
-=================
+Supplies
+========
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 22 44
+   :widths: 18 22 16 44
 
    * - supply
      - nominal
      - pads
      - use
    * - ``VDD`` / ``VSS``
-     - 1.2 V
+     - 1.2 V (1.08 to 1.32 V across the timing corners)
      - six pairs
      - core logic, SRAMs and the pad cells' core side
    * - ``IOVDD`` / ``IOVSS``
-     - 3.3 V
+     - 3.3 V (3.0 to 3.6 V across the pad corners)
      - four pairs
      - pad drivers and receivers
 
-The timing corners span 1.08 V at 125 C to 1.32 V at -40 C on the core supply. Signal levels at the pads are those
-of the I/O supply.
+Every supply pad must be bonded. The core grid is sized for the current split over all six core pairs, and a missing
+pair raises the current in its neighbours beyond the plan.
+
+In run 004 peak power is 62.4 mW on the peak workload (func mode, typical corner), of which 56.7 mW is drawn by the
+core and its SRAMs. The activity comes from a simulation without cell delays, so glitch power is not included. The
+grid is judged at 1.25 times peak power, and we scale the measured static drop by 1.25 because the grid is linear:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 28 28 32
+   :widths: 16 28 28 28
 
-   * - side
-     - core pairs
-     - I/O pair
-     - signals
-   * - north
-     - ``u_pad_vdd_n0``, ``u_pad_vdd_n1`` and their ``vss``
-     - ``u_pad_iovdd_n``, ``u_pad_iovss_n``
-     - SPI, ``gate_out``, ``sts_done``, ``sts_err``
-   * - east
-     - ``u_pad_vdd_e0``, ``u_pad_vss_e0``
-     - ``u_pad_iovdd_e``, ``u_pad_iovss_e``
-     - record port
-   * - south
-     - ``u_pad_vdd_s0``, ``u_pad_vdd_s1`` and their ``vss``
-     - ``u_pad_iovdd_s``, ``u_pad_iovss_s``
-     - ``fe_time[11:4]``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
-   * - west
-     - ``u_pad_vdd_w0``, ``u_pad_vss_w0``
-     - ``u_pad_iovdd_w``, ``u_pad_iovss_w``
-     - ``fe_time[3:0]``, ``fe_clk``, ``fe_edge``, ``fe_env``
+   * - rail
+     - drop at peak power
+     - drop at 1.25 times peak
+     - share of the 2% limit
+   * - ``VDD``
+     - 5.62 mV (0.468%)
+     - 7.02 mV (0.585%)
+     - 29.3%
+   * - ``VSS``
+     - 7.40 mV (0.617%)
+     - 9.25 mV (0.771%)
+     - 38.5%
 
-Every supply pad must be bonded. The core grid is sized for the current split over all six core pairs, so a missing
-pair raises the current in its neighbours beyond the plan. The pad order within each side is set in the floorplan script
-(``flow/floorplan.py``), with the supply pads spread between signal pads.
+At 1.25 times peak power the current-density check finds every wire and via of the grid at or below 0.336 of 70% of
+its DC limit, the worst being a Metal1 rail. Both analyses leave out the pads' own current, and neither covers
+``IOVDD`` and ``IOVSS``.
 
-Clocks
-======
+Pads
+====
+
+Each side is listed in order of increasing coordinate, so the west and east sides run from south to north and the
+south and north sides from west to east. Coordinates are in um from the die's lower-left corner. The grid feed is the
+point on the pad strap where the sign-off's power-grid analysis connects the rail.
+
+.. csv-table::
+   :header: "side", "order", "pad", "cell", "signal", "bond pad centre", "grid feed"
+   :widths: 7, 4, 20, 20, 19, 14, 16
+
+   west, 1, ``u_pad_fe_time_3``, ``sg13g2_IOPadIn``, "``fe_time[3]``", "96.4, 372.4", ""
+   west, 2, ``u_pad_fe_time_2``, ``sg13g2_IOPadIn``, "``fe_time[2]``", "96.4, 473.4", ""
+   west, 3, ``u_pad_fe_time_1``, ``sg13g2_IOPadIn``, "``fe_time[1]``", "96.4, 574.4", ""
+   west, 4, ``u_pad_fe_time_0``, ``sg13g2_IOPadIn``, "``fe_time[0]``", "96.4, 675.4", ""
+   west, 5, ``u_pad_vdd_w0``, ``sg13g2_IOPadVdd``, "``VDD``, core pair w0", "96.4, 776.4", "TopMetal2 (280.4, 773.4)"
+   west, 6, ``u_pad_fe_clk``, ``sg13g2_IOPadIn``, "``fe_clk``", "96.4, 877.4", ""
+   west, 7, ``u_pad_fe_edge``, ``sg13g2_IOPadIn``, "``fe_edge``", "96.4, 978.4", ""
+   west, 8, ``u_pad_iovss_w``, ``sg13g2_IOPadIOVss``, "``IOVSS``, I/O pair", "96.4, 1079.4", ""
+   west, 9, ``u_pad_fe_env_0``, ``sg13g2_IOPadIn``, "``fe_env[0]``", "96.4, 1180.4", ""
+   west, 10, ``u_pad_fe_env_1``, ``sg13g2_IOPadIn``, "``fe_env[1]``", "96.4, 1281.4", ""
+   west, 11, ``u_pad_fe_env_2``, ``sg13g2_IOPadIn``, "``fe_env[2]``", "96.4, 1382.4", ""
+   west, 12, ``u_pad_fe_env_3``, ``sg13g2_IOPadIn``, "``fe_env[3]``", "96.4, 1483.4", ""
+   west, 13, ``u_pad_iovdd_w``, ``sg13g2_IOPadIOVdd``, "``IOVDD``, I/O pair", "96.4, 1584.4", ""
+   west, 14, ``u_pad_fe_env_4``, ``sg13g2_IOPadIn``, "``fe_env[4]``", "96.4, 1685.4", ""
+   west, 15, ``u_pad_fe_env_5``, ``sg13g2_IOPadIn``, "``fe_env[5]``", "96.4, 1786.4", ""
+   west, 16, ``u_pad_fe_env_6``, ``sg13g2_IOPadIn``, "``fe_env[6]``", "96.4, 1887.4", ""
+   west, 17, ``u_pad_fe_env_7``, ``sg13g2_IOPadIn``, "``fe_env[7]``", "96.4, 1988.4", ""
+   west, 18, ``u_pad_vss_w0``, ``sg13g2_IOPadVss``, "``VSS``, core pair w0", "96.4, 2089.4", "TopMetal1 (300.4, 2089.4)"
+   south, 1, ``u_pad_fe_time_4``, ``sg13g2_IOPadIn``, "``fe_time[4]``", "372.4, 96.4", ""
+   south, 2, ``u_pad_fe_time_5``, ``sg13g2_IOPadIn``, "``fe_time[5]``", "473.4, 96.4", ""
+   south, 3, ``u_pad_fe_time_6``, ``sg13g2_IOPadIn``, "``fe_time[6]``", "574.4, 96.4", ""
+   south, 4, ``u_pad_fe_time_7``, ``sg13g2_IOPadIn``, "``fe_time[7]``", "675.4, 96.4", ""
+   south, 5, ``u_pad_vdd_s0``, ``sg13g2_IOPadVdd``, "``VDD``, core pair s0", "776.4, 96.4", "TopMetal2 (773.4, 280.4)"
+   south, 6, ``u_pad_fe_time_8``, ``sg13g2_IOPadIn``, "``fe_time[8]``", "877.4, 96.4", ""
+   south, 7, ``u_pad_fe_time_9``, ``sg13g2_IOPadIn``, "``fe_time[9]``", "978.4, 96.4", ""
+   south, 8, ``u_pad_vss_s0``, ``sg13g2_IOPadVss``, "``VSS``, core pair s0", "1079.4, 96.4", "TopMetal1 (1073.4, 300.4)"
+   south, 9, ``u_pad_fe_time_10``, ``sg13g2_IOPadIn``, "``fe_time[10]``", "1180.4, 96.4", ""
+   south, 10, ``u_pad_fe_time_11``, ``sg13g2_IOPadIn``, "``fe_time[11]``", "1281.4, 96.4", ""
+   south, 11, ``u_pad_iovdd_s``, ``sg13g2_IOPadIOVdd``, "``IOVDD``, I/O pair", "1382.4, 96.4", ""
+   south, 12, ``u_pad_clk``, ``sg13g2_IOPadIn``, "``clk``", "1483.4, 96.4", ""
+   south, 13, ``u_pad_iovss_s``, ``sg13g2_IOPadIOVss``, "``IOVSS``, I/O pair", "1584.4, 96.4", ""
+   south, 14, ``u_pad_rst_n``, ``sg13g2_IOPadIn``, "``rst_n``", "1685.4, 96.4", ""
+   south, 15, ``u_pad_vdd_s1``, ``sg13g2_IOPadVdd``, "``VDD``, core pair s1", "1786.4, 96.4", "TopMetal2 (1773.4, 280.4)"
+   south, 16, ``u_pad_test_mode``, ``sg13g2_IOPadIn``, "``test_mode``", "1887.4, 96.4", ""
+   south, 17, ``u_pad_scan_en``, ``sg13g2_IOPadIn``, "``scan_en``", "1988.4, 96.4", ""
+   south, 18, ``u_pad_vss_s1``, ``sg13g2_IOPadVss``, "``VSS``, core pair s1", "2089.4, 96.4", "TopMetal1 (2102.4, 300.4)"
+   east, 1, ``u_pad_vdd_e0``, ``sg13g2_IOPadVdd``, "``VDD``, core pair e0", "2371.4, 399.4", "TopMetal2 (2187.4, 402.4)"
+   east, 2, ``u_pad_rec_data_0``, ``sg13g2_IOPadOut16mA``, "``rec_data[0]``", "2371.4, 527.4", ""
+   east, 3, ``u_pad_rec_data_1``, ``sg13g2_IOPadOut16mA``, "``rec_data[1]``", "2371.4, 655.4", ""
+   east, 4, ``u_pad_rec_data_2``, ``sg13g2_IOPadOut16mA``, "``rec_data[2]``", "2371.4, 783.4", ""
+   east, 5, ``u_pad_iovdd_e``, ``sg13g2_IOPadIOVdd``, "``IOVDD``, I/O pair", "2371.4, 911.4", ""
+   east, 6, ``u_pad_rec_data_3``, ``sg13g2_IOPadOut16mA``, "``rec_data[3]``", "2371.4, 1039.4", ""
+   east, 7, ``u_pad_rec_data_4``, ``sg13g2_IOPadOut16mA``, "``rec_data[4]``", "2371.4, 1167.4", ""
+   east, 8, ``u_pad_rec_data_5``, ``sg13g2_IOPadOut16mA``, "``rec_data[5]``", "2371.4, 1295.4", ""
+   east, 9, ``u_pad_iovss_e``, ``sg13g2_IOPadIOVss``, "``IOVSS``, I/O pair", "2371.4, 1423.4", ""
+   east, 10, ``u_pad_rec_data_6``, ``sg13g2_IOPadOut16mA``, "``rec_data[6]``", "2371.4, 1551.4", ""
+   east, 11, ``u_pad_rec_data_7``, ``sg13g2_IOPadOut16mA``, "``rec_data[7]``", "2371.4, 1679.4", ""
+   east, 12, ``u_pad_rec_valid``, ``sg13g2_IOPadOut16mA``, "``rec_valid``", "2371.4, 1807.4", ""
+   east, 13, ``u_pad_rec_clk``, ``sg13g2_IOPadOut16mA``, "``rec_clk``", "2371.4, 1935.4", ""
+   east, 14, ``u_pad_vss_e0``, ``sg13g2_IOPadVss``, "``VSS``, core pair e0", "2371.4, 2063.4", "TopMetal1 (2167.4, 2063.4)"
+   north, 1, ``u_pad_vdd_n0``, ``sg13g2_IOPadVdd``, "``VDD``, core pair n0", "408.4, 2371.4", "TopMetal2 (408.4, 2187.4)"
+   north, 2, ``u_pad_gate_out``, ``sg13g2_IOPadOut16mA``, "``gate_out``", "545.4, 2371.4", ""
+   north, 3, ``u_pad_vss_n0``, ``sg13g2_IOPadVss``, "``VSS``, core pair n0", "682.4, 2371.4", "TopMetal1 (673.4, 2167.4)"
+   north, 4, ``u_pad_sts_done``, ``sg13g2_IOPadOut16mA``, "``sts_done``", "819.4, 2371.4", ""
+   north, 5, ``u_pad_iovdd_n``, ``sg13g2_IOPadIOVdd``, "``IOVDD``, I/O pair", "956.4, 2371.4", ""
+   north, 6, ``u_pad_sts_err``, ``sg13g2_IOPadOut16mA``, "``sts_err``", "1093.4, 2371.4", ""
+   north, 7, ``u_pad_vdd_n1``, ``sg13g2_IOPadVdd``, "``VDD``, core pair n1", "1230.4, 2371.4", "TopMetal2 (1223.4, 2187.4)"
+   north, 8, ``u_pad_spi_sck``, ``sg13g2_IOPadIn``, "``spi_sck``", "1367.4, 2371.4", ""
+   north, 9, ``u_pad_iovss_n``, ``sg13g2_IOPadIOVss``, "``IOVSS``, I/O pair", "1504.4, 2371.4", ""
+   north, 10, ``u_pad_spi_cs_n``, ``sg13g2_IOPadIn``, "``spi_cs_n``", "1641.4, 2371.4", ""
+   north, 11, ``u_pad_vss_n1``, ``sg13g2_IOPadVss``, "``VSS``, core pair n1", "1778.4, 2371.4", "TopMetal1 (1773.4, 2167.4)"
+   north, 12, ``u_pad_spi_mosi``, ``sg13g2_IOPadIn``, "``spi_mosi``", "1915.4, 2371.4", ""
+   north, 13, ``u_pad_spi_miso``, ``sg13g2_IOPadOut16mA``, "``spi_miso``", "2052.4, 2371.4", ""
+
+The core pairs stand two on the north side, two on the south, and one each on the east and west. Each side has one
+I/O pair.
+
+Board load and input edges
+==========================
+
+Every output is timed into 5 pF. That is above the 2.1 pF limit of the 16 mA pad's Liberty, but within its delay
+tables, so sign-off times the pads at 5 pF and does not judge their output slew. Every input, clocks included, is
+timed as driven by the kit's ``sg13g2_buf_4``. At the pins that gave transitions of 0.40 ns at the slow corner,
+0.26 ns at the typical corner and 0.16 ns at the fast corner in run 004. A board with more load or slower edges must
+be timed again with the views.
+
+Clocks and resets
+=================
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 14 22 64
 
    * - clock
      - source
      - requirement
    * - ``clk``
      - board oscillator, 120 MHz
-     - Duty cycle between 45% and 55%, because the record port launches its data on the falling edge. Must run
-       whenever the chip is out of reset.
+     - Timed with a 50% duty cycle and 0.25 ns of setup uncertainty. The record port launches on the falling edge,
+       so any duty-cycle error comes out of its margin. Must run whenever ``rst_n`` is high.
    * - ``fe_clk``
-     - RF front end, 100 MHz, sent with its data
-     - Any phase against ``clk``. The front end launches ``fe_*`` on its rising edge.
+     - RF front end, 100 MHz
+     - Any phase against ``clk``. The front end launches ``fe_*`` on its rising edge. Their capture has the smallest
+       setup margin of func mode (0.19 ns at the slow corner in run 004), so the ``fe_clk`` and ``fe_*`` traces must
+       be matched.
    * - ``spi_sck``
-     - host controller
-     - Idle low while ``spi_cs_n`` is high. Any rate up to the interface's maximum.
+     - SPI host, 25 MHz at most
+     - Idle low while ``spi_cs_n`` is high.
    * - ``rec_clk``
      - output, ``clk`` / 2
      - Forwarded with ``rec_data`` and ``rec_valid`` to the record receiver.
 
-The board must drive every input with a transition (10% to 90%) of 1 ns or less at the pad, and keep the ``fe_clk``
-and ``fe_*`` traces matched, since the front-end hold at the pins is close to zero.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
 
-Reset sequence
-==============
+   * - reset
+     - minimum
+     - note
+   * - ``rst_n`` low
+     - 50 ns
+     - two edges of ``clk`` and of ``fe_clk``, with margin for the pad and the reset tree
+   * - ``spi_cs_n`` high between frames
+     - 40 ns
+     - a frame cut short has no effect
+   * - soft reset (``CTRL.soft_reset``)
+     - 8 ``clk`` cycles
+     - always met, since two ``CTRL`` writes are at least 48 ``spi_sck`` periods apart
 
-1. Bring up both supplies with ``rst_n`` low and ``test_mode`` and ``scan_en`` low.
-2. Start ``clk`` and ``fe_clk``, and keep ``rst_n`` low for at least the minimum given in the plan's Resets section.
+The reset behaviour of each domain is described in the plan ("Rupert-PFP plan", section Resets). In normal use:
+
+1. Bring up both supplies with ``rst_n``, ``test_mode`` and ``scan_en`` low.
+2. Start ``clk`` and ``fe_clk`` and hold ``rst_n`` low for at least 50 ns.
 3. Release ``rst_n``. The SPI port accepts a frame at once.
 4. Write ``THRESH``, ``SHAPE`` and ``RUN_PULSES``, then write 0x5 to ``CTRL`` to enable the record port and start a
    run.
 5. Poll ``STATUS`` (or count ``sts_done``) until ``run_done`` is set, then read the banks.
 
-To recover the measurement datapath without touching the configuration, write ``CTRL`` with ``soft_reset`` = 1, then
-write it again with ``soft_reset`` = 0. Because each ``CTRL`` write also sets ``rec_enable``, both writes must carry the
-wanted ``rec_enable`` bit.
-
-Mode pins
-=========
-
-``test_mode`` and ``scan_en`` select the mode (func 0 and 0, shift 1 and 1, bist 1 and 0). In normal use both are tied
-low. They must not change while ``rst_n`` is high. In test mode ``spi_cs_n`` has no effect and ``rec_valid`` stays 0.
-While shifting, ``fe_env`` carries scan data in and ``rec_data`` carries it out.
-
-For the memory BIST, hold ``test_mode`` = 1 and ``scan_en`` = 0, run ``clk`` at full speed, release ``rst_n`` and wait
-for ``sts_done`` to rise (the plan gives the BIST's length). ``sts_err`` then gives the result. It may rise earlier, at
-the first mismatch, and stays high. ``rec_data`` shows the idle record port in bist mode.
+To recover the measurement datapath without touching the configuration, write ``CTRL`` with ``soft_reset`` = 1 and
+then with ``soft_reset`` = 0. Every ``CTRL`` write also sets ``rec_enable``, so both writes must carry the wanted
+``rec_enable`` bit.
 
 Record receiver
 ===============
 
-The receiver samples ``rec_data`` and ``rec_valid`` on the rising edge of ``rec_clk``. The chip changes them a quarter
-of a ``rec_clk`` period after that edge, so at the pins they stay stable from the setup time given in the interface
-notes before the edge until after it. Route ``rec_clk``, ``rec_valid`` and ``rec_data`` as one matched group, and
-budget the receiver's own setup, hold and any trace skew inside that window.
+The receiver samples ``rec_data`` and ``rec_valid`` on the rising edge of ``rec_clk``. At the pins they are valid
+7.5 ns before that edge and held 0 ns after it ("Rupert-PFP interface", section Port timing). In run 004 sign-off met
+both with margin, at least 2.73 ns for setup at the slow corner and 1.67 ns for hold at the fast corner. The
+receiver's own setup and hold and the skew between the traces must fit in those margins, so ``rec_clk``, ``rec_valid``
+and ``rec_data`` should be routed as one matched group.
 
-A record starts with the first byte that has ``rec_valid`` high and takes eight consecutive bytes, most significant
-first. Gaps with ``rec_valid`` low may fall between records. A group of fewer than eight bytes (only after a soft
-reset) must be discarded. The start field wraps every 2^20 samples (10.5 ms), so a receiver that needs absolute
-times keeps its own count of wraps.
+A record is eight consecutive bytes with ``rec_valid`` high, most significant first. Gaps with ``rec_valid`` low may
+fall between records. A group of fewer than eight bytes is left by a reset during a record and must be discarded. The
+start field wraps every 2^20 samples (10.49 ms), so a receiver that needs absolute times keeps its own count of wraps.
 
 SPI host
 ========
 
-The host drives SPI mode 0. It launches ``spi_mosi`` after each falling ``spi_sck`` edge and samples ``spi_miso`` on
-the rising edge. The chip launches each ``spi_miso`` bit on the same rising edge on which the host takes the previous
-one. The host's hold requirement at its pin must therefore not exceed the 0 ns of the interface's timing table, and
-the chip's output path delay adds to that margin. A read frame carries one dummy byte between header and data, and the
-host needs no extra wait at any clock rate. ``spi_cs_n`` must rise between frames for the time given in the interface
-notes.
+The host drives SPI mode 0 at up to 25 MHz. The timing takes ``spi_mosi`` and ``spi_cs_n`` as launched up to 45% of
+the period after a rising ``spi_sck`` edge, and in run 004 the slowest of their paths had 16.6 ns to spare at the slow
+corner. A host that launches on the falling edge therefore has up to 14.6 ns for its own delay at 25 MHz.
+
+The chip launches each ``spi_miso`` bit on the rising edge on which the host takes the one before, so the host's setup
+may use 45% of the period and its hold must not exceed 0 ns. In func mode the sign-off of run 004 met that budget with
+at least 2.73 ns for setup (slow corner) and 1.67 ns for hold (fast corner). A read frame carries one dummy byte
+between header and data, and needs no extra wait at any ``spi_sck`` rate.
+
+Test modes
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 16 44
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - tester budget at the pins
+   * - func
+     - 0
+     - 0
+     - 120 MHz
+     - none, the board's
+   * - shift
+     - 1
+     - 1
+     - 20 MHz (50 ns)
+     - 20% of the period each way on every port
+   * - bist
+     - 1
+     - 0
+     - 120 MHz
+     - 20% of the period on the inputs and ``spi_miso``. The record, gate and status outputs keep their func budgets
+
+The tester budget lets each input change up to 20% of the period after a rising ``clk`` edge, and each output be
+strobed in the last 20% of the period before the next one. In test mode a clock mux puts the ``fe_clk`` and
+``spi_sck`` domains on ``clk``, so the tester holds ``fe_clk`` and ``spi_sck`` low, and ``spi_cs_n`` has no effect.
+``rec_valid`` stays 0. The mode pins are held for the whole of a mode. Outputs after a return to func mode without
+``rst_n`` were not verified, so the chip must be reset before it is used again.
+
+Scan shift
+----------
+
+There are eight chains, with ``fe_env[k]`` as the input and ``rec_data[k]`` as the output of chain ``k``. Chains 0 to
+6 hold 612 flops and chain 7 holds 611, as the scan-shift check found on the final netlist of run 004.
+
+1. Hold ``rst_n`` high and set ``test_mode`` = 1 and ``scan_en`` = 1.
+2. Drive ``clk`` at 50 ns. Change ``fe_env`` within 10 ns after each rising edge, and strobe ``rec_data`` in the
+   10 ns before the next one.
+3. The first bit shifted in appears on ``rec_data`` after 612 rising edges (611 for chain 7).
+
+In test mode every reset synchronizer except the BIST's own is bypassed, so ``rst_n`` low clears the chains at once.
+
+Memory BIST
+-----------
+
+The BIST runs March C- and a power-of-two address pass on each port of the eight SRAMs, in two groups of ports.
+
+1. Set ``test_mode`` = 1 and ``scan_en`` = 0, drive ``clk`` at 120 MHz and hold ``rst_n`` low for at least 50 ns.
+2. Release ``rst_n`` at any phase of ``clk``. The BIST leaves reset through its own synchronizer.
+3. ``sts_done`` is high 10,288 ``clk`` cycles after the release, 85.7 us at 120 MHz.
+4. Read ``sts_err`` once ``sts_done`` is high, 0 for a pass. It may rise earlier, at the first mismatch, and stays
+   high.
+
+The cycle count comes from the testbench on the final netlist of run 004, with ``rst_n`` released at 0.4, 2.3, 4.6 and
+7.1 ns after the rising ``clk`` edge, and it is the same at every phase. On that netlist the BIST passed at all four
+phases, and it raised ``sts_err`` for a stuck bit planted in ``u_edge0``, ``u_ring`` and ``u_bank_res_sq`` in turn.
 
 Hand-off views
 ==============
 
 ``make views`` builds the views from the final layout into ``build/pfp_chip/views/`` and reads each of them back
-before it finishes. They are build outputs and are not kept in the repository. Each corner has its own Liberty and
-SPEF file (``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``), and each mode its own SDC file
-(``func``, ``shift`` and ``bist``).
+before it finishes. ``make handover`` lists them with their sizes and SHA-256 digests, together with the final GDS
+and netlist, and collects the drop, current-density and BIST figures quoted here. The views are build outputs and are
+not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -147,51 +300,70 @@ SPEF file (``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``), and 
 
    * - view
      - file
-     - content
+     - content and what it leaves out
    * - GDS
      - ``pfp_chip.gds``
-     - copy of the merged layout of the GDS stage
+     - copy of the merged, filled and sealed layout of the GDS stage, the one that sign-off checked
    * - LEF
      - ``pfp_chip.lef``
-     - abstract of the die, with the 43 signal pins and the ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` pins on
-       the TopMetal2 bond pads, and every layer in use blocked over the die
+     - abstract of the die, with the 43 signal pins and the ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` pins on the
+       TopMetal2 bond pads. Every layer in use is blocked over the whole die
    * - netlist
      - ``pfp_chip.v``
-     - final Verilog netlist after scan and routing, without supply pins, bond pads, pad fillers and corner cells
+     - final Verilog netlist after scan and routing. It leaves out the supply pins, bond pads, pad fillers and
+       corner cells, which are only drawn
    * - Liberty
      - ``pfp_chip_<corner>.lib``
-     - timing model of the functional mode at one corner
+     - timing model of func mode at one corner, with arcs from the pins and no board driver
    * - SPEF
      - ``pfp_chip_<corner>.spef``
-     - extracted parasitics at one corner
+     - parasitics at one corner
    * - SDC
      - ``pfp_chip_<mode>.sdc``
-     - constraints of one mode, as the timer holds them after the clock tree
+     - constraints of one mode as the timer holds them after the clock tree, every clock propagated
 
-Parasitics are extracted once from the routed database with the nominal rules of the kit's flow
-(``IHP_rcx_patterns.rules``), which are the same as sign-off's. The slow and fast corners multiply every capacitance
-by 1.12 and 0.88 and keep the nominal resistance, as sign-off does. The bond pads are not in the netlist, so their pins
-become inner nodes of the port nets, and their metal still loads the pads.
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and the modes func, shift and bist.
 
-The timing models are written in one layout session for each corner. With several corners loaded, the fast model
-would take the slow clock-to-output times. The models use the functional constraints with propagated clocks, but
-without the board driver of ``constraints/common.sdc``, so their arcs start at the pins and the user adds the driver
-of their own board. Note that the model writer leaves out exceptions given with ``-through`` or ``-to`` (the record
-port's multicycle path and the test-path false paths of the functional mode), so such paths are tighter in the model
-than on the chip. The SRAMs have no fast view at -40 C, and the fast model uses their -55 C view.
+Parasitics are extracted once from the routed database with the kit's nominal rules, as in sign-off. The slow and
+fast corners scale every capacitance by 1.12 and 0.88 and keep the nominal resistance, as sign-off does. The bond
+pads are not in the netlist, so their pins become inner nodes of the port nets, and their metal still loads the pads.
 
-The SDC files are written by the timer after it has read the mode's constraint files, with every clock propagated.
+Each timing model is written in a layout session of its own corner, because with several corners loaded the fast
+model would take the slow clock-to-output times. The user adds the board driver of their own board. The model writer
+leaves out exceptions given with ``-through`` or ``-to``, which are the record port's multicycle path and the
+test-path false paths of func mode. Such paths are therefore tighter in the model than on the chip. The SRAMs have no
+fast view at -40 C, so the fast model uses their -55 C view.
 
 The read-back checks stop ``make views`` on any failure, or on any warning while a view is read:
 
 * The netlist links against the kit's slow Liberty, with no cell left as a black box.
 * Each model has exactly the netlist's ports and directions, its own corner's voltage and temperature, and a clock to
   ``gate_out`` time that falls from slow to typical to fast.
-* Each SPEF reads onto the netlist and annotates every driven net, and its first net carries the typical
-  capacitance times the corner's factor.
+* Each SPEF reads onto the netlist and annotates every driven net, and its first net carries the typical capacitance
+  times the corner's factor.
 * Each SDC reads onto the netlist, with the mode's clocks, all propagated.
-* The LEF reads in OpenROAD after the technology LEF, and holds a block whose pins match the netlist's ports, with
-  shapes inside the outline and blockages.
+* The LEF reads after the technology LEF and holds a block whose pins match the netlist's ports, with shapes inside
+  the outline, and blockages.
 
-To try the views before routing is done, ``VIEW_DB`` names another database and ``VIEW_PARASITICS`` (``placement``
-or ``global_route``) replaces extraction by wire estimates. Such views are only for trying the scripts.
+To try the views before routing is done, ``VIEW_DB`` names another database and ``VIEW_PARASITICS`` (``placement`` or
+``global_route``) replaces extraction by wire estimates. Such views are only for trying the scripts.
+
+Known weaknesses
+================
+
+* The mean residual of a bin, ``res_sum`` divided by the edge count, is pulled towards 0 by tagged pulses with one
+  edge. Such a pulse has no fit, so it adds no residual, but its edge still enters the bin's count. A bin that holds
+  one edge of an eight-edge pulse at +0.10 of a period reads +0.05 once a one-edge pulse puts its edge in the same
+  bin. The host cannot correct this from the records, because a pulse with one edge and a pulse with none both give a
+  period of 0 ("Rupert-PFP interface", section Bank words).
+* ``spi_miso`` misses its bist-mode tester budget by 0.049 ns at the slow corner (run 004), the one item that sign-off
+  lists as open. The BIST result is read on ``sts_done`` and ``sts_err`` alone, so a tester program can leave
+  ``spi_miso`` unstrobed in bist mode. If it strobes the pin, the strobe must come at least 0.05 ns later than the 20%
+  budget.
+* The current-density check reads no current at the pad pins themselves, because the analysis feeds each rail on its
+  pad strap. The strap next to the feed of ``u_pad_vss_s0`` carries the highest TopMetal1 current, at 0.072 of the
+  allowed.
+* Output slew at the pads is not judged, since the 5 pF load lies beyond the pad's Liberty limit.
+* No scan test patterns are delivered. The chains were verified by shifting alone.
+* Pulses longer than 65,536 samples (655 us) and periods that saturate the record field were not simulated on the
+  chip. Only the model's own tests cover them.
