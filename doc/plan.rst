@@ -83,6 +83,42 @@ The crossings use three schemes:
 Crossing paths are bounded to one ``clk`` period (8.333 ns) of data-path delay. The FIFO never overflows, because
 ``clk`` reads at most one sample a cycle and 120 MHz is above the 100 MHz sample rate.
 
+Clock tree
+----------
+
+The ``clk`` tree is built by the layout's tree builder from the ``clk`` pad, with ``sg13g2_buf_4``, ``buf_8`` and
+``buf_16``, leaf clusters of up to 8 sinks (the Liberty fanout limit) within 100 um, and a skew aim of 0.15 ns. The
+smallest buffer is left out because a ``buf_2`` level costs 0.15 to 0.2 ns, and clusters of 60 um left most leaves
+short of 8 sinks. Both added levels: the tree of run 004 had up to 15, that of run 005 has 11. In run 005 a register
+is reached through a ``buf_16`` root and nine levels in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - levels from the pad
+     - cells
+   * - 1 to 4
+     - root and trunk, ``buf_16``, with a few ``buf_8``
+   * - 5 to 8
+     - branches, ``buf_8`` and ``buf_16``, and the test clock muxes of ``fe_clk`` and ``spi_sck`` at level 5
+   * - 9
+     - 655 leaf buffers, 639 of them ``buf_4``, 483 with 8 sinks
+
+Run 005's mean arrival at the ``clk`` registers, from the sign-off command's extracted timing, is 2.24 ns at the
+slow corner, 1.46 ns at the typical and 1.00 ns at the fast one (run 004: 2.53, 1.64 and 1.13 ns). The worst clock
+pin slew, which sign-off judges at the typical corner, is 56 ps.
+
+Four groups of clock pins are taken off the tree and hung back on it at set arrivals by the tree stage:
+
+* Each SRAM's clock pins, 0.7 ns ahead of the registers around the macro, for the SRAM's input hold.
+* The record port's divider flop and its two groups of falling-edge data flops, at the mean arrival, so that
+  ``rec_clk`` frames the data at every corner.
+* The ``spi_miso`` flop, from the net of the ``spi_sck`` tree whose bist-mode arrival leads the mean by about
+  0.25 ns. In bist mode its tester budget of 1.667 ns and the pad's 3.6 ns need the flop clocked no later than the
+  mean, and port skew needs it no more than 0.5 ns earlier. In run 005 it leads by 0.23 ns at the slow corner.
+* The ``fe_clk`` and ``spi_sck`` trees, behind their test clock muxes, are built as trees of their own, and the
+  muxes' ``clk`` inputs are balanced by the tree builder against the rest of the ``clk`` tree.
+
 Resets
 ======
 
@@ -535,22 +571,23 @@ Floorplan
 Core and die
 ------------
 
-The core is square and sized for 56% utilization of macros plus standard cells. The floorplan script derives it from
-the synthesized netlist, and for run 001 the figures are:
+The core is square and sized for 56% utilization of macros plus standard cells. Up to the RTL freeze the floorplan
+script derived it from the synthesized netlist. Since the freeze it keeps the frozen outline, and stops when a netlist
+no longer fits it. The frozen figures come from the netlist of run 003:
 
 * Macros: 2 x (416.64 x 191.34) + 5 x (685.49 x 219.77) + 784.48 x 191.34 um = 1.063 mm2.
-* Standard cells: 0.509 mm2 as synthesized, plus 0.071 mm2 for the scan flops that replace the plain ones, plus 18%
-  for the clock tree and repair, 0.685 mm2 in all.
-* Core side for 56%: sqrt(1.748 mm2 / 0.56) = 1,766.6 um. The macro rows alone need 1,680 um (the widest row plus
+* Standard cells: 0.509 mm2 as synthesized, plus the scan flops that replace the plain ones, plus 10% for the clock
+  tree and repair (measured in run 002), 0.637 mm2 in all.
+* Core side for 56%: sqrt(1.700 mm2 / 0.56) = 1,742.1 um. The macro rows alone need 1,680 um (the widest row plus
   two columns of at least 100 um), so utilization sets the side.
-* Rounded up to whole rows (3.78 um) and sites (0.48 um), the core is 1,769.28 um wide and 1,769.04 um high.
+* Rounded up to whole rows (3.78 um) and sites (0.48 um), the core is 1,742.40 um wide and 1,742.58 um high.
 
 From the die edge inward, the pad ring takes the seal ring (36.4 um), 25 um from the seal ring to the bond pads, the
 70 um bond pads on the pads' outer edge, the 180 um pads and 40 um for the supply ring. That is 351.4 um, rounded up
-to 362.88 um so that the core corner falls on both the track grid and the row grid. The die is 1,769.28 + 2 x 362.88
-= 2,495.04 um square.
+to 362.88 um so that the core corner falls on both the track grid and the row grid. The die is 1,742.58 + 2 x 362.88
+= 2,468.34 um square, 6.093 mm2, inside the specification's outline of 6.12 mm2 (a 2,473 um square).
 
-Each side has 1,872 um between the 180 um corner cells, room for 23 pads of 80 um. The fullest sides (west and
+Each side has 1,845 um between the 180 um corner cells, room for 23 pads of 80 um. The fullest sides (west and
 south, with the front-end bus, the clock, reset and test pins and their supply pads) need 18, so the core sets the die
 and the pads do not. Placed in run 001, the core is 53.6% full, or 56.6% with the allowance for the tree and repair.
 
@@ -681,6 +718,24 @@ There are 63 pads: 43 signals, six core supply pairs (two north, two south, one 
 pairs (one per side). The front-end bus is on the west edge and wraps onto the south, the record port is on the
 east, SPI and status are on the north, and clock, reset and test pins are on the south. The pin order, with supply
 pads spread between signal pads, is written in the floorplan script. The pad list is in the interface notes.
+
+Every output pad is a 16 mA pad into the board's 5 pF, about 3.6 ns at the slow corner, and its ``c2p`` input
+loads its driver with 37 fF. The cell that drives ``c2p`` therefore stands at the free site nearest to the pin, over
+a net of its own that repair leaves alone:
+
+* A flop that drives a pad (``gate_out``, ``sts_done``, ``sts_err``, ``spi_miso``) is moved there at its strongest
+  size, ``sg13g2_sdfrbpq_2``. A buffer beside it takes any other loads of its output and the scan chain.
+* Logic that drives a pad (the record port's output muxes of ``rec_data`` and ``rec_valid``) gets a
+  ``sg13g2_buf_4`` of its own at the pad. The record flops stay together near the port, since they share two
+  hand-scheduled clock inverters (Clock tree).
+* ``rec_clk`` keeps the forward buffer that the clock tree stage gives its divider.
+* The ``spi_miso`` flop takes the ``spi_sck`` test mux along, and a placement region holds the rest of the SPI
+  target to a 300 um square at the north-east corner of the core, behind the SPI pads. The ``spi_sck`` tree below
+  the mux then stays short, and the flop can be clocked from it at a set lead (Clock tree).
+
+The record pads and ``spi_miso`` sit below free core rows, so their cells stand 60 to 70 um from ``c2p``. The
+status and gate pads lie above the north macro row, and their flops stand below it, 300 um away. Each strip of a
+crossing column's blockage stops 10 um short of the core edge to leave room for them.
 
 Power grid
 ==========
