@@ -40,7 +40,7 @@ expect_fail = if $(1); then echo "BAD INPUT PASSED: $(2)"; exit 1; else echo "fa
 
 checks: check-current-density check-tm2-spacing check-clock-slew check-scan-shift check-reset-x check-bist
 checks-bad: check-current-density-bad check-tm2-spacing-bad check-clock-slew-bad check-scan-shift-bad \
-    check-reset-x-bad check-bist-bad
+    check-reset-x-bad check-bist-bad check-antenna-strict-bad
 
 # CURRENT DENSITY
 check-current-density:
@@ -174,3 +174,7 @@ check-bist:
 # The pass run with a stuck bit in the ring
 check-bist-bad:
 	@$(call expect_fail,$(call bist_run,+test=bist +fault=u_ring,bad_ring),BIST pass run with a stuck bit)
+
+# STRICT ANTENNA
+# Over half an hour on the whole chip, so it runs on its own after the sign-off, not in checks.
+include checks/antenna.mk
