@@ -22,12 +22,14 @@ FRONT_PITCH = 5.7
 # METALS
 # Patterns are tried from the densest down, and later ones fill the gaps that earlier ones
 # leave, as long as the layer's global density stays under the target. A pattern is a box size
-# and its pitch. Fill stands 0.45 um from drawn metal (MFil.c asks 0.42) and at least 0.6 um
-# from other fill (MFil.b asks 0.42). TopMetal fill is 5 to 10 um wide and keeps 3.2 um from
+# and its pitch. Fill squares are at most 4.8 um wide (MFil.a2 allows 5), stand 0.45 um from
+# drawn metal (MFil.c asks 0.42) and at least 0.6 um from other fill (MFil.b asks 0.6). The
+# widest pattern comes first: with 4.0 um squares the channels' Metal2 came to 34.9% in run 005,
+# under the kit's global minimum of 35%. TopMetal fill is 5 to 10 um wide and keeps 3.2 um from
 # anything (TM1Fil and TM2Fil ask 3).
 METALS = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
 TOP_METALS = [("TopMetal1", 126), ("TopMetal2", 134)]
-METAL_PATTERNS = [(4.0, 5.2), (3.0, 4.2), (3.0, 6.0), (2.0, 2.8), (2.0, 4.0), (1.5, 2.1), (1.0, 1.6)]
+METAL_PATTERNS = [(4.8, 5.4), (4.0, 5.2), (3.0, 4.2), (3.0, 6.0), (2.0, 2.8), (2.0, 4.0), (1.5, 2.1), (1.0, 1.6)]
 METAL_SPACE = 0.45
 TOP_PATTERNS = [(9.0, 12.2), (7.0, 10.2), (5.0, 8.2), (5.0, 12.0)]
 TOP_SPACE = 3.2
