@@ -80,6 +80,7 @@ check-current-density-bad:
 
 # TOPMETAL2 SPACING
 check-tm2-spacing:
+	@mkdir -p $(CHECKS)
 	$(KLAYOUT_PYTHON) checks/tm2_spacing.py $(FINAL_GDS) --top $(TOP) --report $(CHECKS)/tm2_spacing.txt
 
 check-tm2-spacing-bad:
