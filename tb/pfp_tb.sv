@@ -2047,8 +2047,12 @@ module pfp_tb;
   task automatic test_bist(input bit planted);
     real phases [0:3];
     int  cut_cycles [0:3];
-    phases     = '{0.4, 2.3, 4.6, 7.1};
-    cut_cycles = '{0, 5, 2000, 5133};
+    int  stop_cycles [0:3];
+    real stop_phases [0:3];
+    phases      = '{0.4, 2.3, 4.6, 7.1};
+    cut_cycles  = '{0, 5, 2000, 5133};
+    stop_cycles = '{4, 1777, 5133, 7001};
+    stop_phases = '{1.3, 6.2, 3.7, 0.9};
     receiver_on = 1'b0;
     gate_check_stop();
 
@@ -2081,6 +2085,26 @@ module pfp_tb;
     end
     if (sts_done !== 1'b1)
       fail("BIST entered in mid-pulse never finished");
+
+    // RST_N IN MID-BIST
+    // rst_n falls between two clk edges in the start-up, in March C- of each group and in the
+    // power-of-two pass of the first. The SRAM models check that every BIST port stops at
+    // once, with no operation on the next edge, and the run after the last release must pass.
+    foreach (stop_cycles[s]) begin
+      rst_n = 1'b0;
+      wait_clk(6);
+      @(posedge clk);
+      #(phases[s]);
+      rst_n = 1'b1;
+      wait_clk(stop_cycles[s]);
+      #(stop_phases[s]);
+      if (sts_done !== 1'b0)
+        fail($sformatf("BIST done %0d cycles after the release", stop_cycles[s]));
+      rst_n = 1'b0;
+      #(1.0);
+      if (sts_done !== 1'b0 || sts_err !== 1'b0)
+        fail($sformatf("BIST: sts_done %b sts_err %b 1 ns after rst_n fell", sts_done, sts_err));
+    end
 
     scan_en = 1'b0;
     for (int p = 0; p < (planted ? 1 : 4); p++) begin

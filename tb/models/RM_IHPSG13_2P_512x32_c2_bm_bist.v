@@ -136,29 +136,144 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   assign A_DOUT = a_dout_q;
   assign B_DOUT = b_dout_q;
 
+  // BIST SEQUENCE
+  // Each BIST run applies March C- with all-zero and all-one words and then the power-of-two
+  // address pass to every port, one operation a cycle in the plan's order. A port's count
+  // starts again whenever its BIST_EN is low on a clock edge, so a run cut short by a mode
+  // change or by rst_n is judged as far as it went.
+  localparam int               BIST_OPS  = 10 * 512 + 15;
+  localparam logic [WIDTH-1:0] ALTERNATE = {(WIDTH / 2){2'b01}};   // X of the power-of-two pass
+
+  // {write, address, word} of operation `index`
+  function automatic [WIDTH+9:0] bist_step(input int index);
+    int element;
+    int offset;
+    int step;
+    bist_step = '0;
+    if (index < 512) begin
+      bist_step = {1'b1, 9'(index), {WIDTH{1'b0}}};
+    end else if (index < 4608) begin
+      element = (index - 512) / 1024 + 1;
+      offset  = (index - 512) % 1024;
+      bist_step[WIDTH+9]       = offset % 2 == 1;
+      bist_step[WIDTH+8:WIDTH] = 9'((element <= 2) ? offset / 2 : 511 - offset / 2);
+      bist_step[WIDTH-1:0]     = {WIDTH{element % 2 == 1}};
+    end else if (index < 5120) begin
+      bist_step = {1'b0, 9'(index - 4608), {WIDTH{1'b0}}};
+    end else begin
+      step = index - 5120;
+      case (step)
+        0, 4:     bist_step = {1'b1, 9'd0, ALTERNATE};
+        1, 3, 14: bist_step = {1'b0, 9'd0, {WIDTH{1'b0}}};
+        2:        bist_step = {1'b1, 9'd0, ~ALTERNATE};
+        default:  bist_step = {1'b1, 9'(1 << (step - 5)), ~ALTERNATE};
+      endcase
+    end
+  endfunction
+
+  function automatic string bist_text(input bit write, input [8:0] address, input [WIDTH-1:0] word);
+    if (write)
+      return $sformatf("a write of 0x%0h at %0d", word, address);
+    return $sformatf("a read at %0d", address);
+  endfunction
+
+  int a_bist_index;
+  bit a_bist_wrong;                       // first wrong operation reported, rest of the run skipped
+
+  initial begin
+    a_bist_index = 0;
+    a_bist_wrong = 1'b0;
+  end
+
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN !== 1'b1) begin
+      a_bist_index <= 0;
+      a_bist_wrong <= 1'b0;
+    end else if (A_BIST_MEN === 1'b1 && !a_bist_wrong) begin
+      logic [WIDTH+9:0] expected;
+      expected = bist_step(a_bist_index);
+      if (a_bist_index >= BIST_OPS) begin
+        $error("%m: port A takes BIST operation %0d, beyond the %0d of a run", a_bist_index + 1, BIST_OPS);
+        a_bist_wrong <= 1'b1;
+      end else if (A_BIST_WEN !== expected[WIDTH+9] || A_BIST_REN !== !expected[WIDTH+9] ||
+                   A_BIST_ADDR !== expected[WIDTH+8:WIDTH] ||
+                   (expected[WIDTH+9] && A_BIST_DIN !== expected[WIDTH-1:0])) begin
+        $error("%m: BIST operation %0d of port A has WEN %b, REN %b, address %0d, DIN 0x%0h, expected %s",
+               a_bist_index, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN,
+               bist_text(expected[WIDTH+9], expected[WIDTH+8:WIDTH], expected[WIDTH-1:0]));
+        a_bist_wrong <= 1'b1;
+      end
+      a_bist_index <= a_bist_index + 1;
+    end
+  end
+
+  int b_bist_index;
+  bit b_bist_wrong;                       // first wrong operation reported, rest of the run skipped
+
+  initial begin
+    b_bist_index = 0;
+    b_bist_wrong = 1'b0;
+  end
+
+  always @(posedge B_BIST_CLK) begin
+    if (B_BIST_EN !== 1'b1) begin
+      b_bist_index <= 0;
+      b_bist_wrong <= 1'b0;
+    end else if (B_BIST_MEN === 1'b1 && !b_bist_wrong) begin
+      logic [WIDTH+9:0] expected;
+      expected = bist_step(b_bist_index);
+      if (b_bist_index >= BIST_OPS) begin
+        $error("%m: port B takes BIST operation %0d, beyond the %0d of a run", b_bist_index + 1, BIST_OPS);
+        b_bist_wrong <= 1'b1;
+      end else if (B_BIST_WEN !== expected[WIDTH+9] || B_BIST_REN !== !expected[WIDTH+9] ||
+                   B_BIST_ADDR !== expected[WIDTH+8:WIDTH] ||
+                   (expected[WIDTH+9] && B_BIST_DIN !== expected[WIDTH-1:0])) begin
+        $error("%m: BIST operation %0d of port B has WEN %b, REN %b, address %0d, DIN 0x%0h, expected %s",
+               b_bist_index, B_BIST_WEN, B_BIST_REN, B_BIST_ADDR, B_BIST_DIN,
+               bist_text(expected[WIDTH+9], expected[WIDTH+8:WIDTH], expected[WIDTH-1:0]));
+        b_bist_wrong <= 1'b1;
+      end
+      b_bist_index <= b_bist_index + 1;
+    end
+  end
+
   // PORT A BIST HAND-OVER
   // A_MEN and A_BIST_MEN must be low on the clock edge before and the edge
   // after each A_BIST_EN change. The check arms once A_BIST_EN has been low
   // for eight edges, so a netlist that starts from random states is judged
   // only after its reset has acted.
+  // rst_n is the exception. It stops the BIST at once, so A_BIST_EN and
+  // A_BIST_MEN fall together between two edges and no operation follows.
+  // A fall on an edge after an operation means the macro took one more.
   reg       a_handover_armed;
   reg [3:0] a_handover_quiet;
   reg       a_bist_en_last;
   reg       a_men_last;
+  real      a_edge_at;
+  real      a_bist_en_fell_at;
 
   initial begin
-    a_handover_armed = 1'b0;
-    a_handover_quiet = 4'd0;
+    a_handover_armed  = 1'b0;
+    a_handover_quiet  = 4'd0;
+    a_edge_at         = 0.0;
+    a_bist_en_fell_at = 0.0;
   end
+
+  always @(negedge A_BIST_EN) a_bist_en_fell_at = $realtime;
 
   always @(posedge A_CLK) begin
     if ($isunknown({A_BIST_EN, A_MEN, A_BIST_MEN})) begin
       a_handover_armed <= 1'b0;
       a_handover_quiet <= 4'd0;
     end else begin
-      if (a_handover_armed && A_BIST_EN != a_bist_en_last && (a_men_last || A_MEN || A_BIST_MEN))
-        $error("%m: A_MEN or A_BIST_MEN high next to an A_BIST_EN change (MEN or BIST_MEN before %b, MEN %b, BIST_MEN %b after)",
-               a_men_last, A_MEN, A_BIST_MEN);
+      if (a_handover_armed && A_BIST_EN != a_bist_en_last && (a_men_last || A_MEN || A_BIST_MEN)) begin
+        if (A_BIST_EN || A_MEN || A_BIST_MEN)
+          $error("%m: A_MEN or A_BIST_MEN high next to an A_BIST_EN change (MEN or BIST_MEN before %b, MEN %b, BIST_MEN %b after)",
+                 a_men_last, A_MEN, A_BIST_MEN);
+        else if (a_bist_en_fell_at <= a_edge_at)
+          $error("%m: A_BIST_EN fell on the clock edge at %0.3f ns, after an operation on the edge before, so the BIST did not stop at once",
+                 a_bist_en_fell_at);
+      end
       if (A_BIST_EN)
         a_handover_quiet <= 4'd0;
       else if (a_handover_quiet != 4'd8)
@@ -168,6 +283,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end
     a_bist_en_last <= A_BIST_EN;
     a_men_last     <= A_MEN | A_BIST_MEN;
+    a_edge_at = $realtime;
   end
 
   // PORT B BIST HAND-OVER
@@ -175,24 +291,38 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   // after each B_BIST_EN change. The check arms once B_BIST_EN has been low
   // for eight edges, so a netlist that starts from random states is judged
   // only after its reset has acted.
+  // rst_n is the exception. It stops the BIST at once, so B_BIST_EN and
+  // B_BIST_MEN fall together between two edges and no operation follows.
+  // A fall on an edge after an operation means the macro took one more.
   reg       b_handover_armed;
   reg [3:0] b_handover_quiet;
   reg       b_bist_en_last;
   reg       b_men_last;
+  real      b_edge_at;
+  real      b_bist_en_fell_at;
 
   initial begin
-    b_handover_armed = 1'b0;
-    b_handover_quiet = 4'd0;
+    b_handover_armed  = 1'b0;
+    b_handover_quiet  = 4'd0;
+    b_edge_at         = 0.0;
+    b_bist_en_fell_at = 0.0;
   end
+
+  always @(negedge B_BIST_EN) b_bist_en_fell_at = $realtime;
 
   always @(posedge B_CLK) begin
     if ($isunknown({B_BIST_EN, B_MEN, B_BIST_MEN})) begin
       b_handover_armed <= 1'b0;
       b_handover_quiet <= 4'd0;
     end else begin
-      if (b_handover_armed && B_BIST_EN != b_bist_en_last && (b_men_last || B_MEN || B_BIST_MEN))
-        $error("%m: B_MEN or B_BIST_MEN high next to a B_BIST_EN change (MEN or BIST_MEN before %b, MEN %b, BIST_MEN %b after)",
-               b_men_last, B_MEN, B_BIST_MEN);
+      if (b_handover_armed && B_BIST_EN != b_bist_en_last && (b_men_last || B_MEN || B_BIST_MEN)) begin
+        if (B_BIST_EN || B_MEN || B_BIST_MEN)
+          $error("%m: B_MEN or B_BIST_MEN high next to a B_BIST_EN change (MEN or BIST_MEN before %b, MEN %b, BIST_MEN %b after)",
+                 b_men_last, B_MEN, B_BIST_MEN);
+        else if (b_bist_en_fell_at <= b_edge_at)
+          $error("%m: B_BIST_EN fell on the clock edge at %0.3f ns, after an operation on the edge before, so the BIST did not stop at once",
+                 b_bist_en_fell_at);
+      end
       if (B_BIST_EN)
         b_handover_quiet <= 4'd0;
       else if (b_handover_quiet != 4'd8)
@@ -202,6 +332,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     end
     b_bist_en_last <= B_BIST_EN;
     b_men_last     <= B_MEN | B_BIST_MEN;
+    b_edge_at = $realtime;
   end
 
 endmodule
