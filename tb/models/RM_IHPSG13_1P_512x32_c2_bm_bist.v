@@ -101,7 +101,8 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   // Each BIST run applies March C- with all-zero and all-one words and then the power-of-two
   // address pass to every port, one operation a cycle in the plan's order. A port's count
   // starts again whenever its BIST_EN is low on a clock edge, so a run cut short by a mode
-  // change or by rst_n is judged as far as it went.
+  // change or by rst_n is judged as far as it went. A netlist that starts from random states
+  // is judged only once BIST_EN has been low, after its reset has acted.
   localparam int               BIST_OPS  = 10 * 512 + 15;
   localparam logic [WIDTH-1:0] ALTERNATE = {(WIDTH / 2){2'b01}};   // X of the power-of-two pass
 
@@ -139,18 +140,21 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   endfunction
 
   int a_bist_index;
+  bit a_bist_armed;                       // BIST_EN seen low, so reset has acted
   bit a_bist_wrong;                       // first wrong operation reported, rest of the run skipped
 
   initial begin
     a_bist_index = 0;
     a_bist_wrong = 1'b0;
+    a_bist_armed = 1'b0;
   end
 
   always @(posedge A_BIST_CLK) begin
     if (A_BIST_EN !== 1'b1) begin
       a_bist_index <= 0;
       a_bist_wrong <= 1'b0;
-    end else if (A_BIST_MEN === 1'b1 && !a_bist_wrong) begin
+      a_bist_armed <= 1'b1;
+    end else if (a_bist_armed && A_BIST_MEN === 1'b1 && !a_bist_wrong) begin
       logic [WIDTH+9:0] expected;
       expected = bist_step(a_bist_index);
       if (a_bist_index >= BIST_OPS) begin

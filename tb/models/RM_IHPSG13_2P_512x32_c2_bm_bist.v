@@ -140,7 +140,8 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   // Each BIST run applies March C- with all-zero and all-one words and then the power-of-two
   // address pass to every port, one operation a cycle in the plan's order. A port's count
   // starts again whenever its BIST_EN is low on a clock edge, so a run cut short by a mode
-  // change or by rst_n is judged as far as it went.
+  // change or by rst_n is judged as far as it went. A netlist that starts from random states
+  // is judged only once BIST_EN has been low, after its reset has acted.
   localparam int               BIST_OPS  = 10 * 512 + 15;
   localparam logic [WIDTH-1:0] ALTERNATE = {(WIDTH / 2){2'b01}};   // X of the power-of-two pass
 
@@ -178,18 +179,21 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   endfunction
 
   int a_bist_index;
+  bit a_bist_armed;                       // BIST_EN seen low, so reset has acted
   bit a_bist_wrong;                       // first wrong operation reported, rest of the run skipped
 
   initial begin
     a_bist_index = 0;
     a_bist_wrong = 1'b0;
+    a_bist_armed = 1'b0;
   end
 
   always @(posedge A_BIST_CLK) begin
     if (A_BIST_EN !== 1'b1) begin
       a_bist_index <= 0;
       a_bist_wrong <= 1'b0;
-    end else if (A_BIST_MEN === 1'b1 && !a_bist_wrong) begin
+      a_bist_armed <= 1'b1;
+    end else if (a_bist_armed && A_BIST_MEN === 1'b1 && !a_bist_wrong) begin
       logic [WIDTH+9:0] expected;
       expected = bist_step(a_bist_index);
       if (a_bist_index >= BIST_OPS) begin
@@ -208,18 +212,21 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   end
 
   int b_bist_index;
+  bit b_bist_armed;                       // BIST_EN seen low, so reset has acted
   bit b_bist_wrong;                       // first wrong operation reported, rest of the run skipped
 
   initial begin
     b_bist_index = 0;
     b_bist_wrong = 1'b0;
+    b_bist_armed = 1'b0;
   end
 
   always @(posedge B_BIST_CLK) begin
     if (B_BIST_EN !== 1'b1) begin
       b_bist_index <= 0;
       b_bist_wrong <= 1'b0;
-    end else if (B_BIST_MEN === 1'b1 && !b_bist_wrong) begin
+      b_bist_armed <= 1'b1;
+    end else if (b_bist_armed && B_BIST_MEN === 1'b1 && !b_bist_wrong) begin
       logic [WIDTH+9:0] expected;
       expected = bist_step(b_bist_index);
       if (b_bist_index >= BIST_OPS) begin
