@@ -109,14 +109,14 @@ says so.
      - serious
      - The two columns at the ends of the middle rows are the only crossings, with a register at each end and a
        track budget.
-     - global route of run 001: no overflow, and the columns use at most 35% of their adjusted tracks. Detailed
-       routing has not been run
+     - global route of run 001: no overflow, and the columns use at most 35% of their adjusted tracks. The routed
+       chip of run 006 has no router violation and passes DRC
    * - R12
      - SPI mode 0 at 25 MHz with 45% budgets. Launching ``spi_miso`` on the falling edge leaves 0.8 ns for a
        clock-to-pad path of about 5.5 ns.
      - serious
      - ``spi_miso`` is launched on the rising ``spi_sck`` edge, with a dummy byte before read data.
-     - setup slack in func mode at the slow corner (``spi_sck`` +2.54 ns placed in run 001, sign-off not run),
+     - slack in func mode (``spi_miso`` +15.2 ns setup at the slow corner, +1.74 ns hold at the fast one, run 006),
        bench ``+test=spi`` (reads at 25, 21.5 and 8.2 MHz)
    * - R13
      - Record port through 16 mA pads into 5 pF. Data aligned with the ``rec_clk`` edge fails the 0 ns hold by about
@@ -124,15 +124,14 @@ says so.
      - serious
      - Data comes from flops on the falling ``clk`` edge, a quarter ``rec_clk`` period after its rise, checked as a
        two-cycle path that a testbench assertion justifies.
-     - slack in func mode at the slow and fast corners (``rec_clk`` +0.084 ns setup placed in run 001, hold and the
-       fast corner not yet judged), the bench's output-phase assertion in every functional run, most records in
+     - slack in func mode (record outputs +2.50 ns setup at the slow corner, +3.75 ns hold at the fast one, run
+       006), the bench's output-phase assertion in every functional run, most records in
        ``+test=recport``
    * - M1
      - Four cascaded carry-propagate divider steps take about 11 ns at the slow corner.
      - minor
      - The divider step uses a carry-save or parallel-compare form.
-     - setup slack at the slow corner. Placed in run 001, the solver's worst registers have +0.13 ns. Sign-off not
-       run
+     - setup slack at the slow corner: the solver's worst register has +0.63 ns in run 006
    * - M2
      - A pulse with fewer than two edges makes the least-squares denominator zero.
      - minor
@@ -142,7 +141,7 @@ says so.
      - SRAM input hold reaches 1.03 ns at the slow corner.
      - minor
      - SRAM clock pins are scheduled about 0.7 ns ahead of the flops around them.
-     - hold slack at every corner, not yet judged (run 001 has no clock tree)
+     - hold slack at every corner: +0.158 ns at the worst SRAM pin, fast corner, run 006
    * - M4
      - The finish figure is taken at the ports, output registers included.
      - minor
@@ -170,8 +169,8 @@ says so.
      - Front-end hold at the pins is close to zero, and the input pad is slow to fall at the slow corner.
      - minor
      - The integration notes give the board's input transition, and the ``fe_clk`` tree is kept short.
-     - setup and hold slack on the front-end inputs (``fe_clk`` +2.74 ns setup placed in run 001, hold not yet
-       judged)
+     - setup and hold slack on the front-end inputs (+0.235 ns setup at the slow corner, +1.86 ns hold at the fast
+       one, run 006)
    * - M9
      - The 5 pF board load is above the output pads' Liberty limits.
      - minor
@@ -183,8 +182,8 @@ says so.
      - minor
      - Both are specified. ``spi_cs_n`` is masked in test mode.
      - bench ``+test=resets`` (soft reset at eight offsets through a pulse's life, with records cut short),
-       scan-shift simulation of run 001's stitched netlist (``check-scan-shift``), whose chains pass through the
-       SPI flops
+       scan-shift simulation of run 006's final netlist (``check-scan-shift``), whose chains pass through the SPI
+       flops
    * - M11
      - A 512-edge pulse holds its edge SRAM for about 550 cycles, so pulses that follow one per microsecond find no
        free set.
@@ -247,4 +246,4 @@ says so.
      - serious
      - That synchronizer is bypassed by ``scan_en`` alone, so it stays in place in bist mode and is transparent
        while shifting.
-     - scan-shift simulation of run 001's stitched netlist (``check-scan-shift``): all eight chains shift
+     - scan-shift simulation of run 006's final netlist (``check-scan-shift``): all eight chains shift

@@ -6,7 +6,8 @@ Rupert-PFP is delivered as one flat die, ``pfp_chip``, 2468.34 um square, with i
 43 signal pads and 20 supply pads. The board provides two supplies, three clocks, a reset and two static mode pins.
 The pin functions and their timing budgets are in the interface notes ("Rupert-PFP interface", sections Pins and Port
 timing), and these notes do not repeat them. Every figure below comes from the layout and the whole sign-off of run
-004 (commit ``bf3d569``), or from the hand-off items that ``make handover`` reads out of that sign-off.
+006, the clean-checkout sign-off of release 1.0 (commit ``25c068b``), or from the hand-off items that ``make
+handover`` reads out of that sign-off.
 
 Supplies
 ========
@@ -31,7 +32,7 @@ Supplies
 Every supply pad must be bonded. The core grid is sized for the current split over all six core pairs, and a missing
 pair raises the current in its neighbours beyond the plan.
 
-In run 004 peak power is 62.4 mW on the peak workload (func mode, typical corner), of which 56.7 mW is drawn by the
+In run 006 peak power is 61.5 mW on the peak workload (func mode, typical corner), of which 55.8 mW is drawn by the
 core and its SRAMs. The activity comes from a simulation without cell delays, so glitch power is not included. The
 grid is judged at 1.25 times peak power, and we scale the measured static drop by 1.25 because the grid is linear:
 
@@ -44,16 +45,16 @@ grid is judged at 1.25 times peak power, and we scale the measured static drop b
      - drop at 1.25 times peak
      - share of the 2% limit
    * - ``VDD``
-     - 5.62 mV (0.468%)
-     - 7.02 mV (0.585%)
-     - 29.3%
+     - 5.54 mV (0.462%)
+     - 6.93 mV (0.577%)
+     - 28.9%
    * - ``VSS``
-     - 7.40 mV (0.617%)
-     - 9.25 mV (0.771%)
-     - 38.5%
+     - 5.59 mV (0.466%)
+     - 6.99 mV (0.582%)
+     - 29.1%
 
-At 1.25 times peak power the current-density check finds every wire and via of the grid at or below 0.336 of 70% of
-its DC limit, the worst being a Metal1 rail. Both analyses leave out the pads' own current, and neither covers
+At 1.25 times peak power the current-density check finds every wire, via and pad feed of the grid at or below 0.242
+of 70% of its DC limit, the worst being a Metal1 rail. Both analyses leave out the pads' own current, and neither covers
 ``IOVDD`` and ``IOVSS``.
 
 Pads
@@ -140,7 +141,7 @@ Board load and input edges
 Every output is timed into 5 pF. That is above the 2.1 pF limit of the 16 mA pad's Liberty, but within its delay
 tables, so sign-off times the pads at 5 pF and does not judge their output slew. Every input, clocks included, is
 timed as driven by the kit's ``sg13g2_buf_4``. At the pins that gave transitions of 0.40 ns at the slow corner,
-0.26 ns at the typical corner and 0.16 ns at the fast corner in run 004. A board with more load or slower edges must
+0.26 ns at the typical corner and 0.16 ns at the fast corner in run 006. A board with more load or slower edges must
 be timed again with the views.
 
 Clocks and resets
@@ -160,7 +161,7 @@ Clocks and resets
    * - ``fe_clk``
      - RF front end, 100 MHz
      - Any phase against ``clk``. The front end launches ``fe_*`` on its rising edge. Their capture has the smallest
-       setup margin of func mode (0.19 ns at the slow corner in run 004), so the ``fe_clk`` and ``fe_*`` traces must
+       setup margin of func mode (0.23 ns at the slow corner in run 006), so the ``fe_clk`` and ``fe_*`` traces must
        be matched.
    * - ``spi_sck``
      - SPI host, 25 MHz at most
@@ -203,8 +204,8 @@ Record receiver
 ===============
 
 The receiver samples ``rec_data`` and ``rec_valid`` on the rising edge of ``rec_clk``. At the pins they are valid
-7.5 ns before that edge and held 0 ns after it ("Rupert-PFP interface", section Port timing). In run 004 sign-off met
-both with margin, at least 2.73 ns for setup at the slow corner and 1.67 ns for hold at the fast corner. The
+7.5 ns before that edge and held 0 ns after it ("Rupert-PFP interface", section Port timing). In run 006 sign-off met
+both with margin, at least 2.50 ns for setup at the slow corner and 3.75 ns for hold at the fast corner. The
 receiver's own setup and hold and the skew between the traces must fit in those margins, so ``rec_clk``, ``rec_valid``
 and ``rec_data`` should be routed as one matched group.
 
@@ -216,12 +217,12 @@ SPI host
 ========
 
 The host drives SPI mode 0 at up to 25 MHz. The timing takes ``spi_mosi`` and ``spi_cs_n`` as launched up to 45% of
-the period after a rising ``spi_sck`` edge, and in run 004 the slowest of their paths had 16.6 ns to spare at the slow
+the period after a rising ``spi_sck`` edge, and in run 006 the slowest of their paths had 16.6 ns to spare at the slow
 corner. A host that launches on the falling edge therefore has up to 14.6 ns for its own delay at 25 MHz.
 
 The chip launches each ``spi_miso`` bit on the rising edge on which the host takes the one before, so the host's setup
-may use 45% of the period and its hold must not exceed 0 ns. In func mode the sign-off of run 004 met that budget with
-at least 2.73 ns for setup (slow corner) and 1.67 ns for hold (fast corner). A read frame carries one dummy byte
+may use 45% of the period and its hold must not exceed 0 ns. In func mode the sign-off of run 006 met that budget with
+at least 15.2 ns for setup (slow corner) and 1.74 ns for hold (fast corner). A read frame carries one dummy byte
 between header and data, and needs no extra wait at any ``spi_sck`` rate.
 
 Test modes
@@ -261,8 +262,9 @@ strobed in the last 20% of the period before the next one. In test mode a clock 
 Scan shift
 ----------
 
-There are eight chains, with ``fe_env[k]`` as the input and ``rec_data[k]`` as the output of chain ``k``. Chains 0 to
-6 hold 612 flops and chain 7 holds 611, as the scan-shift check found on the final netlist of run 004.
+There are eight chains, with ``fe_env[k]`` as the input and ``rec_data[k]`` as the output of chain ``k``. Every chain
+holds 612 flops, and chain 7 shifts in 611 cycles since it passes from a falling-edge flop to a rising-edge one, as
+the scan-shift check found on the final netlist of run 006.
 
 1. Hold ``rst_n`` high and set ``test_mode`` = 1 and ``scan_en`` = 1.
 2. Drive ``clk`` at 50 ns. Change ``fe_env`` within 10 ns after each rising edge, and strobe ``rec_data`` in the
@@ -278,12 +280,12 @@ The BIST runs March C- and a power-of-two address pass on each port of the eight
 
 1. Set ``test_mode`` = 1 and ``scan_en`` = 0, drive ``clk`` at 120 MHz and hold ``rst_n`` low for at least 50 ns.
 2. Release ``rst_n`` at any phase of ``clk``. The BIST leaves reset through its own synchronizer.
-3. ``sts_done`` is high 10,288 ``clk`` cycles after the release, 85.7 us at 120 MHz.
+3. ``sts_done`` is high 10,289 ``clk`` cycles after the release at most, 85.7 us at 120 MHz.
 4. Read ``sts_err`` once ``sts_done`` is high, 0 for a pass. It may rise earlier, at the first mismatch, and stays
    high.
 
-The cycle count comes from the testbench on the final netlist of run 004, with ``rst_n`` released at 0.4, 2.3, 4.6 and
-7.1 ns after the rising ``clk`` edge, and it is the same at every phase. On that netlist the BIST passed at all four
+The cycle count comes from the testbench on the final netlist of run 006, with ``rst_n`` released at 0.4, 2.3, 4.6 and
+7.1 ns after the rising ``clk`` edge: 10,289 cycles at the first phase and 10,288 at the others. On that netlist the BIST passed at all four
 phases, and it raised ``sts_err`` for a stuck bit planted in ``u_edge0``, ``u_ring`` and ``u_bank_res_sq`` in turn.
 
 Hand-off views
@@ -356,13 +358,9 @@ Known weaknesses
   one edge of an eight-edge pulse at +0.10 of a period reads +0.05 once a one-edge pulse puts its edge in the same
   bin. The host cannot correct this from the records, because a pulse with one edge and a pulse with none both give a
   period of 0 ("Rupert-PFP interface", section Bank words).
-* ``spi_miso`` misses its bist-mode tester budget by 0.049 ns at the slow corner (run 004), the one item that sign-off
-  lists as open. The BIST result is read on ``sts_done`` and ``sts_err`` alone, so a tester program can leave
-  ``spi_miso`` unstrobed in bist mode. If it strobes the pin, the strobe must come at least 0.05 ns later than the 20%
-  budget.
-* The current-density check reads no current at the pad pins themselves, because the analysis feeds each rail on its
-  pad strap. The strap next to the feed of ``u_pad_vss_s0`` carries the highest TopMetal1 current, at 0.072 of the
-  allowed.
+* The current density of each supply pad's connection is judged at the strap where the grid analysis feeds the rail,
+  with the current fed there (worst 0.070 of the allowed, at ``u_pad_vss_s0``). The pad cell's own metal is the kit's
+  and is not judged.
 * Output slew at the pads is not judged, since the 5 pF load lies beyond the pad's Liberty limit.
 * No scan test patterns are delivered. The chains were verified by shifting alone.
 * Pulses longer than 65,536 samples (655 us) and periods that saturate the record field were not simulated on the

@@ -918,4 +918,5 @@ through its two flops would otherwise reset the sequencer in the middle of a shi
 chains broken that way before the bypass was added.
 
 ``check-bist`` repeats the bench's BIST runs on the final netlist, with a stuck bit planted in ``u_edge0``, ``u_ring``
-and ``u_bank_res_sq`` in turn. It has not yet been run on a final netlist.
+and ``u_bank_res_sq`` in turn. On the final netlist of run 006 every run passes, and the BIST takes 10,288 to
+10,289 ``clk`` cycles from the ``rst_n`` release, 85.7 us at 120 MHz.

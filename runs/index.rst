@@ -59,3 +59,23 @@ the others are the sign-off command's figures on the extracted layout.
      - 0 (lvs pass)
      - die 2468.34 um, core 1742.40 um, 56.3%
      - ``004-spi-miso.rst``
+   * - 005
+     - b9093f0
+     - filled, sealed GDS; whole sign-off under its own name
+     - +0.121 (bist, spi_miso)
+     - 0
+     - +0.126
+     - 0
+     - 1 (M2.j density; 0 with the new fill, dd05f92)
+     - die 2468.34 um, core 1742.40 um, 55.9%
+     - ``005-pad-drivers.rst``
+   * - 006
+     - 25c068b
+     - release 1.0: clean-checkout make signoff, SIGNOFF PASS
+     - +0.121 (bist, spi_miso)
+     - 0
+     - +0.126
+     - 0
+     - 0 (lvs pass)
+     - die 2468.34 um, core 1742.40 um, 55.9%
+     - ``006-release-1.0.rst``

@@ -2,17 +2,17 @@ name,figure,value
 pfp_chip,bench_finish_cycles,99
 pfp_chip,bench_gate_latency_cycles,8
 pfp_chip,bench_lost_pulses,0
-pfp_chip,cell_area_um2,647810
+pfp_chip,cell_area_um2,634654
 pfp_chip,core_area_um2,3.03627e+06
 pfp_chip,die_area_um2,6.0927e+06
 pfp_chip,excepted_endpoints,4922
 pfp_chip,exceptions,21
-pfp_chip,hold_slack_ns,0.132857
+pfp_chip,hold_slack_ns,0.126008
 pfp_chip,max_delays_ns,8.333
 pfp_chip,multicycles,3
 pfp_chip,period_ns,8.333
-pfp_chip,power_mw,62.3711
-pfp_chip,setup_slack_ns,-0.049205
+pfp_chip,power_mw,61.4502
+pfp_chip,setup_slack_ns,0.121168
 pfp_chip,synth_cells,33517
 pfp_chip,timed_endpoints,38998
-pfp_chip,wire_length_um,2.06783e+06
+pfp_chip,wire_length_um,2.18178e+06
