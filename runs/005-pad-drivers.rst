@@ -59,6 +59,16 @@ The second trial layout passed slack, clocks and electrical (``--only``, its own
     slack max output setup spi_miso (bist, slow)  +0.121168
     figures: setup_slack_ns=0.12117 hold_slack_ns=0.12601
 
+The same path after the change, from the sign-off of run 006 on the same layout::
+
+    u_core.u_clock_reset.u_spi_sck_mux.u_mux/X (sg13g2_mux2_2)     1.8106
+    clkbuf_0__00495_/X (sg13g2_buf_16)                             1.9979
+    clkbuf_2_0_0__00495_/X (sg13g2_buf_16)                         2.1320
+    u_core.u_spi_target.miso_q$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)   2.1461
+    u_core.u_spi_target.miso_q$_DFF_PN0_/Q                         2.6524   49.2 fF, slew 0.185 ns
+    u_pad_spi_miso/pad (sg13g2_IOPadOut16mA)                       6.2948   5 pF
+    slack (MET)                                                    0.1212
+
 .. list-table:: Slack at the output pads, slow corner setup and fast corner hold (ns)
    :header-rows: 1
 
