@@ -76,6 +76,14 @@ Release bars
 No bar is held open. As the command does at a release of over 10,000 cells, its DRC left out the kit's extra
 rules ("the kit's extra rules were not run: this is a release of over 10,000 cells").
 
+The commit that carries this record and the README (``a591b67``), cloned afresh, gave the same verdict with
+``make signoff SIGNOFF_FLAGS=--release``, its ``record`` check now against the committed figures::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pfp_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and its own checks passed again.
+
 Hand-off items
 ==============
 
