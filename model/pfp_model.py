@@ -345,15 +345,13 @@ def close_pulse(pulse, samples, config, banks, pool, previous_end, queue_tick, d
 
 
 def stream_live(pulse, samples, config, banks, previous_end):
+    # e_prev is 0 after reset, so the pre-trigger never reaches before sample 0
     origin = pulse.start - config.pretrig
-    first = origin if previous_end is None else max(origin, previous_end)
+    first = max(origin, 0 if previous_end is None else previous_end)
     accepted = set(pulse.edge_samples)
     for x in range(first, pulse.end):
-        if x < 0:
-            edge, env = 0, 0
-        else:
-            _, _, env = samples[x]
-            edge = 1 if x in accepted else 0
+        _, _, env = samples[x]
+        edge = 1 if x in accepted else 0
         bin_index = (x - origin) // config.bin_width
         if bin_index < BINS:
             banks.add_sample(bin_index, env, edge)

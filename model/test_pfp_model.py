@@ -107,6 +107,20 @@ class DetectorTest(unittest.TestCase):
         self.assertEqual(result.banks.sample_count[:6], [1, 1, 2, 2, 2, 0])
         self.assertEqual(result.banks.env_sum[:5], [0, 0, 0, 0, 350])
 
+    def test_pretrig_clipped_at_sample_zero(self):
+        # the pulse opens at sample 2 with H = 4, so e_prev = 0 after reset leaves
+        # positions 0 and 1 out of the live stream
+        config = Config(min_width=1, pretrig=4, bin_width=1, run_pulses=1)
+        samples = idle(2) + pulse([200, 150, 0], [None, 77, None]) + idle(1)
+        result = model.run(samples, config)
+        only = result.pulses[0]
+        self.assertEqual((only.start, only.end), (2, 4))
+        self.assertEqual(only.edge_times, [5 * 4096 + 77])
+        banks = result.banks
+        self.assertEqual(banks.sample_count[:7], [0, 0, 1, 1, 1, 1, 0])
+        self.assertEqual(banks.env_sum[:6], [0, 0, 0, 0, 200, 150])
+        self.assertEqual(banks.edge_count[:6], [0, 0, 0, 0, 0, 1])
+
     def test_edge_limits(self):
         config = Config(min_width=1, pretrig=0, bin_width=16, run_pulses=1)
         length = 65540

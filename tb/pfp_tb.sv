@@ -122,10 +122,10 @@ module pfp_tb;
     endcase
   end
 
-  task automatic fail(input string message);
+  function automatic void fail(input string message);
     errors++;
     $display("BENCH ERROR at %0.1f ns: %s", $realtime, message);
-  endtask
+  endfunction
 
   task automatic check_equal(input string what, input logic [63:0] got, input logic [63:0] want);
     if (got !== want)
@@ -239,6 +239,8 @@ module pfp_tb;
     spi_sck  = 1'b0;
     spi_mosi = 1'b0;
     spi_cs_n = 1'b1;
+    if (!read && addr == REG_CTRL && bits == total)
+      track_soft(wdata[1]);
     #(spi_cs_high_ns);
   endtask
 
@@ -361,6 +363,9 @@ module pfp_tb;
   int         det_count;
   int         det_width;
   logic [7:0] det_low;
+  int         det_pretrig;
+  int         det_edges;           // edges accepted so far, as the chip counts them
+  real        det_open_at;
   bit         gate_check_on;
   int         gates_opened;
   real        gate_events[$];      // capture times, open and close alternating
@@ -373,11 +378,20 @@ module pfp_tb;
     det_count         = 0;
     det_width         = 1;
     det_low           = 8'h40;
+    det_pretrig       = 0;
+    det_edges         = 0;
+    det_open_at       = 0.0;
     gate_check_on     = 1'b0;
     gates_opened      = 0;
     worst_gate_ns     = 0.0;
     worst_gate_cycles = 0;
   end
+
+  // Edges count from sample s, up to 512 and up to position 65,535
+  function automatic void detector_edge(input bit edge_flag);
+    if (edge_flag && det_edges < 512 && det_count - 1 + det_pretrig <= 65535)
+      det_edges++;
+  endfunction
 
   function automatic void detector_step(input logic [20:0] pins, input real at);
     logic [7:0] env;
@@ -387,13 +401,18 @@ module pfp_tb;
     case (det_state)
       DET_IDLE:
         if (env >= cfg_thr_high) begin
-          det_width = cfg_width;
-          det_low   = cfg_thr_low;
-          det_count = 1;
+          det_width   = cfg_width;
+          det_low     = cfg_thr_low;
+          det_pretrig = cfg_pretrig;
+          det_count   = 1;
+          det_edges   = 0;
+          det_open_at = at;
+          detector_edge(pins[20]);
           if (det_width == 1) begin
             gate_events.push_back(at);
             gate_event_open.push_back(1'b1);
             gates_opened++;
+            track_open();
             det_state = DET_PULSE;
           end else begin
             det_state = DET_CANDIDATE;
@@ -404,10 +423,12 @@ module pfp_tb;
           det_state = DET_IDLE;
         end else begin
           det_count++;
+          detector_edge(pins[20]);
           if (det_count == det_width) begin
             gate_events.push_back(at);
             gate_event_open.push_back(1'b1);
             gates_opened++;
+            track_open();
             det_state = DET_PULSE;
           end
         end
@@ -415,7 +436,11 @@ module pfp_tb;
         if (env < det_low) begin
           gate_events.push_back(at);
           gate_event_open.push_back(1'b0);
+          track_close();
           det_state = DET_IDLE;
+        end else begin
+          det_count++;
+          detector_edge(pins[20]);
         end
       default: det_state = DET_IDLE;
     endcase
@@ -423,6 +448,7 @@ module pfp_tb;
 
   task automatic gate_check_stop();
     gate_check_on = 1'b0;
+    track_cut();
     det_state     = DET_IDLE;
     gate_events.delete();
     gate_event_open.delete();
@@ -436,6 +462,7 @@ module pfp_tb;
     wait_clk(12);
     if (gate_out !== 1'b0)
       fail("gate_out high on an idle input");
+    track_clear(1'b1);
     gate_check_on = 1'b1;
   endtask
 
@@ -462,6 +489,8 @@ module pfp_tb;
         int  cycles;
         latency = $realtime - gate_events.pop_front() + PAD_NS;
         void'(gate_event_open.pop_front());
+        if (gate_out === 1'b0)
+          track_fall();
         cycles = int'($ceil(latency / period_ns - 1.0e-6));
         if (gate_out === 1'b1 && latency > worst_gate_ns) begin
           worst_gate_ns     = latency;
@@ -620,6 +649,416 @@ module pfp_tb;
     if (finish_measure)
       gate_falls.push_back($realtime);
   end
+
+  // ==========================================================================
+  // FINISH LATENCY
+  // ==========================================================================
+  // Each gated pulse of the detector reference is followed in gate order from
+  // its candidate open to its sts_done rise. It is judged against N + 40
+  // cycles from the gate_out fall only when isolated: it kept a set, every
+  // earlier pulse had finished or was dropped when its gate_out fell, no reset
+  // cut it, and its sts_done was not held behind the stretch of another.
+  localparam int FINISH_SLACK_CYCLES = 40;
+  localparam int TRACK_SIZE          = 1024;
+
+  // A candidate takes its set 3 to 5 cycles after the capture of s, and at
+  // least 2 cycles before its gate_out falls. An earlier pulse's set is free
+  // for it if that pulse's sts_done rose by then. Within the range the FIFO
+  // synchronizer decides.
+  localparam real SET_FREE_CYCLES    = 2.5;
+  localparam real SET_BUSY_CYCLES    = 5.0;
+
+  typedef enum int { TRK_OPEN, TRK_KEPT, TRK_DROPPED, TRK_UNSURE } trk_state_t;
+
+  trk_state_t trk_state     [0:TRACK_SIZE-1];
+  real        trk_open_at   [0:TRACK_SIZE-1];
+  real        trk_fall_at   [0:TRACK_SIZE-1];
+  real        trk_rise_at   [0:TRACK_SIZE-1];
+  real        trk_rise_from [0:TRACK_SIZE-1];   // earliest rise had it not been held
+  int         trk_edges     [0:TRACK_SIZE-1];
+  int         trk_width     [0:TRACK_SIZE-1];
+  int         trk_pretrig   [0:TRACK_SIZE-1];
+  int         trk_binw      [0:TRACK_SIZE-1];
+  bit         trk_closed    [0:TRACK_SIZE-1];
+  bit         trk_cut       [0:TRACK_SIZE-1];
+  bit         trk_finished  [0:TRACK_SIZE-1];
+
+  int  trk_head;             // oldest pulse still needed
+  int  trk_tail;             // next pulse number
+  int  trk_fall_next;        // next pulse whose gate_out fall is due
+  bit  trk_clean;            // every gated pulse since the last idle start is followed
+  bit  trk_defer;            // rises wait until the pulses behind them are known
+  bit  soft_held;            // CTRL.soft_reset as last written
+  real defer_rise_at[$];
+  real defer_rise_from[$];
+  bit  defer_held[$];
+  real trk_last_rise;
+  real trk_last_event;
+  int  finish_judged;
+  int  finish_unjudged;
+  int  finish_unpaired;
+  int  worst_finish_margin;
+  bit  finish_verbose;
+
+  initial begin
+    trk_head            = 0;
+    trk_tail            = 0;
+    trk_fall_next       = 0;
+    trk_clean           = 1'b0;
+    trk_defer           = 1'b0;
+    soft_held           = 1'b0;
+    trk_last_rise       = -1.0e9;
+    trk_last_event      = 0.0;
+    finish_judged       = 0;
+    finish_unjudged     = 0;
+    finish_unpaired     = 0;
+    worst_finish_margin = 1 << 30;
+    finish_verbose      = 1'b0;
+  end
+
+  function automatic int trk_slot(input int id);
+    return id % TRACK_SIZE;
+  endfunction
+
+  // Drops the oldest pulses once nothing depends on them
+  function automatic void track_prune();
+    while (trk_head < trk_fall_next && !trk_defer) begin
+      int k;
+      k = trk_slot(trk_head);
+      if (trk_state[k] == TRK_DROPPED ||
+          (trk_finished[k] && $realtime - trk_rise_at[k] > 20.0 * period_ns))
+        trk_head++;
+      else
+        break;
+    end
+  endfunction
+
+  // A gate opened on the detector reference
+  function automatic void track_open();
+    int k;
+    if (!trk_clean || soft_held)
+      return;
+    track_prune();
+    if (trk_tail - trk_head >= TRACK_SIZE) begin
+      fail($sformatf("more than %0d gated pulses followed at once", TRACK_SIZE));
+      trk_clean = 1'b0;
+      return;
+    end
+    k = trk_slot(trk_tail);
+    trk_state[k]     = TRK_OPEN;
+    trk_open_at[k]   = det_open_at;
+    trk_fall_at[k]   = -1.0;
+    trk_rise_at[k]   = -1.0;
+    trk_rise_from[k] = -1.0;
+    trk_edges[k]     = 0;
+    trk_width[k]     = det_width;
+    trk_pretrig[k]   = det_pretrig;
+    trk_binw[k]      = cfg_binw;
+    trk_closed[k]    = 1'b0;
+    trk_cut[k]       = 1'b0;
+    trk_finished[k]  = 1'b0;
+    trk_tail++;
+    trk_last_event = $realtime;
+  endfunction
+
+  function automatic void track_close();
+    int k;
+    if (trk_tail == trk_head)
+      return;
+    k = trk_slot(trk_tail - 1);
+    if (trk_closed[k])
+      return;
+    trk_closed[k] = 1'b1;
+    trk_edges[k]  = det_edges;
+  endfunction
+
+  // Set of pulse id at its candidate open: kept, dropped or unsure. Each
+  // earlier pulse that kept a set holds it until its sts_done rise.
+  function automatic trk_state_t track_set_taken(input int id);
+    int  busy;
+    int  maybe;
+    real open_at;
+    real taken_by;
+    open_at  = trk_open_at[trk_slot(id)];
+    taken_by = open_at + SET_BUSY_CYCLES * period_ns;
+    if (trk_fall_at[trk_slot(id)] - 2.0 * period_ns < taken_by)
+      taken_by = trk_fall_at[trk_slot(id)] - 2.0 * period_ns;
+    busy  = 0;
+    maybe = 0;
+    for (int j = trk_head; j < id; j++) begin
+      int k;
+      k = trk_slot(j);
+      if (trk_state[k] == TRK_DROPPED)
+        continue;
+      if (trk_finished[k] && trk_rise_at[k] <= open_at + SET_FREE_CYCLES * period_ns)
+        continue;
+      if (trk_state[k] == TRK_KEPT && (trk_finished[k] ? trk_rise_from[k] > taken_by : !trk_defer))
+        busy++;
+      else
+        maybe++;
+    end
+    if (busy >= 2)
+      return TRK_DROPPED;
+    if (busy + maybe <= 1)
+      return TRK_KEPT;
+    return TRK_UNSURE;
+  endfunction
+
+  // gate_out fell for the next pulse in gate order
+  function automatic void track_fall();
+    int k;
+    if (trk_fall_next >= trk_tail)
+      return;
+    k = trk_slot(trk_fall_next);
+    trk_fall_at[k] = $realtime;
+    trk_state[k]   = track_set_taken(trk_fall_next);
+    trk_fall_next++;
+    trk_last_event = $realtime;
+  endfunction
+
+  // Isolated: kept, not cut, and every earlier pulse done at the gate_out fall
+  function automatic bit track_isolated(input int id);
+    int k;
+    k = trk_slot(id);
+    if (trk_state[k] != TRK_KEPT || trk_cut[k])
+      return 1'b0;
+    for (int j = trk_head; j < id; j++)
+      if (trk_state[trk_slot(j)] != TRK_DROPPED &&
+          !(trk_finished[trk_slot(j)] && trk_rise_at[trk_slot(j)] <= trk_fall_at[k]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Pairs a sts_done rise with pulse id, and judges the pulse if isolated
+  function automatic void track_finish(input int id, input real rise_at, input real rise_from, input bit held);
+    int k;
+    int cycles;
+    int margin;
+    k = trk_slot(id);
+    trk_finished[k]  = 1'b1;
+    trk_rise_at[k]   = rise_at;
+    trk_rise_from[k] = rise_from;
+    if (held || !track_isolated(id)) begin
+      finish_unjudged++;
+      return;
+    end
+    cycles = int'($ceil((rise_at - trk_fall_at[k]) / period_ns - 1.0e-3));
+    margin = trk_edges[k] + FINISH_SLACK_CYCLES - cycles;
+    finish_judged++;
+    if (margin < worst_finish_margin)
+      worst_finish_margin = margin;
+    if (finish_verbose)
+      $display("finish: W %0d H %0d bin width %0d N %0d: %0d cycles, limit %0d", trk_width[k], trk_pretrig[k],
+               trk_binw[k], trk_edges[k], cycles, trk_edges[k] + FINISH_SLACK_CYCLES);
+    if (margin < 0)
+      fail($sformatf("pulse of %0d edges (W %0d, H %0d, bin width %0d) finished %0d cycles after gate_out fell, limit %0d",
+                     trk_edges[k], trk_width[k], trk_pretrig[k], trk_binw[k], cycles,
+                     trk_edges[k] + FINISH_SLACK_CYCLES));
+  endfunction
+
+  // Oldest pulse that kept or may have kept a set and has not finished
+  function automatic int track_waiting();
+    int id;
+    id = trk_head;
+    while (id < trk_tail && (trk_state[trk_slot(id)] == TRK_DROPPED || trk_finished[trk_slot(id)]))
+      id++;
+    return id;
+  endfunction
+
+  // sts_done rose: the oldest pulse still waiting that kept its set finished
+  function automatic void track_rise();
+    int  id;
+    bit  held;
+    bit  later;
+    real rise_from;
+    held      = $realtime - trk_last_rise < 8.5 * period_ns;
+    rise_from = held ? trk_last_rise + period_ns : $realtime;
+    trk_last_rise  = $realtime;
+    trk_last_event = $realtime;
+
+    // A held rise may hide a further finish, so the rises from here on are
+    // paired by count once the chip is quiet
+    if (held && trk_clean)
+      trk_defer = 1'b1;
+    if (trk_defer) begin
+      defer_rise_at.push_back($realtime);
+      defer_rise_from.push_back(rise_from);
+      defer_held.push_back(held);
+      return;
+    end
+
+    id = track_waiting();
+    if (id == trk_tail || trk_fall_at[trk_slot(id)] < 0.0) begin
+      if (trk_clean && gate_check_on)
+        fail("sts_done rose with no gated pulse waiting to finish");
+      return;
+    end
+
+    // An unsure pulse finished here unless a later pulse could have. If one
+    // could, the rises wait until the chip is quiet and are paired by count.
+    if (trk_state[trk_slot(id)] == TRK_UNSURE) begin
+      later = 1'b0;
+      for (int j = id + 1; j < trk_tail; j++)
+        if (trk_fall_at[trk_slot(j)] >= 0.0 && trk_state[trk_slot(j)] != TRK_DROPPED)
+          later = 1'b1;
+      if (later && !trk_cut[trk_slot(id)]) begin
+        trk_defer = 1'b1;
+        defer_rise_at.push_back($realtime);
+        defer_rise_from.push_back(rise_from);
+        defer_held.push_back(held);
+        return;
+      end
+      trk_state[trk_slot(id)] = TRK_KEPT;
+    end
+    track_finish(id, $realtime, rise_from, held);
+  endfunction
+
+  // Cycles after the last event by which every waiting pulse must have finished
+  function automatic real track_quiet_ns();
+    int waiting;
+    int cycles;
+    waiting = -defer_rise_at.size();
+    for (int j = track_waiting(); j < trk_tail; j++)
+      if (trk_state[trk_slot(j)] != TRK_DROPPED)
+        waiting++;
+    cycles = 16;
+    for (int j = trk_tail - 1; j >= trk_head && waiting > 0; j--)
+      if (trk_state[trk_slot(j)] != TRK_DROPPED) begin
+        cycles += trk_edges[trk_slot(j)] + FINISH_SLACK_CYCLES + 8;
+        waiting--;
+      end
+    return real'(cycles) * period_ns;
+  endfunction
+
+  // Pairs the waiting rises once every pulse is known. The pulses are decided
+  // again in order with the finishes before them, and an unsure one is kept
+  // only if every pulse left must have kept its set to use up the rises. A
+  // held rise may have hidden a finish, and then a shortage of rises leaves
+  // the pulses unpaired instead of failing.
+  function automatic void track_resolve();
+    int first;
+    int next_rise;
+    bit paired;
+    bit hidden;
+    first     = track_waiting();
+    next_rise = 0;
+    paired    = 1'b1;
+    hidden    = 1'b0;
+    foreach (defer_held[i])
+      if (defer_held[i])
+        hidden = 1'b1;
+    for (int id = first; id < trk_tail && paired; id++) begin
+      int k;
+      int left;
+      k = trk_slot(id);
+      if (trk_state[k] == TRK_DROPPED)
+        continue;
+      trk_state[k] = track_set_taken(id);
+      if (trk_state[k] == TRK_UNSURE) begin
+        left = 0;
+        for (int j = id; j < trk_tail; j++)
+          if (trk_state[trk_slot(j)] != TRK_DROPPED)
+            left++;
+        if (defer_rise_at.size() - next_rise == left)
+          trk_state[k] = TRK_KEPT;
+        else
+          paired = 1'b0;
+      end
+      if (trk_state[k] == TRK_KEPT) begin
+        if (next_rise == defer_rise_at.size()) begin
+          if (!trk_cut[k] && !hidden)
+            fail($sformatf("a pulse of %0d edges whose gate_out fell %0.1f ns before never finished",
+                           trk_edges[k], $realtime - trk_fall_at[k]));
+          paired = 1'b0;
+        end else if (defer_rise_at[next_rise] < trk_fall_at[k]) begin
+          if (!hidden)
+            fail("sts_done rose ahead of the gate_out fall of the pulse it belongs to");
+          paired = 1'b0;
+        end else begin
+          track_finish(id, defer_rise_at[next_rise], defer_rise_from[next_rise], defer_held[next_rise]);
+          next_rise++;
+        end
+      end
+    end
+    if (paired && next_rise < defer_rise_at.size() && trk_clean)
+      fail($sformatf("%0d sts_done rises with no gated pulse waiting to finish", defer_rise_at.size() - next_rise));
+    if (!paired) begin
+      for (int id = track_waiting(); id < trk_tail; id++)
+        if (trk_state[trk_slot(id)] != TRK_DROPPED)
+          finish_unpaired++;
+      trk_head      = trk_tail;
+      trk_fall_next = trk_tail;
+    end
+    trk_defer = 1'b0;
+    defer_rise_at.delete();
+    defer_rise_from.delete();
+    defer_held.delete();
+  endfunction
+
+  // A reset or a stop of the detector reference cuts every pulse in flight
+  function automatic void track_cut();
+    for (int j = trk_head; j < trk_tail; j++)
+      trk_cut[trk_slot(j)] = 1'b1;
+    trk_clean = 1'b0;
+  endfunction
+
+  // Fresh start on an idle input. Pulses that were not cut must have finished.
+  function automatic void track_clear(input bit check);
+    if (check)
+      track_check_done("idle input");
+    trk_head      = trk_tail;
+    trk_fall_next = trk_tail;
+    trk_clean     = 1'b1;
+    trk_defer     = 1'b0;
+    defer_rise_at.delete();
+    defer_rise_from.delete();
+    defer_held.delete();
+  endfunction
+
+  function automatic void track_check_done(input string what);
+    if (trk_defer)
+      track_resolve();
+    for (int j = trk_head; j < trk_tail; j++) begin
+      int k;
+      k = trk_slot(j);
+      if (!trk_cut[k] && trk_state[k] == TRK_KEPT && !trk_finished[k])
+        fail($sformatf("%s: a pulse of %0d edges whose gate_out fell %0.1f ns before never finished", what,
+                       trk_edges[k], $realtime - trk_fall_at[k]));
+    end
+  endfunction
+
+  function automatic void track_soft(input bit held);
+    soft_held = held;
+    if (held)
+      track_cut();
+  endfunction
+
+  always @(posedge sts_done)
+    if (status_valid && test_mode === 1'b0)
+      track_rise();
+
+  always @(negedge rst_n) begin
+    track_cut();
+    track_clear(1'b0);
+    soft_held     = 1'b0;
+    trk_last_rise = -1.0e9;
+  end
+
+  // Waiting rises are paired once every pulse has fallen and the chip is quiet
+  always @(posedge clk)
+    if (trk_defer && det_state == DET_IDLE && gate_out === 1'b0 && trk_fall_next == trk_tail &&
+        $realtime - trk_last_event > 48.0 * period_ns && $realtime - trk_last_event > track_quiet_ns())
+      track_resolve();
+
+  task automatic report_finish();
+    if (finish_unpaired != 0)
+      $display("finish: %0d pulses in bursts not paired with a sts_done rise", finish_unpaired);
+    if (finish_judged != 0) begin
+      $display("finish: %0d isolated pulses judged against N + %0d cycles, %0d others", finish_judged,
+               FINISH_SLACK_CYCLES, finish_unjudged);
+      $display("FIGURE finish_margin_cycles %0d", worst_finish_margin);
+    end
+  endtask
 
   // ==========================================================================
   // RESETS
@@ -2006,6 +2445,87 @@ module pfp_tb;
   endtask
 
   // ==========================================================================
+  // TEST: FINISH LATENCY
+  // ==========================================================================
+  // Pulses of 0, 1, 2, 3 and 64 edges at one corner of W, H and the bin width,
+  // each W samples long or as long as its edges need, and far enough apart
+  // that every one is isolated.
+  task automatic finish_corner(input int width, input int pretrig, input int binw, input bit is_tagged,
+                               input int seed);
+    int edge_counts [0:4];
+    int gap;
+    edge_counts = '{0, 1, 2, 3, 64};
+    set_config(32'h0000_4080, 32'(((binw - 1) << 8) | (pretrig << 4) | (width - 1)));
+    $display("finish: W %0d H %0d bin width %0d, %s pulses", width, pretrig, binw, is_tagged ? "tagged" : "untagged");
+    gap = 30;
+    foreach (edge_counts[i]) begin
+      int     length;
+      longint start;
+      length = (edge_counts[i] > width) ? edge_counts[i] : width;
+      build_pulse(length, 8'hC0, 8'hC0 + 8'(9 * i), (edge_counts[i] == 0) ? 0 : length / edge_counts[i],
+                  edge_counts[i], seed + i);
+      send_pulse(is_tagged, gap, start);
+      gap = edge_counts[i] + 60;
+    end
+    push_idle(gap);
+    wait_fed();
+  endtask
+
+  task automatic test_finish();
+    longint start;
+    int     first;
+    int     judged_before;
+    int     corners;
+
+    finish_verbose = 1'b1;
+    judged_before  = finish_judged;
+    corners        = 0;
+
+    // TAGGED IN A RUN
+    expect_clear();
+    first = records.size();
+    start_run(32'd41);
+    for (int width = 1; width <= 16; width += 15)
+      for (int pretrig = 0; pretrig <= 15; pretrig += 15)
+        for (int binw = 1; binw <= 16; binw += 15) begin
+          finish_corner(width, pretrig, binw, 1'b1, 10 * corners);
+          corners++;
+        end
+
+    // One pulse of 512 edges, whose replay sets its finish
+    set_config(32'h0000_4080, 32'h0000_0FFF);
+    $display("finish: W 16 H 15 bin width 16, tagged pulse of 512 edges");
+    build_pulse(512, 8'hB0, 8'hF0, 1, 512, 99);
+    send_pulse(1'b1, 30, start);
+    push_idle(700);
+    wait_fed();
+    wait_run_end(20.0, "finish run");
+    wait_records(first, 41, 20.0, "finish run");
+    expect_reg(REG_TAGGED, 32'h0029_0029, "finish run TAGGED");
+    expect_compose();
+    compare_records("finish run", first);
+    compare_banks("finish run");
+
+    // UNTAGGED
+    // The banks keep what the run left
+    exp_rec_count = 0;
+    first = records.size();
+    for (int width = 1; width <= 16; width += 15)
+      for (int pretrig = 0; pretrig <= 15; pretrig += 15)
+        for (int binw = 1; binw <= 16; binw += 15) begin
+          finish_corner(width, pretrig, binw, 1'b0, 10 * corners);
+          corners++;
+        end
+    wait_records(first, 40, 20.0, "untagged finish pulses");
+    compare_records("untagged finish pulses", first);
+    compare_banks("untagged finish pulses");
+    gate_check_drain("finish");
+
+    if (finish_judged - judged_before != 81)
+      fail($sformatf("%0d of the 81 finish pulses judged against N + 40", finish_judged - judged_before));
+  endtask
+
+  // ==========================================================================
   // TEST: MEMORY BIST
   // ==========================================================================
   // In test mode the front end runs on clk and fe_clk is parked, so samples
@@ -2180,6 +2700,8 @@ module pfp_tb;
   // ==========================================================================
   task automatic finish_bench();
     wait_clk(10);
+    track_check_done("end of run");
+    report_finish();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2238,6 +2760,10 @@ module pfp_tb;
       "status": begin
         chip_start();
         test_status();
+      end
+      "finish": begin
+        chip_start();
+        test_finish();
       end
       "bist":       test_bist(1'b0);
       "bist_fault": begin
