@@ -10,7 +10,7 @@ include tools/checks_tools.mk
 include checks/checks.mk
 include handover/handover.mk
 
-.PHONY: all rtl synth place route gds views picture check-place equiv model-check bench early ci signoff clean FORCE
+.PHONY: all rtl synth place route gds views picture check-place equiv model-check bench early ci signoff signoff-release clean FORCE
 # The included files define targets of their own, so the default is named.
 .DEFAULT_GOAL := all
 all: place picture
@@ -73,9 +73,15 @@ $(eval $(call stage,8_global_route,$(RUN)/7_cts.odb,route_global,$(FLOW_SDCS) fl
 $(eval $(call stage,9_detail_route,$(RUN)/8_global_route.odb,route_detail,flow/timing_report.tcl))
 $(eval $(call stage,10_eco,$(RUN)/9_detail_route.odb,eco,$(FLOW_SDCS) flow/timing_report.tcl))
 
-# The ECO stage hands its database on as the final layout.
+# The ECO stage hands its database on as the final layout. With FINAL_GIVEN, the final database
+# of RUN was made outside these stages (eco/eco.mk) and is taken as it is.
+ifeq ($(FINAL_GIVEN),)
 $(RUN)/final/$(TOP).odb $(RUN)/final/$(TOP).def: $(RUN)/10_eco.odb
 	@test -f $@
+else
+$(RUN)/final/$(TOP).odb $(RUN)/final/$(TOP).def:
+	@test -f $@
+endif
 
 place: $(RUN)/6_congestion.odb
 route: $(RUN)/final/$(TOP).def
@@ -156,9 +162,14 @@ gds: $(RUN)/final/$(TOP).gds
 # Both run to the end, and either one's failure fails the target.
 # SIGNOFF_FLAGS passes further options to the command, --record or --release.
 SIGNOFF_FLAGS ?=
-signoff: $(RUN)/final/$(TOP).gds views
+# The release is signed off first, then the ECO made on its database (eco/eco.mk).
+signoff:
+	verdict=0; $(MAKE) signoff-release || verdict=1; $(MAKE) eco-signoff || verdict=1; exit $$verdict
+
+signoff-release: $(RUN)/final/$(TOP).gds views
 	verdict=0; $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || verdict=1; \
 	$(MAKE) -k checks SIGNOFF_OUT=build/signoff/$(TOP) FINAL_NETLIST=$(RUN)/views/$(TOP).v || verdict=1; \
+	$(MAKE) handover SIGNOFF_OUT=build/signoff/$(TOP) || verdict=1; \
 	exit $$verdict
 
 # MODEL
@@ -175,8 +186,13 @@ early: $(RUN)/6_detail_place.odb
 	$(SIGNOFF) --early $(RUN)/6_detail_place.def --out build/signoff/early
 
 # LANDING CHECK (README, Checks)
-ci: model-check bench place check-place equiv early
+ci: model-check bench eco-bench place check-place equiv early
 
 FORCE:
 clean:
-	rm -rf $(RUN) build/signoff
+	rm -rf $(RUN) build/$(TOP)_eco1 build/signoff
+
+# ECO 1, release 1.1. Its own rules stay out of the runs that make its GDS and views.
+ifeq ($(FINAL_GIVEN),)
+include eco/eco.mk
+endif

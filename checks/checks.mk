@@ -13,6 +13,7 @@ FINAL_NETLIST ?= build/$(TOP)/final/$(TOP).v
 SYNTH_NETLIST ?= build/$(TOP)/synth/$(TOP).v
 SCAN_CHAINS   ?= build/$(TOP)/scan_chains.txt
 SIGNOFF_OUT   ?= build/signoff/$(TOP)
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 SRAMS        := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -28,7 +29,7 @@ FAULT_SRAM_MODELS := $(wildcard tb/models/RM_IHPSG13_*.v)
 CHECK_RTL    = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # A mode's SDC files, as the sign-off configuration lists them
-mode_sdc = $(shell python3 -c "import tomllib; config = tomllib.load(open('signoff/$(TOP).toml', 'rb')); \
+mode_sdc = $(shell python3 -c "import tomllib; config = tomllib.load(open('$(SIGNOFF_CONFIG)', 'rb')); \
     print(' '.join(f for mode in config['mode'] if mode['name'] == '$(1)' for f in mode['sdc']))")
 
 # A check fed a bad input must fail: $(call expect_fail,COMMAND,WHAT)
@@ -45,7 +46,7 @@ checks-bad: check-current-density-bad check-tm2-spacing-bad check-clock-slew-bad
 # CURRENT DENSITY
 check-current-density:
 	python3 checks/current_density.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) --ir $(SIGNOFF_OUT)/ir \
-	    --config signoff/$(TOP).toml
+	    --config $(SIGNOFF_CONFIG)
 
 # Every current and the power of the run times 200, then the segments that leave the first VDD
 # source point at 50 times their current, which must fail on the VDD pad feed row
@@ -58,14 +59,14 @@ check-current-density-bad:
 	    awk '/^Total power/ { $$4 = $$4 * 200 } { print }' $$log > $(CHECKS)/current_density_bad/times_200/$$(basename $$log); \
 	done
 	@$(call expect_fail,python3 checks/current_density.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
-	    --ir $(CHECKS)/current_density_bad/times_200 --config signoff/$(TOP).toml \
+	    --ir $(CHECKS)/current_density_bad/times_200 --config $(SIGNOFF_CONFIG) \
 	    > $(CHECKS)/current_density_bad/times_200.log,current 200 times the power run's)
 	@grep "^CURRENT DENSITY FAIL: over the limit" $(CHECKS)/current_density_bad/times_200.log
 
 	@cp $(SIGNOFF_OUT)/ir/*.log $(SIGNOFF_OUT)/ir/*.current.csv $(CHECKS)/current_density_bad/feed_50
 	@set -- $$(python3 -c "import tomllib; \
-	    print(*tomllib.load(open('signoff/$(TOP).toml', 'rb'))['power']['sources']['VDD'][0])"); \
-	test $$# = 3 || { echo "no VDD source in signoff/$(TOP).toml"; exit 1; }; \
+	    print(*tomllib.load(open('$(SIGNOFF_CONFIG)', 'rb'))['power']['sources']['VDD'][0])"); \
+	test $$# = 3 || { echo "no VDD source in $(SIGNOFF_CONFIG)"; exit 1; }; \
 	awk -F, -v OFS=, -v layer=$$1 -v x=$$2 -v y=$$3 'function near(l, px, py) { \
 	    return l == layer && px - x <= 10 && x - px <= 10 && py - y <= 10 && y - py <= 10 } \
 	    NR > 1 && near($$1, $$2, $$3) != near($$4, $$5, $$6) { $$7 = $$7 * 50 } { print }' \
@@ -73,7 +74,7 @@ check-current-density-bad:
 	@! cmp -s $(SIGNOFF_OUT)/ir/VDD.current.csv $(CHECKS)/current_density_bad/feed_50/VDD.current.csv \
 	    || { echo "damage did not apply to VDD.current.csv"; exit 1; }
 	@$(call expect_fail,python3 checks/current_density.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
-	    --ir $(CHECKS)/current_density_bad/feed_50 --config signoff/$(TOP).toml \
+	    --ir $(CHECKS)/current_density_bad/feed_50 --config $(SIGNOFF_CONFIG) \
 	    > $(CHECKS)/current_density_bad/feed_50.log,one VDD feed at 50 times its current)
 	@grep "^VDD [A-Za-z0-9]* pad feed  *[1-9][0-9]*\.[0-9]* " $(CHECKS)/current_density_bad/feed_50.log
 	@grep "^CURRENT DENSITY FAIL: over the limit: .*VDD [A-Za-z0-9]* pad feed" $(CHECKS)/current_density_bad/feed_50.log

@@ -12,7 +12,7 @@ endif
 HANDOVER_RUN     ?= $(or $(RUN),build/$(TOP))
 HANDOVER         ?= $(HANDOVER_RUN)/handover
 HANDOVER_SIGNOFF ?= $(SIGNOFF_OUT)
-HANDOVER_CONFIG  ?= signoff/$(TOP).toml
+HANDOVER_CONFIG  ?= $(SIGNOFF_CONFIG)
 HANDOVER_VIEWS   ?= $(HANDOVER_RUN)/views
 HANDOVER_NETLIST ?= $(HANDOVER_VIEWS)/$(TOP).v
 run_file = $(if $(filter command% environment% override,$(origin $(1))),$($(1)),$(HANDOVER_RUN)/final/$(2))
