@@ -9,6 +9,7 @@ include tools/tools.mk
 include tools/checks_tools.mk
 include checks/checks.mk
 include handover/handover.mk
+include tests/mutants/mutants.mk
 
 .PHONY: all rtl synth place route gds views picture check-place equiv model-check bench early ci signoff signoff-release clean FORCE
 # The included files define targets of their own, so the default is named.
