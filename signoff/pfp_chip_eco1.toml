@@ -17,10 +17,28 @@ except = ["_53573_", "_53580_", "_53587_"]
 reason = "The three gates that drove tap_delay[2:0] in the released layout are replaced by the patched cones, and nothing else reads them, so they are removed"
 
 # ECO GOALS
-# The finish margin over every judged pulse of every bench run, and the size of the change
+# The finish margins over every judged pulse of every bench run, alone in the queue and queued, and
+# the size of the change
 [[goal]]
 figure = "bench_min_finish_margin_cycles"
 min = 0
+
+[[goal]]
+figure = "bench_min_queued_finish_margin_cycles"
+min = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "nets_rerouted"
 
 # LAYOUT VIEWS
 # The layout is drawn with the kit's own technology, cell, pad and SRAM LEFs. The ORFS platform's

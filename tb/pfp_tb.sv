@@ -658,6 +658,9 @@ module pfp_tb;
   // cycles from the gate_out fall only when isolated: it kept a set, every
   // earlier pulse had finished or was dropped when its gate_out fell, no reset
   // cut it, and its sts_done was not held behind the stretch of another.
+  // A queued pulse, whose gate_out fell before the sts_done rise of the pulse
+  // ahead, is judged against N + 40 cycles from that rise instead, held rise
+  // included, once every pulse before it is known to be kept or dropped.
   localparam int FINISH_SLACK_CYCLES = 40;
   localparam int TRACK_SIZE          = 1024;
 
@@ -698,6 +701,9 @@ module pfp_tb;
   int  finish_unjudged;
   int  finish_unpaired;
   int  worst_finish_margin;
+  int  queued_judged;
+  int  worst_queued_margin;
+  int  queued_pending[$];     // queued pulses of a batch paired by count
   bit  finish_verbose;
 
   initial begin
@@ -713,6 +719,8 @@ module pfp_tb;
     finish_unjudged     = 0;
     finish_unpaired     = 0;
     worst_finish_margin = 1 << 30;
+    queued_judged       = 0;
+    worst_queued_margin = 1 << 30;
     finish_verbose      = 1'b0;
   end
 
@@ -829,17 +837,73 @@ module pfp_tb;
     return 1'b1;
   endfunction
 
-  // Pairs a sts_done rise with pulse id, and judges the pulse if isolated
-  function automatic void track_finish(input int id, input real rise_at, input real rise_from, input bit held);
+  // Queued: kept, not cut, every earlier pulse finished or dropped, and one of
+  // them rose after this gate_out fall. after_at is the latest such rise.
+  function automatic bit track_queued(input int id, output real after_at);
     int k;
-    int cycles;
-    int margin;
+    k        = trk_slot(id);
+    after_at = trk_fall_at[k];
+    if (trk_state[k] != TRK_KEPT || trk_cut[k])
+      return 1'b0;
+    for (int j = trk_head; j < id; j++) begin
+      int e;
+      e = trk_slot(j);
+      if (trk_state[e] == TRK_DROPPED)
+        continue;
+      if (trk_state[e] != TRK_KEPT || !trk_finished[e] || trk_cut[e])
+        return 1'b0;
+      if (trk_rise_at[e] > after_at)
+        after_at = trk_rise_at[e];
+    end
+    return after_at > trk_fall_at[k];
+  endfunction
+
+  function automatic void track_judge_queued(input int id);
+    int  k;
+    int  cycles;
+    int  own_cycles;
+    int  margin;
+    real after_at;
+    k = trk_slot(id);
+    if (!track_queued(id, after_at)) begin
+      finish_unjudged++;
+      return;
+    end
+    cycles     = int'($ceil((trk_rise_at[k] - after_at) / period_ns - 1.0e-3));
+    own_cycles = int'($ceil((trk_rise_at[k] - trk_fall_at[k]) / period_ns - 1.0e-3));
+    margin     = trk_edges[k] + FINISH_SLACK_CYCLES - cycles;
+    queued_judged++;
+    if (margin < worst_queued_margin)
+      worst_queued_margin = margin;
+    if (finish_verbose)
+      $display("finish: queued, W %0d H %0d bin width %0d N %0d: %0d cycles after the sts_done rise ahead, %0d %s",
+               trk_width[k], trk_pretrig[k], trk_binw[k], trk_edges[k], cycles, own_cycles,
+               $sformatf("after gate_out fell, limit %0d", trk_edges[k] + FINISH_SLACK_CYCLES));
+    if (margin < 0)
+      fail($sformatf("queued pulse of %0d edges (W %0d, H %0d, bin width %0d) finished %0d cycles %s %0d",
+                     trk_edges[k], trk_width[k], trk_pretrig[k], trk_binw[k], cycles,
+                     "after the sts_done rise ahead, limit", trk_edges[k] + FINISH_SLACK_CYCLES));
+  endfunction
+
+  // Pairs a sts_done rise with pulse id, and judges the pulse if isolated or
+  // queued. Inside a batch paired by count, queued pulses wait for the whole
+  // batch to pair, since a hidden finish would shift every later pairing.
+  function automatic void track_finish(input int id, input real rise_at, input real rise_from, input bit held);
+    int  k;
+    int  cycles;
+    int  margin;
+    real after_at;
     k = trk_slot(id);
     trk_finished[k]  = 1'b1;
     trk_rise_at[k]   = rise_at;
     trk_rise_from[k] = rise_from;
     if (held || !track_isolated(id)) begin
-      finish_unjudged++;
+      if (!track_queued(id, after_at))
+        finish_unjudged++;
+      else if (trk_defer)
+        queued_pending.push_back(id);
+      else
+        track_judge_queued(id);
       return;
     end
     cycles = int'($ceil((rise_at - trk_fall_at[k]) / period_ns - 1.0e-3));
@@ -982,6 +1046,12 @@ module pfp_tb;
     end
     if (paired && next_rise < defer_rise_at.size() && trk_clean)
       fail($sformatf("%0d sts_done rises with no gated pulse waiting to finish", defer_rise_at.size() - next_rise));
+    if (paired && next_rise == defer_rise_at.size())
+      foreach (queued_pending[i])
+        track_judge_queued(queued_pending[i]);
+    else
+      finish_unjudged += queued_pending.size();
+    queued_pending.delete();
     if (!paired) begin
       for (int id = track_waiting(); id < trk_tail; id++)
         if (trk_state[trk_slot(id)] != TRK_DROPPED)
@@ -1013,6 +1083,8 @@ module pfp_tb;
     defer_rise_at.delete();
     defer_rise_from.delete();
     defer_held.delete();
+    finish_unjudged += queued_pending.size();
+    queued_pending.delete();
   endfunction
 
   function automatic void track_check_done(input string what);
@@ -1057,6 +1129,11 @@ module pfp_tb;
       $display("finish: %0d isolated pulses judged against N + %0d cycles, %0d others", finish_judged,
                FINISH_SLACK_CYCLES, finish_unjudged);
       $display("FIGURE finish_margin_cycles %0d", worst_finish_margin);
+    end
+    if (queued_judged != 0) begin
+      $display("finish: %0d queued pulses judged against N + %0d cycles from the sts_done rise ahead",
+               queued_judged, FINISH_SLACK_CYCLES);
+      $display("FIGURE queued_finish_margin_cycles %0d", worst_queued_margin);
     end
   endtask
 
@@ -1235,14 +1312,17 @@ module pfp_tb;
   endfunction
 
   // Adds the pulse in pulse_* to the expected banks and records. start is
-  // the bench index of sample s.
-  task automatic expect_pulse(input bit is_tagged, input longint start);
+  // the bench index of sample s. lead is the number of pre-trigger samples
+  // streamed, fewer than H when the previous pulse closed inside them.
+  task automatic expect_pulse(input bit is_tagged, input longint start, input int lead = -1);
     int     edges;
     int     peak;
     logic [23:0] period;
     peak  = 0;
     edges = 0;
-    for (int k = -cfg_pretrig; k < pulse_len; k++) begin
+    if (lead < 0 || lead > cfg_pretrig)
+      lead = cfg_pretrig;
+    for (int k = -lead; k < pulse_len; k++) begin
       int  env;
       int  position;
       int  bin;
@@ -1289,13 +1369,13 @@ module pfp_tb;
 
   // Pushes the pulse after `gap` idle samples, then its closing sample, and
   // adds it to the expectation. Returns the index of s.
-  task automatic send_pulse(input bit is_tagged, input int gap, output longint start);
+  task automatic send_pulse(input bit is_tagged, input int gap, output longint start, input int lead = -1);
     push_idle(gap);
     start = next_sample_index();
     for (int k = 0; k < pulse_len; k++)
       push_sample(pulse_edge[k], pulse_fine[k], pulse_env[k]);
     push_idle(1);
-    expect_pulse(is_tagged, start);
+    expect_pulse(is_tagged, start, lead);
   endtask
 
   // ==========================================================================
@@ -2471,11 +2551,38 @@ module pfp_tb;
     wait_fed();
   endtask
 
+  // QUEUED PULSES
+  // A tagged pulse of `length` samples with `edges` edges spread over it
+  task automatic queued_pulse(input int length, input int edges, input int gap, input int lead, input int seed,
+                              output longint start);
+    build_pulse(length, 8'hC0, 8'hC8 + 8'(seed % 32), (edges == 0) ? 0 : length / edges, edges, seed);
+    send_pulse(1'b1, gap, start, lead);
+  endtask
+
+  // A second pulse opens its candidate on the sample after the first one's
+  // close, so its pre-trigger holds that one sample and it waits in the
+  // finish queue behind the first
+  task automatic queued_pair(input logic [31:0] shape, input int first_length, input int first_edges,
+                             input int second_length, input int second_edges, input int seed);
+    longint start;
+    set_config(32'h0000_4080, shape);
+    $display("finish: W %0d H %0d bin width %0d, %0d samples with %0d edges, then %0d samples with %0d edges",
+             cfg_width, cfg_pretrig, cfg_binw, first_length, first_edges, second_length, second_edges);
+    queued_pulse(first_length, first_edges, 20, -1, seed, start);
+    queued_pulse(second_length, second_edges, 0, 1, seed + 1, start);
+    push_idle(40);
+    wait_fed();
+  endtask
+
   task automatic test_finish();
     longint start;
+    longint second_start;
     int     first;
     int     judged_before;
+    int     queued_before;
     int     corners;
+    logic [31:0] drops_before;
+    logic [31:0] value;
 
     finish_verbose = 1'b1;
     judged_before  = finish_judged;
@@ -2523,6 +2630,88 @@ module pfp_tb;
 
     if (finish_judged - judged_before != 81)
       fail($sformatf("%0d of the 81 finish pulses judged against N + 40", finish_judged - judged_before));
+
+    // QUEUED IN A RUN
+    // Eight isolated pulses, each followed one sample after its close by a
+    // queued pulse or a candidate
+    expect_clear();
+    first         = records.size();
+    judged_before = finish_judged;
+    queued_before = queued_judged;
+    spi_read(REG_DROPS, drops_before);
+    start_run(32'd15);
+    queued_pair(32'h0000_00FF, 16, 0, 16, 2, 200);
+    queued_pair(32'h0000_00FF, 16, 0, 16, 3, 210);
+    queued_pair(32'h0000_00FF, 16, 3, 16, 3, 220);
+    queued_pair(32'h0000_0000, 3, 3, 2, 2, 230);
+    queued_pair(32'h0000_0FFF, 200, 64, 16, 0, 240);
+
+    // The SHAPE write lands 80 to 100 ns after the first pulse's opening
+    // sample is captured, so inside its candidate, and the bench's copy of
+    // SHAPE follows before the one-sample second pulse is captured
+    set_config(32'h0000_4080, 32'h0000_00FF);
+    $display("finish: W 16 H 15 bin width 1, 16 samples with 0 edges, SHAPE set to W 1 while open, then 1 sample");
+    push_idle(20);
+    wait_fed();
+    fork
+      spi_write(REG_SHAPE, 32'h0000_00F0);
+      begin
+        #(95.0 * spi_half_ns - 80.0);
+        @(posedge fe_clk);
+        #1;
+        queued_pulse(16, 0, 0, -1, 250, start);
+        build_pulse(1, 8'hC0, 8'hD1, 0, 0, 251);
+        second_start = next_sample_index();
+        push_sample(pulse_edge[0], pulse_fine[0], pulse_env[0]);
+        push_idle(1);
+      end
+    join
+    cfg_width   = 1;
+    cfg_pretrig = 15;
+    cfg_binw    = 1;
+    expect_pulse(1'b1, second_start, 1);
+    push_idle(40);
+    wait_fed();
+
+    // A candidate on the sample after a 0-edge pulse's close, first one that
+    // is discarded, then one that becomes a pulse. A third candidate after
+    // that finds both sets busy, since the first pulse keeps its set until
+    // its live stream has written the banks, and is dropped.
+    set_config(32'h0000_4080, 32'h0000_00FF);
+    $display("finish: W 16 H 15 bin width 1, 0-edge pulse and a discarded candidate on the next sample");
+    queued_pulse(16, 0, 20, -1, 260, start);
+    repeat (8)
+      push_sample(1'b1, 100, 8'hC0);
+    push_idle(40);
+    wait_fed();
+    set_config(32'h0000_4080, 32'h0000_00FF);
+    $display("finish: W 16 H 15 bin width 1, 0-edge pulse, a 1-edge pulse on the next sample and a dropped third");
+    queued_pulse(16, 0, 20, -1, 270, start);
+    queued_pulse(16, 1, 0, 1, 271, start);
+    build_pulse(16, 8'hC0, 8'hE0, 8, 2, 272);
+    for (int k = 0; k < pulse_len; k++)
+      push_sample(pulse_edge[k], pulse_fine[k], pulse_env[k]);
+    push_idle(300);
+    wait_fed();
+
+    wait_run_end(20.0, "queued run");
+    wait_records(first, 15, 20.0, "queued run");
+    expect_reg(REG_TAGGED, 32'h000F_000F, "queued run TAGGED");
+    spi_read(REG_DROPS, value);
+    check_equal("queued run DROPS[15:0] increase", value[15:0] - drops_before[15:0], 1);
+    check_error_flag(1'b1, "queued run");
+    expect_compose();
+    compare_records("queued run", first);
+    compare_banks("queued run");
+    gate_check_drain("queued run");
+    track_check_done("queued run");
+
+    if (finish_judged - judged_before != 8)
+      fail($sformatf("%0d of the 8 isolated pulses of the queued run judged against N + 40",
+                     finish_judged - judged_before));
+    if (queued_judged - queued_before != 7)
+      fail($sformatf("%0d of the 7 queued pulses judged against N + 40 from the sts_done rise ahead",
+                     queued_judged - queued_before));
   endtask
 
   // ==========================================================================
@@ -2724,6 +2913,8 @@ module pfp_tb;
         run_case("basic");
         run_case("spikes");
         run_case("pretrig");
+        if ($test$plusargs("finish"))
+          test_finish();
       end
       "binw": begin
         chip_start();
