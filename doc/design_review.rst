@@ -247,3 +247,94 @@ says so.
      - That synchronizer is bypassed by ``scan_en`` alone, so it stays in place in bist mode and is transparent
        while shifting.
      - scan-shift simulation of run 006's final netlist (``check-scan-shift``): all eight chains shift
+
+ECO 1
+=====
+
+Release 1.0 was read against the specification after its sign-off, and one fault was shown by simulation of the
+released RTL (row P1). The fix drains the detector's delay line in the idle cycles (``doc/plan.rst``, Detector and
+Finish). That change to the plan was reviewed before the RTL was patched, by working concrete cases through it and
+running the doubtful ones on the patched RTL, which gave rows E1 to E5. The cases that showed no fault are listed
+below the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - ``THRESH`` = 0x4080, ``SHAPE`` = 0x0FF (W = 16, H = 15, bin width 1), one isolated 40-sample pulse at envelope
+       0xC0 with 0 to 3 edges finishes 43 cycles after ``gate_out`` falls, against ``N + 40`` (40 to 43). The live
+       stream runs ``H + W - 1`` samples behind the detector at the 100 MHz sample rate, and the finish waits for
+       it. The Finish budget left that tail out.
+     - serious
+     - ECO 1. The stream takes one more sample from the line in every ``clk`` cycle without a new sample, so the
+       tail after the close is ``H + W`` cycles at most. The worst isolated finish is 37 cycles at N = 0.
+     - bench ``+test=detect +finish`` in the ECO's run list (the corners of W, H, bin width, N and tagging, and a
+       512-edge pulse: worst margin 3 cycles, and 18 misses on the released RTL), and every pulse alone in the
+       queue of every run held to ``N + 40``, with the worst margin as the figure ``finish_margin_cycles``
+   * - E1
+     - W = 16, H = 15. Pulse A of exactly 16 samples with no edges, then pulse B of 16 samples with 2 edges from
+       sample ``e_A + 1``. B's solve starts only when B reaches the head of the queue, after A's live tail, although
+       the solver is idle. B finishes 52 cycles after its close (limit 42), and 53 with 3 edges (limit 43).
+     - serious
+     - The plan now states that ``N + 40`` holds for a pulse alone in the finish queue, and gives a queued pulse
+       ``N + 40`` from the later of its close and the previous ``sts_done`` rise, which B meets (35 cycles). Starting
+       a solve ahead of the head was not taken into ECO 1: it needs a second set of solve results held until the
+       head finishes. The reading of the requirement is stated in the interface notes for the customer.
+     - bench ``+test=detect +finish`` (B with 2 and 3 edges: 36 and 37 cycles from A's ``sts_done`` rise, bounds 42
+       and 43), and every queued pulse of every run held to the queued bound (``queued_finish_margin_cycles``)
+   * - E2
+     - With one solver and an in-order finish, a pulse that closes before the pulse ahead has finished cannot meet
+       ``N + 40`` from its own close at any setting: W = 1, H = 0 with 3 then 2 edges (69 cycles, limit 42), or a
+       0-edge pulse behind a 64-edge pulse (87, limit 40).
+     - serious
+     - As E1. The requirement pairs ``N + 40`` with a throughput of back-to-back 64-edge pulses, which holds (99
+       cycles in the workload). Records stay in gate-close order.
+     - bench ``+test=detect +finish`` (3 and 3 edges: 37 cycles, bound 43. W = 1 with 3 then 2 edges: 36, bound 42.
+       0 edges behind 64: 8, bound 40), ``+test=workload``
+   * - E3
+     - A ``SHAPE`` write from W = 16 to W = 1 lands while pulse A (16 samples, no edges) is open, and a one-sample
+       pulse B follows at ``e_A + 1``. B's finish comes 2 cycles after A's, and ``status_out`` shows it only after
+       A's 4 high and 4 low cycles: 43 cycles after B's close.
+     - minor
+     - B is queued behind A, so the queued bound applies, and the plan gives the ``sts_done`` spacing inside it.
+     - bench ``+test=detect +finish`` (the ``SHAPE`` write lands inside A's candidate: 8 cycles after A's rise,
+       bound 40)
+   * - E4
+     - The Sets section defined a finish without the live stream. Read literally, a 0-edge pulse at W = 16, H = 15
+       would free its set with 30 samples still to stream, and a candidate at ``e + 1`` could take the set.
+     - minor
+     - Text only: the RTL already waits for the live stream. The sentence now names the live stream's last write.
+     - bench ``+test=detect +finish`` (a 0-edge pulse at W = 16, H = 15 with a discarded candidate on the next
+       sample, and with a pulse there and a third candidate that finds no free set, banks, records and ``DROPS``
+       against the expectation)
+   * - E5
+     - The reference model streams samples before sample 0 as envelope 0 when a pulse opens within H samples of a
+       reset. A pulse at sample 3 with H = 15 gets ``count`` in bins 0 to 11 in the model and none in the chip.
+     - minor
+     - The model clips the pre-trigger at sample 0 after a reset, as the plan and the RTL do. It cannot show at
+       the pins: a run's start clears the banks for 512 cycles, so no pulse this close to a reset is tagged.
+     - model self-test (``test_pretrig_clipped_at_sample_zero``: H = 4, a pulse opening at sample 2)
+
+Cases worked without a fault:
+
+* The isolated worst live tail at W = 16, H = 15: 37, 37, 37 and 38 cycles for N = 0 to 3, and 37 at 24 clock
+  phases. The Finish tables' totals hold.
+* N = 64 (99 cycles, limit 104) and N = 512 (547, limit 552) at bin widths 1 and 16, and W = 1 with H = 0 and 15.
+* A gate that opens inside the previous tail, with a pre-trigger reaching back before ``e_prev``: the tap goes on
+  from ``e_prev``, or restarts on an idle stream and waits for the pulse's first sample, so no sample is sent twice.
+* A candidate opened and discarded inside the previous tail makes no stream job and does not move ``e_prev``.
+* The drain never passes the close: the tap is two samples behind the read register at least, and the last
+  sample's number is written in the closing cycle. ``D`` never exceeds 30.
+* Soft reset at 12 offsets through a tail and a queued pulse, and ``rst_n``, clear every stream register, and the
+  next run's records and banks were right.
+* Bank updates in consecutive cycles: both writes in flight are forwarded, the newest winning, and bin width 16 with
+  16 same-bin updates in a row matched the model.
+* The run-start clear, tagging, a run that ends while an untagged tail drains, and bank read-out never meet a
+  stream write.
+* Gate latency is unchanged at 8 cycles, and the peak load finishes in 99 cycles with two sets enough.

@@ -182,6 +182,12 @@ Gate and status outputs
   BIST has finished. ``sts_err`` rises at the first mismatch and stays high, so the result is read once ``sts_done``
   is high.
 
+A pulse of ``N`` edges that is alone in the finish queue (every earlier pulse has raised ``sts_done`` by the time
+its gate closes) raises ``sts_done`` within ``N + 40`` cycles of the fall of ``gate_out``, at every detector setting.
+A pulse that closes while an earlier one is still waiting raises ``sts_done`` within ``N + 40`` cycles of the later of
+its own ``gate_out`` fall and the earlier pulse's ``sts_done`` rise, because pulses finish one at a time in
+gate-close order. Release 1.0 took up to 43 cycles for a pulse of 0 to 3 edges at W = 16, H = 15.
+
 The worst-case delays that the testbench checks at these pins are in the plan's Budgets section.
 
 SPI

@@ -39,7 +39,9 @@ shifting). The freeze fixes these figures, all from the sign-off command's own c
      - 2468.34 um square
 
 A later change to the RTL, an RTL test or the outline is an ECO: it is made as a patch on this frozen design, with
-its own sign-off configuration and the same limits.
+its own sign-off configuration and the same limits. ECO 1 (release 1.1) changes ``env_detect`` alone, so that the
+live stream drains its backlog in idle cycles (Detector, Finish). It is ``eco/eco1.patch``, which ``make`` applies
+to a copy of the RTL, and a scripted stage on the released routed database (``eco/eco.mk``).
 
 Clocks
 ======
@@ -312,7 +314,19 @@ The detector works on the sample number ``x``, a free-running 20-bit count of sa
 The live stream waits for the gate, so a discarded candidate never reaches a bank. It starts at the delay-line tap
 that holds ``s - H`` and sends samples ``max(s - H, e_prev)`` to ``e - 1``, where ``e_prev`` is the previous gated
 pulse's ``e`` (0 after reset). Stopping the pre-trigger at the previous pulse keeps the stream to one sample a cycle.
-The delay reaches ``H + W - 1 = 30`` at most, and the live stream ends up to 36 cycles after the gate closes.
+
+The tap sits ``D`` samples behind the newest sample in the line. ``D`` is set to ``H + W - 1`` (30 at most) when a
+pulse's stream starts on an idle stream, and is kept when a pulse follows one that is still streaming. The line
+shifts only on a new sample, but the stream may take a sample in every ``clk`` cycle. So in each cycle without a new
+sample, while a gated pulse is waiting for its first sample or streaming, the tap also takes the next sample and
+``D`` falls by one, down to 0. During a pulse the stream gains one sample in six cycles, and after the gate closes it
+takes the ``D + 2`` samples still behind the tap at one a cycle. With ``D`` at 0 the tap is two samples behind the
+detector's read register, so a pulse's last sample ``e - 1`` reaches the tap only after the close has been
+registered. The samples of a later pulse start at or after ``e_prev``, so they are still ahead of the tap whatever
+``D`` has become.
+
+Release 1.0 shifted the tap only on new samples. Its live stream ended up to ``(H + W + 1) x 1.2`` cycles (about 38)
+after the gate closed, and a short pulse at ``W = 16``, ``H = 15`` missed the finish limit (see Finish).
 
 Edges
 -----
@@ -335,7 +349,8 @@ pulse has finished.
 Pulses finish strictly in gate-close order through one queue. A pulse with two or more edges is solved and replayed.
 A pulse with fewer edges skips both but still waits its turn. A single edge adds to the count bank with a residual of
 0 (``res_sum`` and ``res_sq`` are unchanged). Records of pulses with fewer than two edges carry a period of 0. A
-pulse finishes when its last residual write (if tagged) and its record write are done. Each finish raises
+pulse finishes when its live stream's last bank write, its last residual write (if tagged) and its record write
+are done. Each finish raises
 ``sts_done`` and increments ``PULSES``.
 
 Runs
@@ -521,8 +536,20 @@ Finish
 ------
 
 The specification allows ``N + 40`` cycles from the fall of ``gate_out`` to the rise of ``sts_done`` for a pulse of
-``N`` edges, with 4 quotient bits per solver cycle. We plan for ``N + 36``, since the figure is taken at the ports and
-includes the output registers.
+``N`` edges, with 4 quotient bits per solver cycle. We take it, at every detector setting, for a pulse that is alone
+in the finish queue, which means that every earlier pulse has raised its ``sts_done`` by the time this pulse's
+gate closes. A pulse finishes when both of its streams are done, so the finish follows the later of two paths. We
+plan each for at least 3 cycles of margin, since the figure is taken at the ports and includes the output
+registers.
+
+A pulse that closes while an earlier one is still in the queue waits for it, because there is one solver and
+pulses finish in gate-close order, which keeps records in order. Its bound counts from the later of its own gate
+close and the earlier pulse's ``sts_done`` rise: it raises ``sts_done`` within ``N + 40`` cycles of that. The
+``sts_done`` spacing (4 cycles high, at least 4 low) is inside this bound, since a second finish that comes within
+8 cycles of the first is shown at most 7 cycles late. No setting lets a queued pulse meet ``N + 40`` from its own
+close in general: a pulse of 0 edges behind a 64-edge pulse waits for that pulse's solve and replay.
+
+The replay path holds for pulses with two or more edges:
 
 .. list-table::
    :header-rows: 1
@@ -542,6 +569,35 @@ includes the output registers.
      - -1
    * - total
      - N + 36
+
+The live path holds for every pulse. Its tail is set by ``D`` at the close, which is largest for a pulse of exactly
+``W`` samples, since the stream has had no idle cycle to catch up in:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - cycles
+   * - internal gate close to the last live sample at the tap, ``D + 1`` with ``D = H + W - 1``
+     - H + W
+   * - last live sample through the bank update, and the finish queue's wait for it
+     - 5
+   * - finish to ``sts_done`` at the output register
+     - 2
+   * - less the cycle of ``gate_out_q`` after the internal gate
+     - -1
+   * - total, worst at ``W = 16`` and ``H = 15``
+     - 37
+
+The live tail does not depend on ``N``, so the worst case is a pulse with no edges at ``W = 16`` and ``H = 15``: 37
+cycles against 40. Pulses with two or more edges have the replay path's 4 cycles of margin or more. The floor of the
+live tail is ``H + W`` samples, which the stream can take no faster than one a cycle because each bank has one
+update per cycle.
+
+Release 1.0 took the tail only at the 100 MHz sample rate, about ``(H + W + 1) x 1.2 + 5`` cycles. A pulse with up
+to 3 edges at ``W = 16`` and ``H = 15`` finished 43 cycles after its gate closed, up to 3 cycles over the limit. The
+testbench had measured the finish only at the workload's ``W = 4`` and ``H = 4``.
 
 At the peak load (64-edge pulses one microsecond apart), a pulse finishes in 100 cycles, below the limit of 104 and
 within its 120-cycle slot. The testbench measured 99 cycles in run 001. A set is then busy for the pulse's 77 cycles
@@ -837,7 +893,10 @@ Testbench
 The testbench ``pfp_tb`` drives the chip at its pins and has twelve runs, each chosen by a plusarg. Runs that name
 model cases (``tests/cases``) compare every bank word and record with the Python model. In every functional run the
 bench also follows the detector on the captured samples and checks the order and latency of each ``gate_out`` change,
-the stretching of ``sts_done`` and ``sts_err``, and the phase of the record outputs against ``rec_clk``.
+the stretching of ``sts_done`` and ``sts_err``, and the phase of the record outputs against ``rec_clk``. It follows
+every gated pulse to its ``sts_done`` rise, holds each pulse alone in the finish queue to ``N + 40`` cycles and each
+queued pulse to its own bound (Finish), and prints the worst margins as ``finish_margin_cycles`` and
+``queued_finish_margin_cycles``.
 
 .. list-table::
    :header-rows: 1
@@ -850,7 +909,9 @@ the stretching of ``sts_done`` and ``sts_err``, and the phase of the record outp
        ``finish_cycles`` and ``lost_pulses``
    * - ``+test=detect``
      - ``basic``, ``spikes`` and ``pretrig``: thresholds, minimum width, discarded candidates, pre-trigger clipped at
-       the previous pulse, edges ahead of the opening sample
+       the previous pulse, edges ahead of the opening sample. With ``+finish`` (release 1.1 and later) it also sends
+       isolated pulses over the corners of W (1, 16), H (0, 15), bin width (1, 16), N (0 to 3, 64) and tagging, a
+       512-edge pulse, and the queued pairs of the ECO 1 review
    * - ``+test=binw``
      - ``binw2``, ``binw4``, ``binw8`` and ``binw16``: long pulses with an edge in every sample, so the bank
        forwarding sees the stream at its full rate
