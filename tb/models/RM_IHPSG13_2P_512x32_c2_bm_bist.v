@@ -179,20 +179,31 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   endfunction
 
   int a_bist_index;
-  bit a_bist_armed;                       // BIST_EN seen low, so reset has acted
+  // rst_n is low for 50 ns at least, six clk edges, and the BIST enables are low through it. BIST
+  // activity before such a stretch comes from a netlist's random start state and is not judged.
+  localparam int BIST_RESET_EDGES = 6;
+
+  bit a_bist_armed;                       // BIST_EN low through a reset
+  int a_bist_low;                         // edges in a row with BIST_EN low
   bit a_bist_wrong;                       // first wrong operation reported, rest of the run skipped
 
   initial begin
     a_bist_index = 0;
     a_bist_wrong = 1'b0;
     a_bist_armed = 1'b0;
+    a_bist_low = 0;
   end
 
   always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN === 1'b1)
+      a_bist_low <= 0;
     if (A_BIST_EN !== 1'b1) begin
       a_bist_index <= 0;
       a_bist_wrong <= 1'b0;
-      a_bist_armed <= 1'b1;
+      if (a_bist_low < BIST_RESET_EDGES)
+        a_bist_low <= a_bist_low + 1;
+      if (a_bist_low >= BIST_RESET_EDGES - 1)
+        a_bist_armed <= 1'b1;
     end else if (a_bist_armed && A_BIST_MEN === 1'b1 && !a_bist_wrong) begin
       logic [WIDTH+9:0] expected;
       expected = bist_step(a_bist_index);
@@ -212,20 +223,27 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   end
 
   int b_bist_index;
-  bit b_bist_armed;                       // BIST_EN seen low, so reset has acted
+  bit b_bist_armed;                       // BIST_EN low through a reset
+  int b_bist_low;                         // edges in a row with BIST_EN low
   bit b_bist_wrong;                       // first wrong operation reported, rest of the run skipped
 
   initial begin
     b_bist_index = 0;
     b_bist_wrong = 1'b0;
     b_bist_armed = 1'b0;
+    b_bist_low = 0;
   end
 
   always @(posedge B_BIST_CLK) begin
+    if (B_BIST_EN === 1'b1)
+      b_bist_low <= 0;
     if (B_BIST_EN !== 1'b1) begin
       b_bist_index <= 0;
       b_bist_wrong <= 1'b0;
-      b_bist_armed <= 1'b1;
+      if (b_bist_low < BIST_RESET_EDGES)
+        b_bist_low <= b_bist_low + 1;
+      if (b_bist_low >= BIST_RESET_EDGES - 1)
+        b_bist_armed <= 1'b1;
     end else if (b_bist_armed && B_BIST_MEN === 1'b1 && !b_bist_wrong) begin
       logic [WIDTH+9:0] expected;
       expected = bist_step(b_bist_index);
