@@ -164,6 +164,17 @@ drt::check_drc -output_file $run_dir/reports/eco_check_drc.rpt
 check_routes $run_dir/reports/eco_check_drc.rpt $antenna_count
 
 # SAVE
+# The bond pads came back, and the netlist step rewired pad supply pins, as plain connections.
+# Every pin on a supply net is marked special again, so that the DEF lists it with the grid's
+# wiring as the start database does.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach iterm [$net getITerms] {
+            $iterm setSpecial
+        }
+    }
+}
+
 # No register came or went, so the scan chains are those of the start.
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
