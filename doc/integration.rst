@@ -9,6 +9,12 @@ timing), and these notes do not repeat them. Every figure below comes from the l
 006, the clean-checkout sign-off of release 1.0 (commit ``25c068b``), or from the hand-off items that ``make
 handover`` reads out of that sign-off.
 
+Release 1.1 is release 1.0 with ECO 1, which changes only the detector's live stream inside the core (26 cells
+added and 3 removed, 55 nets rerouted). Its die, pads, pins, supply grid and clock tree are those of release 1.0.
+Run 007 gave it the same port timing and static drop, and 61.4 mW of peak power against 61.5. Its hand-off items
+are built in ``build/pfp_chip_eco1`` by ``make signoff``. The finish bound that a board's software can rely on is in
+the interface notes (section Gate and status outputs).
+
 Supplies
 ========
 

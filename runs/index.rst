@@ -79,3 +79,13 @@ the others are the sign-off command's figures on the extracted layout.
      - 0 (lvs pass)
      - die 2468.34 um, core 1742.40 um, 55.9%
      - ``006-release-1.0.rst``
+   * - 007
+     - 4d0c70b
+     - release 1.1: clean-checkout make signoff of release 1.0 and of ECO 1 on its database, SIGNOFF PASS for both
+     - +0.121 (bist, spi_miso), both
+     - 0
+     - +0.126, both
+     - 0
+     - 0 (lvs pass), both
+     - die 2468.34 um, core 1742.40 um, 55.9%; ECO 26 cells added, 3 removed, 55 nets rerouted
+     - ``007-eco1.rst``

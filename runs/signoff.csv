@@ -1,7 +1,9 @@
 name,figure,value
 pfp_chip,bench_finish_cycles,99
+pfp_chip,bench_finish_margin_cycles,5
 pfp_chip,bench_gate_latency_cycles,8
 pfp_chip,bench_lost_pulses,0
+pfp_chip,bench_queued_finish_margin_cycles,6
 pfp_chip,cell_area_um2,634654
 pfp_chip,core_area_um2,3.03627e+06
 pfp_chip,die_area_um2,6.0927e+06
@@ -16,3 +18,22 @@ pfp_chip,setup_slack_ns,0.121168
 pfp_chip,synth_cells,33517
 pfp_chip,timed_endpoints,38998
 pfp_chip,wire_length_um,2.18178e+06
+pfp_chip_eco1,bench_finish_cycles,99
+pfp_chip_eco1,bench_finish_margin_cycles,5
+pfp_chip_eco1,bench_gate_latency_cycles,8
+pfp_chip_eco1,bench_lost_pulses,0
+pfp_chip_eco1,bench_queued_finish_margin_cycles,6
+pfp_chip_eco1,cell_area_um2,634835
+pfp_chip_eco1,core_area_um2,3.03627e+06
+pfp_chip_eco1,die_area_um2,6.0927e+06
+pfp_chip_eco1,excepted_endpoints,4922
+pfp_chip_eco1,exceptions,21
+pfp_chip_eco1,hold_slack_ns,0.126008
+pfp_chip_eco1,max_delays_ns,8.333
+pfp_chip_eco1,multicycles,3
+pfp_chip_eco1,period_ns,8.333
+pfp_chip_eco1,power_mw,61.428
+pfp_chip_eco1,setup_slack_ns,0.121112
+pfp_chip_eco1,synth_cells,33407
+pfp_chip_eco1,timed_endpoints,38998
+pfp_chip_eco1,wire_length_um,2.18419e+06
