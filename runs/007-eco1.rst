@@ -91,14 +91,26 @@ compute the new ``tap_delay`` and the step of the tap came.
      - 0, 0
    * - nets rerouted
      - 55
-   * - fill cells taken out and put back
-     - 54 and 53 (7 of them at a smaller size)
+   * - fill cells, by name
+     - 54 gone, 53 new, 7 at a smaller size
 
 The new cells were placed with every other cell locked and the changed nets routed. At global route the stage read
 setup +0.156 ns and hold +0.110 ns (the flow's own estimate), with no overflow, and detailed routing left no DRC
 violation and no antenna. No register came or went, so no flop had to be stitched into a chain or hung from a tree
 leaf: the stage stops on a new or removed register rather than leave it out of the chains. The stage itself took
 under 10 seconds, and the GDS, with its fill, about 9 minutes.
+
+A sign-off of the ECO in the working build, before this run, found two faults, both mended before the clean
+checkout:
+
+* Gate-level simulation of the ECO's netlist from a random start (seed 3) failed at 13 ns in every run, before the
+  first ``rst_n``: the SRAM model took a BIST enable that was low at the first edge and high at the second, from
+  the flops' random values, as a BIST run out of sequence. The models now judge the sequence only after six low
+  edges in a row, the shortest ``rst_n``.
+* The current-density check found 69 VDD segments at the supply pads with no pad pin under them. The bond pads,
+  which the stage sets aside while the netlist comes in, and the pad supply pins had come back as plain
+  connections, so the DEF listed them apart from the grid. The stage now marks every supply pin special again,
+  and the DEF's supply nets read as the release's.
 
 Two other ways were tried first, on the same database (the layout tool's reports are in ``tools/logs`` and its
 notes in ``tools/README.rst``):
@@ -128,7 +140,7 @@ Timing
      - +6.206, +2.748
      - +6.020, +2.735
 
-The worst paths of the chip are not in the changed logic, which keeps several nanoseconds.
+The chip's worst paths lie outside the changed logic, whose registers keep 2.7 ns or more of setup slack.
 
 Sign-off
 ========
@@ -173,6 +185,13 @@ The bench figures of the ECO's runs: ``bench_min_finish_margin_cycles`` 3, ``ben
 6, gate latency 8 cycles, workload finish 99 cycles, no lost pulse. Mutants: 96.7% of all and 100% of control for
 release 1.0, 93.3% and 100% for ECO 1, whose two survivors are the ones that ``make mutant-proofs`` proves equivalent
 or that cannot be caught (README, Known weaknesses).
+
+``make check-antenna-strict`` on the ECO's GDS of this run, after the sign-off (about 30 minutes)::
+
+    0 pins over the kit's limit, 0 over 220 (metal) or 22 (via)
+    ANTENNA STRICT PASS
+
+Its worst ratios are those of run 006: 139.7 at an SRAM input, 139.2 at a cell input and 69.7 on the clock.
 
 Release bars
 ============
