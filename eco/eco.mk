@@ -16,7 +16,7 @@ ECO_CHECKS    := build/checks_eco1
 # through logic is either registered or unchanged, so only its registers take new cones.
 ECO_REGISTERS := u_core.u_env_detect.*
 
-.PHONY: eco eco-source eco-synth eco-route eco-gds eco-views eco-bench eco-signoff eco-handover
+.PHONY: eco eco-source eco-synth eco-route eco-gds eco-views eco-bench eco-equiv eco-equiv-bad eco-signoff eco-handover
 
 # PATCHED COPY
 $(ECO_SRC)/design.json: $(ECO_PATCH) eco/source_copy.py design.json $(RTL_FILES) $(wildcard tb/*.sv) FORCE
@@ -86,6 +86,15 @@ $(ECO_RUN)/routed.png: $(ECO_RUN)/final/$(TOP).def flow/picture.tcl
 
 eco: eco-gds eco-views $(ECO_RUN)/routed.png
 
+# EQUIVALENCE
+# The project's own proof of the ECO's final netlist against the patched RTL
+eco-equiv: eco-views
+	$(call equiv_run,$(TOP),$(ECO_SRC)/rtl.f,$(ECO_RUN)/views/$(TOP).v,$(ECO_RUN)/synth/stages,$(ECO_RUN)/equiv)
+
+# The same netlist against the release's RTL must fail
+eco-equiv-bad: eco-views $(RELEASE_RUN)/rtl.f
+	@$(call expect_fail,$(call equiv_run,$(TOP),$(RELEASE_RUN)/rtl.f,$(ECO_RUN)/views/$(TOP).v,$(RELEASE_RUN)/synth/stages,$(ECO_RUN)/equiv_bad),the ECO netlist against the release RTL)
+
 # SIGN-OFF
 # The command with the ECO's configuration, then every own check on the ECO's layout, with the
 # IR and EM items at 1.25 times peak power
@@ -96,6 +105,7 @@ ECO_CHECK_VARS = SIGNOFF_OUT=$(ECO_SIGNOFF) SIGNOFF_CONFIG=$(ECO_CONFIG) CHECKS=
 
 eco-signoff: eco
 	verdict=0; signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || verdict=1; \
+	$(MAKE) eco-equiv || verdict=1; \
 	$(MAKE) -k checks FINAL_GIVEN=1 $(ECO_CHECK_VARS) || verdict=1; \
 	$(MAKE) eco-handover || verdict=1; \
 	exit $$verdict
