@@ -186,6 +186,14 @@ The bench figures of the ECO's runs: ``bench_min_finish_margin_cycles`` 3, ``ben
 release 1.0, 93.3% and 100% for ECO 1, whose two survivors are the ones that ``make mutant-proofs`` proves equivalent
 or that cannot be caught (README, Known weaknesses).
 
+The project's own equivalence proof of the ECO's final netlist against the patched RTL (``make eco-equiv``, which
+``make signoff`` runs from ``0e7a194`` on) was run on this build after the sign-off, and took 33 s::
+
+    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, test_mode=0
+
+Against the release's RTL the same netlist must fail (``make eco-equiv-bad``): the proof ended undecided, exit 2,
+after 7.5 minutes.
+
 ``make check-antenna-strict`` on the ECO's GDS of this run, after the sign-off (about 30 minutes)::
 
     0 pins over the kit's limit, 0 over 220 (metal) or 22 (via)
