@@ -221,3 +221,17 @@ Not run or open
 * Gate-level simulation with cell delays, and scan test patterns.
 * The stage's handling of a new register: ECO 1 adds none, so the stitching and clock hook-up were never needed,
   and the stage stops on one.
+
+Confirmation
+============
+
+The commit that carries this record (``7cf14ac``), cloned afresh beside the locked limits, gave the same verdicts
+with plain ``make signoff`` (52 minutes), its ``record`` checks now against the committed figures, and its ECO run
+now with the own equivalence proof inside::
+
+    SIGNOFF PASS pfp_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS pfp_chip_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    Verdict: EQUIVALENT (exit 0) ...
+
+Every own check and hand-off item passed again on both layouts.
+
