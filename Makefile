@@ -25,17 +25,21 @@ define digest
 	@rm -f $@.new
 endef
 
-$(RUN)/rtl.f: design.json FORCE
+# DESIGN_FILE names another design file, such as that of a speed grade.
+DESIGN_FILE ?= design.json
+
+$(RUN)/rtl.f: $(DESIGN_FILE) FORCE
 	@mkdir -p $(@D)
-	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $@.new
+	@python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_FILE)'))['files']))" > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
-RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-FLOW_SDC  = constraints/flow.sdc
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
+FLOW_SDC ?= constraints/flow.sdc
+FLOW_SDCS ?= $(FLOW_SDC) constraints/common.sdc constraints/functional.sdc constraints/outputs.sdc
 
 # SYNTHESIS
-$(RUN)/synth/inputs.sha: $(RUN)/rtl.f $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl FORCE
+$(RUN)/synth/inputs.sha: $(RUN)/rtl.f $(RTL_FILES) $(FLOW_SDCS) tools/synth.tcl FORCE
 	$(digest)
 
 $(RUN)/synth/$(TOP).v: $(RUN)/synth/inputs.sha
@@ -48,8 +52,10 @@ rtl: $(RUN)/rtl.f
 
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, N_stage.odb and .def.
-PNR_ENV  = RUN_DIR=$(RUN) NETLIST=$(RUN)/synth/$(TOP).v
-SETTINGS = flow/settings.tcl
+# FLOW_OVERRIDES names a file of settings that replace some of flow/settings.tcl.
+FLOW_OVERRIDES ?=
+PNR_ENV  = RUN_DIR=$(RUN) NETLIST=$(RUN)/synth/$(TOP).v $(if $(FLOW_OVERRIDES),FLOW_OVERRIDES=$(FLOW_OVERRIDES))
+SETTINGS = flow/settings.tcl $(FLOW_OVERRIDES)
 
 define stage
 $(RUN)/$(1).sha: $(2) flow/$(3).tcl $(SETTINGS) $(4) FORCE
@@ -60,7 +66,6 @@ $(RUN)/$(1).odb: $(RUN)/$(1).sha
 	$(PNR_ENV) $$(call pnr_run,flow/$(3).tcl,$(RUN)/logs/$(1).log)
 endef
 
-FLOW_SDCS = $(FLOW_SDC) constraints/common.sdc constraints/functional.sdc constraints/outputs.sdc
 
 $(eval $(call stage,1_floorplan,$(RUN)/synth/$(TOP).v,floorplan,flow/floorplan.py))
 $(eval $(call stage,2_scan_swap,$(RUN)/1_floorplan.odb,scan_insert,))
@@ -117,8 +122,8 @@ VIEWS        := $(RUN)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES   := func shift bist
 VIEW_DB      := $(RUN)/final/$(TOP).odb
-VIEW_INPUTS  := $(VIEW_DB) flow/views_setup.tcl $(SETTINGS) \
-	$(addprefix constraints/,common.sdc functional.sdc outputs.sdc func.sdc shift.sdc bist.sdc)
+VIEW_SDCS    ?= $(addprefix constraints/,common.sdc functional.sdc outputs.sdc func.sdc shift.sdc bist.sdc)
+VIEW_INPUTS  := $(VIEW_DB) flow/views_setup.tcl $(SETTINGS) $(VIEW_SDCS)
 VIEW_FILES   := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
@@ -138,9 +143,9 @@ $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP)_%.spef: flow/views.tcl $(VIEW_INPUTS)
 	$(PNR_ENV) VIEW_CORNER=$* $(call pnr_run,flow/views.tcl,$(RUN)/logs/views_$*.log)
 
 views: $(VIEW_FILES) flow/views_check.tcl flow/views_check_lef.tcl
-	RUN_DIR=$(RUN) sta -no_init -no_splash -exit flow/views_check.tcl > $(RUN)/logs/views_check.log 2>&1 \
+	$(PNR_ENV) sta -no_init -no_splash -exit flow/views_check.tcl > $(RUN)/logs/views_check.log 2>&1 \
 		|| { tail -20 $(RUN)/logs/views_check.log; exit 1; }
-	RUN_DIR=$(RUN) openroad -no_splash -exit flow/views_check_lef.tcl > $(RUN)/logs/views_check_lef.log 2>&1 \
+	$(PNR_ENV) openroad -no_splash -exit flow/views_check_lef.tcl > $(RUN)/logs/views_check_lef.log 2>&1 \
 		|| { tail -20 $(RUN)/logs/views_check_lef.log; exit 1; }
 	@grep -h "^PASS" $(RUN)/logs/views_check.log $(RUN)/logs/views_check_lef.log
 
@@ -197,3 +202,6 @@ clean:
 ifeq ($(FINAL_GIVEN),)
 include eco/eco.mk
 endif
+
+# The 133 MHz grade, laid out anew from the release 1.1 function
+include grade133/grade133.mk

@@ -162,10 +162,12 @@ check-reset-x-bad:
 # bit through the testbench's SRAM models, in one macro of each kind.
 BIST_NETLIST ?= $(FINAL_NETLIST)
 BIST_FAULTS  ?= u_edge0 u_ring u_bank_res_sq
+# A speed grade runs the BIST at its own clk period (+period_ns=N).
+BIST_PLUSARGS ?=
 
 bist_run = mkdir -p $(CHECKS)/bist && rm -f $(CHECKS)/bist/$(2).log && \
     printf '%s\n' $(CELL_MODELS) $(FAULT_SRAM_MODELS) $(BIST_NETLIST) tb/pfp_tb.sv > $(CHECKS)/bist/files.f && \
-    $(call gate_sim_run,$(CHECKS)/bist/files.f,pfp_tb,$(1),$(CHECKS)/bist/$(2).log); \
+    $(call gate_sim_run,$(CHECKS)/bist/files.f,pfp_tb,$(1) $(BIST_PLUSARGS),$(CHECKS)/bist/$(2).log); \
     python3 checks/sim_verdict.py $(CHECKS)/bist/$(2).log "BENCH PASS"
 
 check-bist:
@@ -180,3 +182,4 @@ check-bist-bad:
 # STRICT ANTENNA
 # Over half an hour on the whole chip, so it runs on its own after the sign-off, not in checks.
 include checks/antenna.mk
+include checks/spi_miso.mk

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Copy the RTL, the testbench and design.json, apply an ECO patch to the copy, and point the
-copy's design.json at the copied files."""
+"""Copy the RTL, the testbench and design.json, apply one or more patches to the copy in order, and
+point the copy's design.json at the copied files."""
 import argparse
 import json
 import pathlib
@@ -11,7 +11,7 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", required=True, action="append", help="applied in the order given")
     parser.add_argument("--out", required=True, help="folder of the copy, relative to the project")
     args = parser.parse_args()
 
@@ -23,13 +23,14 @@ def main():
         shutil.copytree(folder, out / folder)
     shutil.copy("design.json", out / "design.json")
 
-    result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(out),
-                             "-i", str(pathlib.Path(args.patch).resolve())],
-                            capture_output=True, text=True)
-    print(result.stdout, end="")
-    if result.returncode != 0 or "FAILED" in result.stdout or "offset" in result.stdout:
-        print(result.stderr, end="", file=sys.stderr)
-        sys.exit(f"ECO SOURCE FAIL: {args.patch} does not apply cleanly to this checkout")
+    for patch in args.patch:
+        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(out),
+                                 "-i", str(pathlib.Path(patch).resolve())],
+                                capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0 or "FAILED" in result.stdout or "offset" in result.stdout:
+            print(result.stderr, end="", file=sys.stderr)
+            sys.exit(f"ECO SOURCE FAIL: {patch} does not apply cleanly to this checkout")
 
     # Sources and bench files move into the copy; data, model and documents stay where they are.
     design = json.loads((out / "design.json").read_text())

@@ -9,6 +9,6 @@ foreach lib $lib_files {
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_detail_place"}]
 read_verilog $run_dir/$stage.v
 link_design $design
-read_sdc [file join $flow_dir .. constraints flow.sdc]
+read_sdc $sdc_file
 check_setup -verbose -unconstrained_endpoints
 check_run -last {clocked timed}

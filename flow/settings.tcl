@@ -76,6 +76,12 @@ set rail_via_columns 2
 
 # CONSTRAINTS AND WIRES
 set sdc_file [file join [file dirname $flow_dir] constraints flow.sdc]
+# The constraint files of each sign-off mode, for the hand-off views
+set view_modes {
+    func  {common.sdc functional.sdc outputs.sdc func.sdc}
+    shift {common.sdc shift.sdc}
+    bist  {common.sdc bist.sdc outputs.sdc}
+}
 # Kept cells of the RTL, which placement and repair must neither size nor remove
 set kept_cells {
     {u_core\\?[./]u_scan_tap\d\\?[./]u_buf$}
@@ -179,6 +185,10 @@ set record_clock_limit 0.40
 # The spi_miso flop leads the mean clk arrival by this much in bist mode, halfway between port
 # skew (0.5 ns) and the pad path's own limit (the flop may come no later than the mean).
 set spi_miso_lead 0.25
+# Test clock muxes whose clk input is moved so that the registers behind them meet the mean clk
+# arrival in test mode, when they come out later than this
+set test_clock_muxes {}
+set test_clock_tolerance 0.15
 # Moving a scheduling cell's source is priced at 0.2 ns a millimetre of input wire, and a
 # millimetre counts as a 0.2 ns miss, so that near nets are taken first.
 set schedule_wire_delay 0.2
@@ -220,3 +230,9 @@ set antenna_margin 30
 # Plain fill only: the kit's decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set final_dir $run_dir/final
+
+# GRADE
+# A speed grade of the same chip replaces some of the settings above from a file of its own.
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+    source $::env(FLOW_OVERRIDES)
+}

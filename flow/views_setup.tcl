@@ -40,13 +40,7 @@ proc corner_libs {corner} {
 }
 
 # MODES
-# The constraint files of each mode, as sign-off reads them
-set view_modes {
-    func  {common.sdc functional.sdc outputs.sdc func.sdc}
-    shift {common.sdc shift.sdc}
-    bist  {common.sdc bist.sdc outputs.sdc}
-}
-
+# The constraint files of each mode, as sign-off reads them, from view_modes of the settings
 proc mode_files {mode} {
     global view_modes repo_dir
     set files {}

@@ -115,7 +115,7 @@ def main():
     longest = max(cycles)
     run_us = longest * period / 1000
 
-    report.add(f"BIST run time at 120 MHz: {run_us:.2f} us, {longest} clk cycles of {period} ns from the rst_n "
+    report.add(f"BIST run time at {1000 / period:.0f} MHz: {run_us:.2f} us, {longest} clk cycles of {period} ns from the rst_n "
                "release to sts_done")
     report.add(f"BIST length per release phase: {', '.join(map(str, cycles))} cycles "
                f"({', '.join(f'{phase:g}' for phase in phases)} ns after clk), within {spread} of each other")
@@ -123,7 +123,7 @@ def main():
     report.add(f"  sha256 {sha256(args.netlist)}, written {file_time(args.netlist)}")
     report.add(f"  lengths from {pass_log}, written {file_time(pass_log)}")
     report.add()
-    report.add(f"{'rst_n released after clk':<26} {'BIST length':>14} {'at 120 MHz':>11}")
+    report.add(f"{'rst_n released after clk':<26} {'BIST length':>14} {f'at {1000 / period:.0f} MHz':>11}")
     for phase, length in zip(phases, cycles):
         report.add(f"{f'{phase:g} ns':<26} {f'{length} cycles':>14} {f'{length * period / 1000:.2f} us':>11}")
     report.add()
