@@ -254,58 +254,112 @@ estimate_parasitics -placement
 # of the rest of the spi_sck tree, from the net of that tree whose bist-mode arrival comes closest
 # to the mean clk arrival less spi_miso_lead. Sign-off holds a port register within 0.5 ns of the
 # mean, and the pad path leaves about as much room on the late side. Its own hold is repaired below.
-set miso_clock [get_pins -of_objects [get_cells -hierarchical *u_spi_target.miso_q*] -filter "name == CLK"]
-set spi_mux [get_cells -hierarchical *u_clock_reset.u_spi_sck_mux.u_mux]
-if {[llength $miso_clock] != 1 || [llength $spi_mux] != 1} {
-    error "spi_miso flop: [llength $miso_clock] clock pins and [llength $spi_mux] muxes found"
-}
-set clk_mean [register_clock_mean slow]
-set miso_target [expr {$clk_mean - $spi_miso_lead}]
-unset_case_analysis [get_ports test_mode]
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# A grade whose spi_miso is held low in test mode sets no lead and skips this step.
+if {$spi_miso_lead ne ""} {
+    set miso_clock [get_pins -of_objects [get_cells -hierarchical *u_spi_target.miso_q*] -filter "name == CLK"]
+    set spi_mux [get_cells -hierarchical *u_clock_reset.u_spi_sck_mux.u_mux]
+    if {[llength $miso_clock] != 1 || [llength $spi_mux] != 1} {
+        error "spi_miso flop: [llength $miso_clock] clock pins and [llength $spi_mux] muxes found"
+    }
+    set clk_mean [register_clock_mean slow]
+    set miso_target [expr {$clk_mean - $spi_miso_lead}]
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
 
-# The spi_sck tree below the mux, net by net
-set miso_iterm [sta::sta_to_db_pin $miso_clock]
-lassign [$miso_iterm getAvgXY] found miso_x miso_y
-set mux_net [[[sta::sta_to_db_inst $spi_mux] findITerm X] getNet]
-set spi_nets [list $mux_net]
-for {set index 0} {$index < [llength $spi_nets]} {incr index} {
-    foreach iterm [[lindex $spi_nets $index] getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $clock_buffers} {
-            lappend spi_nets [[$inst findITerm X] getNet]
+    # The spi_sck tree below the mux, net by net
+    set miso_iterm [sta::sta_to_db_pin $miso_clock]
+    lassign [$miso_iterm getAvgXY] found miso_x miso_y
+    set mux_net [[[sta::sta_to_db_inst $spi_mux] findITerm X] getNet]
+    set spi_nets [list $mux_net]
+    for {set index 0} {$index < [llength $spi_nets]} {incr index} {
+        foreach iterm [[lindex $spi_nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $clock_buffers} {
+                lappend spi_nets [[$inst findITerm X] getNet]
+            }
         }
     }
-}
-set best {}
-foreach net $spi_nets {
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] clk ^ slow]
-    if {$arrival eq "" || ($net ne $mux_net && [llength [$net getITerms]] > $max_fanout)} {
-        continue
+    set best {}
+    foreach net $spi_nets {
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set arrival [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] clk ^ slow]
+        if {$arrival eq "" || ($net ne $mux_net && [llength [$net getITerms]] > $max_fanout)} {
+            continue
+        }
+        set distance [net_distance $net $miso_x $miso_y]
+        set estimate [expr {$arrival + $schedule_wire_delay * 1e-3 * $distance}]
+        if {$best eq "" || abs($estimate - $miso_target) < abs([lindex $best 1] - $miso_target)} {
+            set best [list $net $estimate]
+        }
     }
-    set distance [net_distance $net $miso_x $miso_y]
-    set estimate [expr {$arrival + $schedule_wire_delay * 1e-3 * $distance}]
-    if {$best eq "" || abs($estimate - $miso_target) < abs([lindex $best 1] - $miso_target)} {
-        set best [list $net $estimate]
+    if {$best eq ""} {
+        error "spi_miso flop: no net of the spi_sck tree has a bist arrival"
     }
+    set old_net [$miso_iterm getNet]
+    if {[lindex $best 0] ne $old_net} {
+        $miso_iterm disconnect
+        $miso_iterm connect [lindex $best 0]
+        remove_empty_leaves $old_net
+    }
+    estimate_parasitics -placement
+    puts [format "spi_miso flop: fed from %s of %d spi_sck tree nets, bist arrival %.3f ns, %.3f ns ahead of the mean %.3f ns" \
+        [[lindex $best 0] getName] [llength $spi_nets] [clock_arrival $miso_clock clk ^ slow] \
+        [expr {$clk_mean - [clock_arrival $miso_clock clk ^ slow]}] $clk_mean]
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
 }
-if {$best eq ""} {
-    error "spi_miso flop: no net of the spi_sck tree has a bist arrival"
+
+# TEST CLOCK MUXES
+# In test mode the fe_clk and spi_sck registers hang from clk behind their mux and a tree of their
+# own, which the tree builder does not count into the mux's clk input. Sign-off holds the port
+# registers among them within 0.5 ns of the mean clk arrival in bist mode, so a mux whose registers
+# come out later than that mean by more than test_clock_tolerance takes its clk input from the tree
+# net that brings them to it.
+foreach mux_name $test_clock_muxes {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set mux [get_cells -hierarchical *u_clock_reset.$mux_name.u_mux]
+    if {[llength $mux] != 1} {
+        error "test clock mux $mux_name: [llength $mux] cells found"
+    }
+    set mux_inst [sta::sta_to_db_inst $mux]
+    set test_input [$mux_inst findITerm A1]
+    set nets [list [[$mux_inst findITerm X] getNet]]
+    set sinks {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in $clock_buffers} {
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    set arrivals [lsearch -all -inline -not [lmap pin $sinks {clock_arrival [get_pins $pin] clk ^ slow}] {}]
+    if {[llength $arrivals] == 0} {
+        error "test clock mux $mux_name: no register behind it has a clk arrival"
+    }
+    set behind [mean $arrivals]
+    set clk_mean [register_clock_mean slow]
+    set late [expr {$behind - $clk_mean}]
+    set input_arrival [clock_arrival [get_pins [$mux_inst getName]/A1] clk ^ slow]
+    puts [format "test clock mux %s: %d registers at %.3f ns, %+.3f ns from the mean %.3f ns, clk input at %.3f ns" \
+        $mux_name [llength $arrivals] $behind $late $clk_mean $input_arrival]
+    if {$late > $test_clock_tolerance} {
+        hang_from_tree [list $test_input] [expr {$input_arrival - $late}] $mux_name $schedule_buffer
+        detailed_placement
+        estimate_parasitics -placement
+        puts [format "test clock mux %s: registers now at %.3f ns" $mux_name \
+            [mean [lsearch -all -inline -not [lmap pin $sinks {clock_arrival [get_pins $pin] clk ^ slow}] {}]]]
+    }
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
 }
-set old_net [$miso_iterm getNet]
-if {[lindex $best 0] ne $old_net} {
-    $miso_iterm disconnect
-    $miso_iterm connect [lindex $best 0]
-    remove_empty_leaves $old_net
-}
-estimate_parasitics -placement
-puts [format "spi_miso flop: fed from %s of %d spi_sck tree nets, bist arrival %.3f ns, %.3f ns ahead of the mean %.3f ns" \
-    [[lindex $best 0] getName] [llength $spi_nets] [clock_arrival $miso_clock clk ^ slow] \
-    [expr {$clk_mean - [clock_arrival $miso_clock clk ^ slow]}] $clk_mean]
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
 
 # TIMING REPAIR
 # Both corners, with the flow SDC's free test_mode and scan_en, so that shift and bist paths are
