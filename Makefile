@@ -168,9 +168,11 @@ gds: $(RUN)/final/$(TOP).gds
 # Both run to the end, and either one's failure fails the target.
 # SIGNOFF_FLAGS passes further options to the command, --record or --release.
 SIGNOFF_FLAGS ?=
-# The release is signed off first, then the ECO made on its database (eco/eco.mk).
+# The release is signed off first, then the ECO made on its database (eco/eco.mk), then the
+# 133 MHz grade (grade133/grade133.mk).
 signoff:
-	verdict=0; $(MAKE) signoff-release || verdict=1; $(MAKE) eco-signoff || verdict=1; exit $$verdict
+	verdict=0; $(MAKE) signoff-release || verdict=1; $(MAKE) eco-signoff || verdict=1; \
+	$(MAKE) grade-signoff || verdict=1; exit $$verdict
 
 signoff-release: $(RUN)/final/$(TOP).gds views
 	verdict=0; $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || verdict=1; \
@@ -192,7 +194,7 @@ early: $(RUN)/6_detail_place.odb
 	$(SIGNOFF) --early $(RUN)/6_detail_place.def --out build/signoff/early
 
 # LANDING CHECK (README, Checks)
-ci: model-check bench eco-bench place check-place equiv early
+ci: model-check bench eco-bench place check-place equiv early grade-ci
 
 FORCE:
 clean:

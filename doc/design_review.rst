@@ -338,3 +338,118 @@ Cases worked without a fault:
 * The run-start clear, tagging, a run that ends while an untagged tail drains, and bank read-out never meet a
   stream write.
 * Gate latency is unchanged at 8 cycles, and the peak load finishes in 99 cycles with two sets enough.
+
+133 MHz grade
+=============
+
+The grade's plan (Plan, 133 MHz grade) was first worked through the locked limits at 7.5 ns, which found G1 to G4.
+The fixed plan was then given, with the requirements and this table alone, to a reviewer who had no part in it, to
+break it by concrete cases before the grade's RTL or floorplan changed. That review gave G5 to G12. Rows G5 and G10
+did not hold up against the constraints as written and are kept with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - ``spi_miso`` in bist mode: 7.5 - 0.225 - 1.5 = 5.775 ns are left, and the path takes 2.15 ns of clock,
+       0.51 ns of flop and 3.64 ns of 16 mA pad into 5 pF, -0.52 ns. Port skew leaves the flop at most 0.27 ns more
+       lead, and the pad alone takes 3.6 ns.
+     - serious
+     - The SPI port carries nothing in test mode, so ``spi_miso`` is ``miso_q`` and not ``test_mode``. The path
+       leaves shift and bist mode, and the interface notes say so.
+     - run 008 (-0.520 ns before), bist setup of the grade's runs, ``check-spi-miso`` on the RTL in CI and on the
+       final netlist at sign-off, failing on the release 1.1 RTL and netlist
+   * - G2
+     - The solver's worst register, +0.63 ns in release 1.0, becomes about -0.18 ns at 7.5 ns. 3 quotient bits a
+       cycle would cost 5 cycles and bring the replay path to ``N + 41``.
+     - serious
+     - 4 quotient bits stay. Run 008 showed that the -0.18 ns path is the numerator engine, not the divider step
+       (+0.445 ns), and the grade's synthesis at 7.5 ns closed the numerator without an RTL change.
+     - run 008 by class, numerator and divider classes of runs 009 and 010, the bench's finish figures at 7.5 ns
+   * - G3
+     - Gate latency at 7.5 ns: the budget assumed the Gray pointer reaches its first synchronizer at once. Bounded
+       only by the 7.5 ns crossing limit, the worst is 7.5 + 65.0 = 72.5 ns, 9.67 cycles against 9, and the bench
+       without delays reads 8.
+     - serious
+     - The pointer is bounded at 2.0 ns from its ``fe_clk`` flop to the first ``clk`` stage with both clock
+       latencies counted, and the budget gains that row: 67.0 ns against 67.5 ns.
+     - crossing class of the timing runs (+1.479 ns in run 008), the Gate latency table of the grade
+   * - G4
+     - The sign-off bench adds ``+period_ns`` from the design file's first clock, so a grade that reuses the
+       120 MHz design file simulates at 8.333 ns, and ``+period_ns=7.5`` in the run list fails the period check.
+     - serious
+     - The grade has its own design file, made with its RTL copy, with ``clk`` at 7.5 ns.
+     - ``make grade-bench`` in CI, whose runs end with ``+period_ns=7.5``
+   * - G6
+     - The plan gave the SRAM clock lead as the tree stage's aim of 0.7 ns, while run 008 closes the read
+       (+0.068 ns) and the bank update into ``DIN`` (+0.041 ns) at an extracted lead of 1.1 ns. From those figures
+       both hold only for a lead of 1.03 to 1.14 ns.
+     - lesser
+     - The plan gives the extracted lead and the margins of the grade's own layout, in which synthesis at 7.5 ns
+       shortened the write side: read and write both pass with room on either side.
+     - SRAM read and bank update classes of runs 009 and 010
+   * - G7
+     - W = 16, H = 15, a 16-sample pulse alone with no edge: at 7.5 ns the opening and closing samples can be read in
+       consecutive cycles, and the Finish table then gives 37 cycles, margin 3. The plan quoted 6, the workload
+       run's figure, and said that the live stream falls further behind at 7.5 ns, which is backwards.
+     - lesser
+     - The plan quotes the worst margin over every run, and the bench's finish corners are run again at twelve
+       phases of ``fe_clk`` across a ``clk`` period. Every phase reads 4, and the sentence is corrected.
+     - ``make grade-finish-phases`` (margin 4 at all twelve phases), failing on release 1.0's RTL at 47 cycles
+   * - G8
+     - The review table held no row for the grade, and the RTL change of G1 was not entered.
+     - lesser
+     - This section.
+     - this table
+   * - G9
+     - The bench is release 1.1's and never looks at ``spi_miso`` while ``test_mode`` is 1, so a mutant that
+       removes the grade's only gate survives every bench run. The pad is now driven through a gate, not from the
+       flop.
+     - lesser
+     - The bench is locked for the grade, so ``check-spi-miso`` covers the gate outside it, on the RTL in CI and on
+       the final netlist. A survivor of the mutant draw there is listed in the README. The pad gets the flow's
+       ``buf_4`` at its ``c2p`` pin, as every pad behind logic does.
+     - ``make grade-miso`` and ``grade-miso-bad`` in CI, mutants of the grade's sign-off
+   * - G11
+     - Run 008's failing classes had no stated route: the detector's ``first_bin`` (-0.112 ns) and the numerator
+       (-0.180 ns), and a fallback that adds a cycle costs the finish budget or the gate path.
+     - lesser
+     - ``first_bin`` becomes a table of all 256 bin widths and positions, filled by the same function, so it costs
+       no cycle. The numerator keeps its schedule and closes at 7.5 ns synthesis. Neither touches the gate path.
+     - detector and numerator classes of runs 009 and 010, the grade's equivalence proof
+   * - G12
+     - The grade gave no area against the frozen outline, whose core holds 56% with almost no room, while a
+       synthesis at 7.5 ns and more repair grow the cells.
+     - lesser
+     - The plan gives the grade's placed utilization. The floorplan and scan check holds it to 56 +- 1% with the
+       planned growth, in CI.
+     - ``make grade-check-place``, the utilization row of each grade run
+
+Cases worked without a fault:
+
+* G5, ``rst_n`` in bist mode. The reviewer took a 1.5 ns tester budget on ``rst_n``, but ``rst_n`` has none there.
+  Sign-off bounds it by ``set_max_delay -ignore_clock_latency 7.5`` from the pin, so recovery is required by
+  7.5 ns less the flop's recovery time, and the flow's SDC holds the tree to the same bound. The grade's first layout
+  has +0.233 ns there.
+* G10, ``sts_done`` and ``sts_err`` in bist mode. The limits bind the gate and status pins to their 20 ns board
+  budget in func and bist mode ahead of the tester's 20%, and the bist constraints say so. The BIST results are
+  sticky levels that the tester reads once ``sts_done`` is high.
+* Constraint arithmetic: 7.275 ns per ``clk`` path, ``rec_clk`` at 15 ns with 0.45 ns, -12.5 ns for gate and
+  status, tester budgets of 1.5 and 10 ns, crossings at 7.5 ns.
+* Gate latency 67.0 ns against 67.5 ns, and at most one new sample per ``clk`` cycle, so no FIFO backlog.
+* Peak load: a set is busy about 1.4 us, under the 2 us of two sets.
+* One idle cycle in four: the idle cycles are isolated, and forwarding and the ECO 1 drain hold across them.
+* Record port at 15 ns: setup about +1.3 ns and hold about +3.3 ns by hand, measured in the grade's runs.
+* Reset lengths: 50 ns of ``rst_n`` covers two ``clk`` edges (15 ns) and two ``fe_clk`` edges (20 ns). Soft reset's 8
+  cycles are 60 ns, above 35 ns.
+* SPI crossings: the read data is back within 22.5 ns, far inside the 320 ns dummy byte.
+* Status stretch: 4 cycles are 30 ns high and at least 30 ns low. The integration notes give the grade's figure.
+* Power, drop and current density scale by about 1.11, to about 0.64% and 0.27 of their limits.
+* The SRAM macros' minimum period and pulse width at 7.5 ns are part of sign-off's slack check, which passes in the
+  grade's runs.

@@ -25,7 +25,7 @@ Pins
      - 1
      - south
      - ``sg13g2_IOPadIn``
-     - core clock, 120 MHz
+     - core clock, 120 MHz (133.3 MHz in the 133 MHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -157,7 +157,7 @@ Port timing
      - 5 pF board load
    * - every port in shift mode, and the inputs and ``spi_miso`` in bist mode
      - 20% of the ``clk`` period each way for the tester. In bist mode the record, gate and status outputs keep the
-       budgets above
+       budgets above. The 133 MHz grade holds ``spi_miso`` at 0 in both test modes, so it has no timed path there
    * - ``rst_n``, ``test_mode``, ``scan_en``
      - ``rst_n`` is asynchronous. ``test_mode`` and ``scan_en`` are static within a mode
 
@@ -213,7 +213,8 @@ bit first. A frame starts when ``spi_cs_n`` falls. It begins with a 16-bit heade
 
 In a read, data bit ``k`` is launched on the rising edge on which the master samples bit ``k+1`` of the data word
 (the bit sent before it), and data bit 31 on the last rising edge of the dummy byte. ``spi_miso`` is 0 at all other
-times. The value is taken in the ``clk`` domain after the 16th bit, and is back in the ``spi_sck`` domain before the
+times. In the 133 MHz grade it is also held at 0 while ``test_mode`` is 1, in shift and bist mode, where release 1.1
+shows the SPI flops' scan data on it. The value is taken in the ``clk`` domain after the 16th bit, and is back in the ``spi_sck`` domain before the
 data phase at the fastest ``spi_sck``.
 
 * ``spi_cs_n`` must rise after the last bit of each frame and stay high for at least 40 ns.

@@ -981,3 +981,250 @@ chains broken that way before the bypass was added.
 ``check-bist`` repeats the bench's BIST runs on the final netlist, with a stuck bit planted in ``u_edge0``, ``u_ring``
 and ``u_bank_res_sq`` in turn. On the final netlist of run 006 every run passes, and the BIST takes 10,288 to
 10,289 ``clk`` cycles from the ``rst_n`` release, 85.7 us at 120 MHz.
+
+133 MHz grade
+=============
+
+The faster grade ``pfp_chip_133`` is the chip of release 1.1 (ECO 1 included) closed at a 7.5 ns ``clk``
+(133.3 MHz) at the slow corner. It keeps the die, the pad ring, the pad positions and the pin order of release 1.1,
+so it fits the same package and board, and it is laid out anew from a synthesis at 7.5 ns. Its RTL is the frozen RTL
+with ``eco/eco1.patch`` and then ``grade133/rtl.patch``, which ``make`` applies to a copy. The grade's patch holds the
+changes listed below under RTL, each with the path report that is its reason, and the grade's design file, which
+gives ``clk`` 7.5 ns so that every bench run, mutant, coverage run and the power workload simulate the grade's own
+rhythm. The testbench is release 1.1's, unchanged. Every result stays in ``clk`` cycles.
+
+Clocks and constraints
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - 120 MHz grade
+     - 133 MHz grade
+   * - ``clk`` period, setup uncertainty (func, bist)
+     - 8.333 ns, 0.25 ns
+     - 7.5 ns, 0.225 ns
+   * - ``rec_clk`` period, setup uncertainty
+     - 16.667 ns, 0.5 ns
+     - 15.0 ns, 0.45 ns
+   * - gate and status output delay (``period - 20``)
+     - -11.667 ns
+     - -12.5 ns
+   * - tester budget in bist mode, 20% of the period
+     - 1.667 ns
+     - 1.5 ns
+   * - crossing bound, one core period
+     - 8.333 ns
+     - 7.5 ns
+   * - Gray write pointer to its first synchronizer stage, clock latencies counted
+     - none
+     - 2.0 ns
+   * - ``rst_n`` to every flop, from the pin
+     - 8.333 ns
+     - 7.5 ns
+
+``fe_clk``, ``spi_sck``, the front-end and SPI budgets, the record port's 7.5 ns and scan shift at 20 MHz are those of
+release 1.1. The grade's constraints are ``constraints/*_133.sdc``, with ``common.sdc`` and ``shift.sdc`` shared, and
+``flow/settings_133.tcl`` points the layout at them.
+
+At 7.5 ns a sample arrives every 1.33 ``clk`` cycles, so one cycle in four has no new sample instead of one in six.
+The bank forwarding keeps its last writes valid across idle cycles of any number, and the live stream of ECO 1 takes
+one backlog sample in each idle cycle, so both work unchanged.
+
+Cycle budget
+------------
+
+At the slow corner a ``clk`` path has 7.5 - 0.225 = 7.275 ns, less 5% OCV on data and clock. Release 1.1 passed with
++0.235 ns at 8.333 ns, and every ``clk`` path with less than 0.81 ns of slack there fails here. Run 008 times the
+routed database of release 1.1 at the grade's constraints (``runs/008-release-1.1-at-7.5ns.rst``). In func and bist
+mode at the slow corner it misses on four classes only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 10 32
+
+   * - class
+     - WNS (ns)
+     - TNS (ns)
+     - failing
+     - worst path
+   * - solver numerator (8 x 54 bit product and 63-bit sum)
+     - -0.180
+     - -2.515
+     - 23
+     - ``coef_s1_q`` to ``numerator_q``
+   * - detector, first bin of a pulse (``first_bin``)
+     - -0.112
+     - -0.863
+     - 12
+     - ``binw_m1`` to ``job_bin0``
+   * - ``rst_n`` to the flops in bist mode (recovery)
+     - -0.532
+     - -14.61
+     - 81
+     - ``rst_n`` to ``reg_file.rdata_q``
+   * - ``spi_miso`` in bist mode
+     - -0.520
+     - -0.520
+     - 1
+     - ``miso_q`` to ``spi_miso``
+
+The classes that the plan had expected to bind all pass there: the SRAM read into its register (+0.068 ns), the bank
+update into the SRAM pins (+0.041 ns), the bank update registers (+0.215 ns), the divider step (+0.445 ns), the
+residual multiply (+0.197 ns) and the crossings (+1.479 ns). Hold at the fast corner is at +0.126 ns in every mode.
+
+SRAM read and write
+-------------------
+
+The macros' clock to ``DOUT`` is 6.3 to 6.9 ns at the slow corner, 7.0 ns on the worst bank with the 5% derate. The
+read register's setup (0.52 ns for the scan flop) and the uncertainty leave 7.5 - 0.225 - 0.52 = 6.76 ns from the
+register's clock edge, so the read path closes only because the SRAM clock pins are clocked early. In run 008 a bank's
+clock pin is reached 1.04 ns after the ``clk`` pad edge and its read register 2.14 ns after it, a lead of 1.1 ns, and
+the worst read has +0.068 ns.
+
+That lead is taken from the write side. Address, ``DIN`` and enables must be at the pins before the early edge, with
+the macro's ``DIN`` setup. The bank update has the least room: ``dout_q`` and the same-bin compare, the 32-bit
+saturating add, the forwarding mux and the wire to ``DIN`` a macro away, in one cycle less the lead. In run 008 it has
++0.041 ns, so at that layout's figures read and write both hold only for a lead of about 1.03 to 1.14 ns (G6).
+
+The tree stage aims each SRAM's clock 0.7 ns ahead of the registers around it by its own estimate, as in release 1.1,
+and the extracted lead comes out near 1.1 ns. The grade's synthesis at 7.5 ns shortened the write side, so the window
+is wide in the grade's own layout: in run 010 the read has +0.265 ns and the bank update into ``DIN`` +0.695 ns. We
+keep the schedule, since any shift of the lead moves slack from one side to the other. Hold into the SRAM pins is
++0.14 ns or more at the fast corner with the 0.1 ns hold margin of the flow. Sign-off's slack check includes the
+macros' minimum period and pulse width at 7.5 ns.
+
+Solver
+------
+
+The divider step stays at 4 quotient bits a cycle (G2): 3 bits would take 5 more cycles per pulse, which puts the
+replay path at ``N + 41``. Run 008 shows that the step itself is not the binding path. The worst step register has
++0.445 ns at 7.5 ns in the routed database of release 1.1. The solver's worst path is the numerator engine, an
+8 x 54 bit partial product added into a 63-bit sum in one cycle, at -0.180 ns. The grade's synthesis and layout are
+aimed at 7.5 ns, which the 120 MHz layout never was, and the numerator closes there without an RTL change: +0.269 ns
+in run 009 and +0.470 ns in run 010. Pipelining it would have cost the replay path a cycle of its 4 of margin.
+
+Gate latency
+------------
+
+The pad allowance of 20 ns is absolute, so the chain of the gate latency budget has 2.5 ns less margin than at
+120 MHz. The FIFO's Gray pointer is bounded at 2.0 ns from its ``fe_clk`` flop to the first synchronizer flop, with the
+clock latencies of both trees counted (``set_max_delay`` without ``-ignore_clock_latency``), so a pointer written at
+the capture edge is seen by the first ``clk`` edge more than 2.0 ns later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - worst time after capture
+   * - FIFO entry and Gray pointer written on the capture edge
+     - 0
+   * - pointer at the first synchronizer stage, with the ``fe_clk`` to ``clk`` insertion difference (G3)
+     - 2.0 ns
+   * - first synchronizer stage, with one cycle for metastability
+     - 17.0 ns
+   * - second synchronizer stage
+     - 24.5 ns
+   * - FIFO read register
+     - 32.0 ns
+   * - compare, width count and gate register
+     - 39.5 ns
+   * - ``gate_out_q``
+     - 47.0 ns
+   * - valid at the pad, 20 ns after the ``clk`` pad edge
+     - 67.0 ns
+
+The limit is 9 cycles, 67.5 ns. The bench runs without delays and reads 8 cycles, so this row rests on the constraints
+and the timing report. In run 008 the pointer's path has +1.479 ns against the 2.0 ns bound.
+
+Finish
+------
+
+The finish budgets count ``clk`` cycles and do not depend on the period (Finish). The live tail is taken at one
+sample a cycle. A sample comes every 1.33 cycles at 7.5 ns, against 1.2 at 120 MHz, so one cycle in four is idle
+and the live stream drains its backlog faster during a pulse. Its worst tail is still ``H + W`` samples after the
+close, 37 cycles by the Finish table at ``W = 16``, ``H = 15``, when the opening and closing samples are read in
+consecutive cycles (G7).
+
+The grade's bench at 7.5 ns reads a worst margin of 4 cycles for a pulse alone in the queue (its finish corners, run
+``+test=detect +finish``), 7 for a queued pulse, 98 cycles for the workload's 64-edge pulses (limit 104), 8 cycles of
+gate latency and no lost pulse. The bench places the samples at one phase of ``clk`` in each run, so ``make
+grade-finish-phases`` runs the finish corners again at twelve phases of ``fe_clk`` across a ``clk`` period. Every
+phase reads a margin of 4.
+
+SPI output in test mode
+-----------------------
+
+In bist mode ``spi_miso`` has the tester budget of 1.5 ns against ``clk``. The path from ``miso_q`` through the 16 mA
+pad into 5 pF takes 6.29 ns from the ``clk`` pad edge in run 008, against 5.775 ns (G1). Port skew keeps the flop's
+clock within 0.5 ns of the mean, and the pad alone takes 3.6 ns, so no placement closes it. The SPI port carries
+nothing in test mode (``spi_cs_n`` is masked, and BIST results leave on ``sts_done`` and ``sts_err``), so the grade
+drives ``spi_miso`` low while ``test_mode`` is 1. The path then leaves shift and bist mode, and the tree stage's early
+clock for ``miso_q`` is kept only for the functional port skew. ``check-spi-miso`` holds ``spi_miso`` low through a
+shift and a BIST run of the final netlist, and checks read data in func mode.
+
+RTL
+---
+
+The grade's patch changes only what a path report of the grade asks for. Each change keeps every cycle target and the
+function of release 1.1, and is entered in the review table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - unit
+     - change
+     - reason
+   * - ``spi_target``
+     - ``spi_miso`` is ``miso_q`` and not ``test_mode``
+     - G1, the bist-mode path of run 008 at -0.520 ns
+   * - ``env_detect``
+     - the pulse's first bin and its offset (``job_bin0``) come from a table of all 256 bin widths and positions,
+       which the unchanged ``first_bin`` function fills when the RTL is read. The register and its cycle stay
+     - G11, ``binw_m1`` to ``job_bin0`` at -0.112 ns in run 008 and -0.163 ns in the flow's report of run 009,
+       through sixteen conditional subtractions. +1.4 ns in run 010
+
+Reset in bist mode
+------------------
+
+In test mode the reset synchronizers are bypassed and ``rst_n`` reaches every flop from its pin, bounded at one
+period. In run 008 the worst flop is reached 7.73 ns after the pin, through 37 cells of which four are hold delay
+cells that the flow added for removal in shift mode. The grade's flow bounds the tree at 7.5 ns from the start, with
+the same ``set_max_delay -ignore_clock_latency`` as sign-off, so the reset tree is built and repaired against the
+same recovery check. The grade's first layout has +0.233 ns there.
+
+Power and grid
+--------------
+
+Dynamic power scales with the clock, about 11% above release 1.1's 61.4 mW at the workload's busy stretch. The grid
+was sized for 150 mW and is unchanged. Release 1.1 measured 0.577% of static drop and 0.242 of the allowed current
+density at 1.25 times its peak power. Scaled by 1.11, the grade expects about 0.64% against 2% and 0.27 against 1.
+Both are measured on the grade's own layout at 1.25 times the grade's peak power.
+
+Floorplan and clock tree
+------------------------
+
+The outline, macro rows, channels, columns, soft blockages, SPI bay and pad ring are those of release 1.1, and the
+sign-off configuration holds the ports, pins and pin order to release 1.1's DEF (``[frozen]``). The synthesis at
+7.5 ns fits the frozen core: placed at 54.8% in run 010, 56.7% with the planned 10% for the tree and repair, inside
+the floorplan check's 56 +- 1% (G12). No path of the grade asked for a change of the floorplan.
+
+The ``clk`` tree keeps its structure, the SRAM clock lead and the record port's hand-scheduled groups. Two things
+change in the tree stage (``flow/settings_133.tcl``):
+
+* The ``spi_miso`` flop gets no lead on the ``spi_sck`` tree, since its pad has no test-mode path. In run 009 that
+  lead left its clock pin at 183 ps of slew at the typical corner, over sign-off's 150 ps.
+* Each test clock mux is checked in bist mode: if the registers behind it come out later than the mean ``clk``
+  arrival by more than 0.15 ns, its ``clk`` input is moved up the ``clk`` tree. In run 009 an ``spi_sck`` port
+  register was 0.502 ns after the mean, over sign-off's 0.5 ns. In run 010 the registers behind both muxes are
+  within 0.07 ns of the mean by the stage's estimate, so neither input moves, and the port skew passes.
+
+Test
+----
+
+Scan shift stays at 20 MHz. The memory BIST runs at speed, so ``check-bist`` runs the bench's BIST runs on the final
+netlist at 7.5 ns. The BIST takes the same number of cycles as in release 1.1.

@@ -17,7 +17,7 @@ GRADE_PERIOD   := 7.5
 
 .PHONY: grade grade-source grade-synth grade-place grade-check-place grade-equiv grade-early grade-route \
     grade-gds grade-views grade-bench grade-equiv-final grade-signoff grade-handover grade-miso grade-miso-bad \
-    grade-finish-phases grade-finish-phases-bad
+    grade-finish-phases grade-finish-phases-bad grade-ci grade-antenna-strict
 
 # PATCHED COPY
 # ECO 1, then the grade's patch, applied to a copy of the RTL, testbench and design.json
@@ -129,3 +129,14 @@ grade-signoff: grade
 
 grade-handover:
 	$(MAKE) handover RUN=$(GRADE_RUN) FINAL_GIVEN=1 $(GRADE_CHECK_VARS)
+
+# The stricter antenna deck on the grade's filled GDS, over half an hour, so run on its own as for
+# the release
+grade-antenna-strict: grade-gds
+	$(MAKE) check-antenna-strict FINAL_GIVEN=1 $(GRADE_CHECK_VARS)
+
+# LANDING CHECK
+# The grade's bench at 7.5 ns, its checks of the RTL, and its flow to a placed and globally routed
+# database with the placed checks, the equivalence proof and the early sign-off
+grade-ci: grade-bench grade-miso grade-miso-bad grade-finish-phases grade-finish-phases-bad grade-check-place grade-equiv \
+    grade-early

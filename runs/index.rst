@@ -4,7 +4,8 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner (slow_1p08V_125C) with
 5% derates and the specification's uncertainty. Rows 001 use placement parasitics and ideal clocks;
-the others are the sign-off command's figures on the extracted layout.
+the others are the sign-off command's figures on the extracted layout. Runs 008 on are of the
+133 MHz grade (``pfp_chip_133``, 7.5 ns), or time a layout at its constraints.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +90,33 @@ the others are the sign-off command's figures on the extracted layout.
      - 0 (lvs pass), both
      - die 2468.34 um, core 1742.40 um, 55.9%; ECO 26 cells added, 3 removed, 55 nets rerouted
      - ``007-eco1.rst``
+   * - 008
+     - 0aa7210
+     - release 1.1's routed database timed at the grade's constraints, sign-off timing group
+     - -0.532 (bist, ``rst_n`` recovery), -0.180 func (numerator)
+     - -14.612 (bist recovery), -3.378 func setup
+     - +0.126
+     - not run
+     - not run
+     - die 2468.34 um, core 1742.40 um, 55.9%
+     - ``008-release-1.1-at-7.5ns.rst``
+   * - 009
+     - G1 alone in the grade's patch, before fe3d96b
+     - the grade's first layout, routed; sign-off timing group
+     - +0.176; clocks fail (``miso_q`` clock slew 183 ps, bist port skew 0.502 ns)
+     - 0
+     - +0.141
+     - 0
+     - 0 (router)
+     - die 2468.34 um, core 1742.40 um, 56.3% after the ECO stage
+     - ``009-grade-first-layout.rst``
+   * - 010
+     - working tree of b3bd7ed
+     - the grade's filled, sealed GDS; whole sign-off with --record, SIGNOFF PASS
+     - +0.214 (bist, ``rst_n`` recovery)
+     - 0
+     - +0.117
+     - 0
+     - 0 (lvs pass)
+     - die 2468.34 um, core 1742.40 um, 56.1%
+     - ``010-grade-signoff.rst``

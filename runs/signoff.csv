@@ -18,6 +18,25 @@ pfp_chip,setup_slack_ns,0.121168
 pfp_chip,synth_cells,33517
 pfp_chip,timed_endpoints,38998
 pfp_chip,wire_length_um,2.18178e+06
+pfp_chip_133,bench_finish_cycles,98
+pfp_chip_133,bench_finish_margin_cycles,6
+pfp_chip_133,bench_gate_latency_cycles,8
+pfp_chip_133,bench_lost_pulses,0
+pfp_chip_133,bench_queued_finish_margin_cycles,7
+pfp_chip_133,cell_area_um2,639552
+pfp_chip_133,core_area_um2,3.03627e+06
+pfp_chip_133,die_area_um2,6.0927e+06
+pfp_chip_133,excepted_endpoints,4926
+pfp_chip_133,exceptions,22
+pfp_chip_133,hold_slack_ns,0.116576
+pfp_chip_133,max_delays_ns,9.5
+pfp_chip_133,multicycles,3
+pfp_chip_133,period_ns,7.5
+pfp_chip_133,power_mw,64.5515
+pfp_chip_133,setup_slack_ns,0.214395
+pfp_chip_133,synth_cells,32953
+pfp_chip_133,timed_endpoints,38996
+pfp_chip_133,wire_length_um,2.22938e+06
 pfp_chip_eco1,bench_finish_cycles,99
 pfp_chip_eco1,bench_finish_margin_cycles,5
 pfp_chip_eco1,bench_gate_latency_cycles,8
