@@ -15,6 +15,10 @@ Run 007 gave it the same port timing and static drop, and 61.4 mW of peak power 
 are built in ``build/pfp_chip_eco1`` by ``make signoff``. The finish bound that a board's software can rely on is in
 the interface notes (section Gate and status outputs).
 
+The 133 MHz grade, ``pfp_chip_133`` (release 1.2), is the same die with the same pads, pin order and supply grid,
+for a 7.5 ns ``clk``. Its differences for the board are listed in its own section below, and its hand-off items are
+built in ``build/pfp_chip_133`` by ``make signoff``. Its figures come from run 010.
+
 Supplies
 ========
 
@@ -355,6 +359,47 @@ The read-back checks stop ``make views`` on any failure, or on any warning while
 
 To try the views before routing is done, ``VIEW_DB`` names another database and ``VIEW_PARASITICS`` (``placement`` or
 ``global_route``) replaces extraction by wire estimates. Such views are only for trying the scripts.
+
+133 MHz grade
+=============
+
+The grade uses the board of release 1.1 unchanged. What differs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - 120 MHz grade
+     - 133 MHz grade
+   * - ``clk``
+     - 120 MHz, 0.25 ns setup uncertainty
+     - 133.3 MHz (7.5 ns), 0.225 ns setup uncertainty
+   * - ``rec_clk``
+     - 60 MHz
+     - 66.7 MHz. ``rec_data`` and ``rec_valid`` are still valid 7.5 ns before its rising edge
+   * - ``gate_out``, ``sts_done``, ``sts_err``
+     - valid 20 ns after the ``clk`` pad edge
+     - the same 20 ns. ``sts_done`` and ``sts_err`` hold each value four cycles, 30 ns
+   * - ``spi_miso`` in test mode
+     - shows the SPI flops' scan data
+     - held at 0 in shift and bist mode
+   * - memory BIST
+     - 10,288 cycles, 85.7 us
+     - 10,287 cycles, 77.15 us at 7.5 ns
+   * - peak power on the workload
+     - 61.4 mW
+     - 64.6 mW
+   * - static drop at 1.25 times peak power
+     - 0.577% (VDD), 0.582% (VSS)
+     - 0.621% (VDD), 0.649% (VSS)
+   * - worst current density at 1.25 times peak power
+     - 0.242 of the allowed
+     - 0.259 of the allowed
+
+The grade's hand-off views are built into ``build/pfp_chip_133/views/`` by the same rules and read back by the same
+checks, with the grade's constraints in the SDC of each mode. The BIST procedure above holds with ``clk`` at 133.3 MHz,
+and the scan shift procedure is unchanged at 20 MHz.
 
 Known weaknesses
 ================
