@@ -1037,7 +1037,9 @@ Cycle budget
 ------------
 
 At the slow corner a ``clk`` path has 7.5 - 0.225 = 7.275 ns, less 5% OCV on data and clock. Release 1.1 passed with
-+0.235 ns at 8.333 ns, and every ``clk`` path with less than 0.81 ns of slack there fails here. Run 008 times the
++0.235 ns at 8.333 ns. A full-cycle ``clk`` path loses 0.833 ns and gets 0.025 ns back from the uncertainty, so to
+first order every such path with less than 0.81 ns of slack there fails here, while half-cycle, port and tester paths
+move by other amounts. Run 008 times the
 routed database of release 1.1 at the grade's constraints (``runs/008-release-1.1-at-7.5ns.rst``). In func and bist
 mode at the slow corner it misses on four classes only:
 
@@ -1200,10 +1202,12 @@ same recovery check. The grade's first layout has +0.233 ns there.
 Power and grid
 --------------
 
-Dynamic power scales with the clock, about 11% above release 1.1's 61.4 mW at the workload's busy stretch. The grid
-was sized for 150 mW and is unchanged. Release 1.1 measured 0.577% of static drop and 0.242 of the allowed current
-density at 1.25 times its peak power. Scaled by 1.11, the grade expects about 0.64% against 2% and 0.27 against 1.
-Both are measured on the grade's own layout at 1.25 times the grade's peak power.
+Dynamic power scales with the clock, at most 11% above release 1.1's 61.4 mW at the workload's busy stretch. The
+grid was sized for 150 mW and is unchanged. Release 1.1 measured 0.577% of static drop and 0.242 of the allowed
+current density at 1.25 times its peak power. Scaled by 1.11, the grade expects about 0.64% against 2% and 0.27
+against 1. Both are measured on the grade's own layout at 1.25 times the grade's peak power. Run 010 measured
+64.6 mW, only 5% above release 1.1, since the pads and much of the SRAM energy follow the samples and not the clock,
+with 0.621% (VDD) and 0.649% (VSS) of drop and 0.259 of the allowed current density.
 
 Floorplan and clock tree
 ------------------------
@@ -1227,4 +1231,5 @@ Test
 ----
 
 Scan shift stays at 20 MHz. The memory BIST runs at speed, so ``check-bist`` runs the bench's BIST runs on the final
-netlist at 7.5 ns. The BIST takes the same number of cycles as in release 1.1.
+netlist at 7.5 ns. The BIST takes the same number of cycles as in release 1.1, 10,287 from the ``rst_n`` release in
+run 010, 77.15 us.
