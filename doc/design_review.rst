@@ -364,7 +364,7 @@ did not hold up against the constraints as written and are kept with the reason.
      - The SPI port carries nothing in test mode, so ``spi_miso`` is ``miso_q`` and not ``test_mode``. The path
        leaves shift and bist mode, and the interface notes say so.
      - run 008 (-0.520 ns before), bist setup of the grade's runs, ``check-spi-miso`` on the RTL in CI and on the
-       final netlist at sign-off, failing on the release 1.1 RTL and netlist
+       final netlist at sign-off, failing on the release 1.1 RTL (CI) and netlist (``make grade-checks-bad``)
    * - G2
      - The solver's worst register, +0.63 ns in release 1.0, becomes about -0.18 ns at 7.5 ns. 3 quotient bits a
        cycle would cost 5 cycles and bring the replay path to ``N + 41``.

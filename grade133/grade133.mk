@@ -17,7 +17,8 @@ GRADE_PERIOD   := 7.5
 
 .PHONY: grade grade-source grade-synth grade-place grade-check-place grade-equiv grade-early grade-route \
     grade-gds grade-views grade-bench grade-equiv-final grade-signoff grade-handover grade-miso grade-miso-bad \
-    grade-finish-phases grade-finish-phases-bad grade-ci grade-antenna-strict
+    grade-finish-phases grade-finish-phases-bad grade-ci grade-antenna-strict \
+    grade-checks-bad
 
 # PATCHED COPY
 # ECO 1, then the grade's patch, applied to a copy of the RTL, testbench and design.json
@@ -105,6 +106,12 @@ grade-miso: grade-source
 grade-miso-bad: grade-source eco-source
 	$(MAKE) --no-print-directory check-spi-miso-bad $(GRADE_MISO_VARS) \
 	    SPI_MISO_BAD_RTL="$$(tr '\n' ' ' < $(ECO_SRC)/rtl.f)"
+
+# The same with release 1.1's final netlist too, once make eco has built it
+grade-checks-bad: grade-source eco-source grade-finish-phases-bad
+	test -f $(ECO_RUN)/views/$(TOP).v || { echo "no release 1.1 netlist: make eco first"; exit 1; }
+	$(MAKE) --no-print-directory check-spi-miso-bad $(GRADE_MISO_VARS) \
+	    SPI_MISO_BAD_RTL="$$(tr '\n' ' ' < $(ECO_SRC)/rtl.f)" SPI_MISO_BAD_NETLIST=$(ECO_RUN)/views/$(TOP).v
 
 # SIGN-OFF
 # The command with the grade's configuration, the project's own proof of the final netlist against
