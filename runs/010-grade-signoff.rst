@@ -103,5 +103,6 @@ its own estimate, so it moved neither input.
 Peak power on the workload is 64.55 mW, against 61.4 mW at 120 MHz, since the pads and much of the SRAM energy do
 not scale with the core clock. The cells take 0.640 mm2, and with the macros fill 56.07% of the frozen core.
 
-Not run here: the stricter antenna deck (``make grade-antenna-strict``, on its own afterwards) and the kit's extra DRC
-rules, as for the releases.
+The stricter antenna deck ran on its own afterwards on the same GDS (``make grade-antenna-strict``, 31 minutes on 4
+threads): ``ANTENNA STRICT PASS``, 0 pins over the kit's limit, the worst a hold buffer's input at a metal ratio of
+165.5. Not run: the kit's extra DRC rules, as for the releases.
