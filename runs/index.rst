@@ -120,3 +120,13 @@ the others are the sign-off command's figures on the extracted layout. Runs 008 
      - 0 (lvs pass)
      - die 2468.34 um, core 1742.40 um, 56.1%
      - ``010-grade-signoff.rst``
+   * - 011
+     - 9c4693d
+     - release 1.2: clean-checkout make signoff of release 1.0, ECO 1 and the 133 MHz grade, SIGNOFF PASS for all three
+     - +0.121 (1.0, 1.1), +0.214 (grade)
+     - 0
+     - +0.126 (1.0, 1.1), +0.117 (grade)
+     - 0
+     - 0 (lvs pass), all three
+     - the routed DEFs of runs 007 and 010, byte for byte
+     - ``011-release-1.2.rst``
