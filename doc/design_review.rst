@@ -344,8 +344,9 @@ Cases worked without a fault:
 
 The grade's plan (Plan, 133 MHz grade) was first worked through the locked limits at 7.5 ns, which found G1 to G4.
 The fixed plan, with G1's change and no other, was then given with the requirements and this table alone to a
-reviewer who had no part in it, to break it by concrete cases. The review ended before any other change to the
-grade's RTL was taken in, and no floorplan change was made. It gave G5 to G12. Rows G5 and G10
+reviewer who had no part in it, to break it by concrete cases. The grade's
+second RTL change, the detector's first-bin table, was tried in a layout run while the review was under way and was
+taken in after it had ended, under its finding G11. No floorplan change was made. The review gave G5 to G12. Rows G5 and G10
 did not hold up against the constraints as written and are kept with the reason.
 
 .. list-table::
