@@ -81,5 +81,9 @@ power, 56.07% of the core.
      - 93.3%, 100%
      - 96.7%, 100%
 
+A fresh clone of ``e4472a9``, whose commits since ``9c4693d`` change only documents, records and the rule
+``grade-checks-bad``, was built and judged the same way (75 minutes): SIGNOFF PASS for all three, with the same three
+routed DEFs, and every own check and hand-off item passing.
+
 Not run: the kit's extra DRC rules (as the command allows at this size), the stricter antenna deck on this build (it
 passed on run 010's GDS, whose DEF is the same), gate simulation with cell delays, and scan patterns.
