@@ -4,7 +4,7 @@ Rupert-PFP design review
 
 Each row is a concrete case that broke the first plan, with the fix that the plan now carries and the test or run
 that exercises it. Rows R are serious and rows M minor. Rows S1 to S6 came from a second review of the fixed plan
-and the RTL, and row L1 turned up in the first layout run. A bench run is a plusarg of the testbench ``pfp_tb``, and
+and the RTL, and row F1 turned up in the first layout run. A bench run is a plusarg of the testbench ``pfp_tb``, and
 the names in parentheses are its model cases (``tests/cases``) or the sections of the run that matter. Naming a test
 here says where the case is exercised, not that it has passed. Where a test covers only part of the case, the row
 says so.
@@ -240,7 +240,7 @@ says so.
        after and half a period from a rising edge. ``THRESH`` and ``CTRL`` keep their reset values and the next
        frame writes and reads back). Where enough bits remain after the release, they would make a command for a
        restarted counter. ``+test=spi`` starts a frame with the release
-   * - L1
+   * - F1
      - Scan data shifted through the BIST's reset synchronizer, which was never bypassed, reset the BIST
        registers in the middle of a shift and broke six of the eight chains.
      - serious
@@ -455,3 +455,109 @@ Cases worked without a fault:
 * Power, drop and current density scale by about 1.11, to about 0.64% and 0.27 of their limits.
 * The SRAM macros' minimum period and pulse width at 7.5 ns are part of sign-off's slack check, which passes in the
   grade's runs.
+
+Low-power release
+=================
+
+The low-power plan (Plan, Low-power release) was first worked at its limits, its errors, its mode changes and its
+budgets against the RTL and the kit's Liberty, which found L1 to L4, and the plan and the power goal were fixed. The
+plan with its savings table, gate structure and tree plan was then given with the requirements and this table alone
+to a reviewer who had no part in it. The review gave L5 to L10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The BIST checks each read one cycle later from the SRAM wrapper's read register. Port A of a bank is never
+       read in ``func``, so a functional enable for its read register is always 0. In ``bist`` the reads go
+       through the BIST pins, the gate never opens, March C- compares stale data and ``sts_err`` rises on a good
+       die.
+     - serious
+     - Each read register is clocked after every read of its port, functional or through the BIST pins, and the
+       BIST's own registers are open in test mode. The gate proofs run with ``test_mode`` at 1 and the SRAM models.
+     - ``+test=bist`` and ``+test=bist_fault`` on the RTL, the BIST on the final netlist clean and with a planted
+       stuck bit, ``make check-gate-proofs``
+   * - L2
+     - ``sg13g2_slgcp_1`` is the kit's only gate with a test enable. Its ``GCLK`` rise is 105 ps at 23.4 fF and
+       167 ps at 39 fF (typical), and a scan flop's clock pin is 2.94 fF, so eight flops and their wire reach 160 to
+       190 ps, over the 150 ps of clock-pin slew at typical, and the clock fanout limit is 8. The enable budget
+       assumed the gate one stage ahead of its flops.
+     - serious
+     - A gate drives at most about six flops directly. The tree stage copies each gate beside every group of up to
+       six of its flops. The enable budget takes the copy's lead over its flops.
+     - sign-off's clocks check (slew, fanout) and the gating setup checks in ``func`` and ``bist`` at the slow
+       corner, on each layout
+   * - L3
+     - SRAM port enables save nothing: every idle port is already at ``MEN``, ``WEN`` and ``REN`` low, which the
+       Liberty puts at 0 pJ. The 133 MHz grade drew 3.1 mW more than release 1.1 for an 11% faster clock, so only
+       about 28 mW follows ``clk``, and a 15% cut needs over a third of it.
+     - serious
+     - The power goal is 54.0 mW, 12% below release 1.1. The SRAM item is dropped and the read registers at the
+       macro pins join the gating list. The savings table is sized from release 1.1's measured breakdown, and a
+       power run on the first gated layout decides go or no-go.
+     - run 012 (release 1.1 by class and unit), the power run of each low-power layout
+   * - L4
+     - The soft reset clears the datapath asynchronously through ``rst_dp_n``, so an SPI write of the soft reset bit
+       while a gate is closed clears its registers in the ungated design. A check that every register keeps its
+       value while the enable is low fails on a correct design, and soft reset in every enable only lengthens the
+       enable paths.
+     - serious
+     - The proof holds while the registers' asynchronous reset is inactive. Only the register file's own
+       synchronous clears go into enables.
+     - ``make check-gate-proofs`` and ``check-gate-proofs-noreset``, ``+test=resets`` and ``+test=runctl``
+   * - L5
+     - The savings table counted 531 flops in the solver outside its dividers, where the RTL has 390, and its
+       rows added to 10.5 mW against a stated total of 9.9 mW.
+     - lesser
+     - The flop counts are taken from the synthesized netlist, and the rows and totals are recomputed.
+     - the savings table in the plan, run 014's power by unit
+   * - L6
+     - Gate copies and schedule buffers switch every cycle, open or closed: about 2.6 uW a copy and 21 to 28 uW a
+       schedule buffer, 2.0 to 2.3 mW for 370 copies and 47 buffers, which uses up the plan's margin.
+     - serious
+     - No schedule buffers: the tree builder balances the copies with the free registers. The copies' cost is in
+       the savings table, and the power is read by unit on each layout.
+     - run 014's power by class and unit
+   * - L7
+     - A copy with seven flops spread along a macro edge (106 um of net) reaches about 0.15 ns of clock-pin slew at
+       typical and 0.2 ns at slow, so the copy is slower than a leaf buffer and its lead of 0.25 ns is short. The
+       project's clock slew check finds no ``set_max_transition -clock_path`` in the constraints and judges nothing.
+     - serious
+     - Groups of up to six flops, split by place, and the tree builder times the copies with their loads. Slew and
+       fanout at each copy are judged by sign-off's clocks check at typical. The project's own slew check stays
+       without a limit to judge, as for release 1.1.
+     - sign-off's clocks check on each layout
+   * - L8
+     - The proof of each gate failed on correct RTL where the patch had moved a register's load condition into the
+       gate alone (the pulse queue's records, the register file's command fields), since the ungated register then
+       loads every cycle. It also compares the release only with itself, never with release 1.1.
+     - serious
+     - The load conditions are back in the RTL, so that each gated register keeps its own condition. That the
+       release keeps release 1.1's function rests on the testbench and the gate-level runs, not on a proof: the
+       replay pipeline's data registers now load only with a valid word, which nothing reads otherwise.
+     - ``make check-gate-proofs``, every bench run on the RTL and on the final netlist, ``make check-sdf-sim``
+   * - L9
+     - The review table had no rows for the release while the plan cited them.
+     - lesser
+     - This section.
+     - this table
+   * - L10
+     - Runs 012 and 013, cited by the plan, had no records, and two documents gave different figures for the first
+       tree's delay.
+     - lesser
+     - Records of runs 012 to 014, with the figures of the tree trials in one place.
+     - ``runs/index.rst``
+
+Cases worked without a fault: the target arithmetic (61.43 - 54.0 = 7.43 mW) and the window (3,000 cycles, 25
+pulses); the open shares of the solver, dividers, edge reads and replay; the enable timing at the slow corner; every
+gate open in ``shift`` through ``scan_en``; the BIST read register lining up with ``check_out_q``; mode changes
+from ``func`` to ``bist`` and back without ``rst_n``; four-state known enables after reset; soft reset with a gate
+closed; SPI writes landing while a gate is closed; the replay stages loading only with a valid word; the solver's
+enable terms; the record port at idle and through a disable in a record; no gate that can stay closed while its
+work waits.

@@ -1233,3 +1233,209 @@ Test
 Scan shift stays at 20 MHz. The memory BIST runs at speed, so ``check-bist`` runs the bench's BIST runs on the final
 netlist at 7.5 ns. The BIST takes the same number of cycles as in release 1.1, 10,287 from the ``rst_n`` release in
 run 010, 77.15 us.
+
+Low-power release
+=================
+
+The low-power release ``pfp_chip_lp`` is the 120 MHz chip of release 1.1 (ECO 1 included) with clock gates. It keeps
+the die, pad ring, pad positions and pin order of release 1.1, the 8.333 ns ``clk``, every mode, clock, port budget
+and cycle target, and the testbench. Its peak power on the workload (``test=workload``, 30 to 55 us, typical corner,
+``func``) must be at most 54.0 mW, 12% below release 1.1's 61.43 mW. Its RTL is the frozen RTL with
+``eco/eco1.patch`` and then ``lp/rtl.patch``, which ``make`` applies to a copy, and it is laid out anew from a
+synthesis of that copy. Releases 1.0, 1.1 and 1.2 rebuild from the same checkout as before.
+
+Where the power goes
+--------------------
+
+Run 012 measured release 1.1's final netlist with the sign-off command's power check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - class
+     - mW
+     - what
+   * - sequential
+     - 25.15
+     - 4,896 flops, mostly their clock pins
+   * - macro
+     - 18.13
+     - eight SRAMs, fixed by the bank updates and edge accesses
+   * - clock
+     - 9.56
+     - the clock trees
+   * - pad
+     - 5.65
+     - outputs into 5 pF, mostly ``rec_clk``
+   * - combinational
+     - 2.93
+     -
+   * - total
+     - 61.43
+     -
+
+The SRAM ports are idle at ``MEN``, ``WEN`` and ``REN`` low, which the Liberty puts at no energy, and the pads and
+macros follow the function. The cut must come from the flops and the tree. Every flop of release 1.1 sees every edge
+of its clock, and a flop draws about 5 uW at 120 MHz whether its data moves or not. The power of each unit is in
+``runs/012-release-1.1-power.rst``, from ``checks/power_units.py``.
+
+Savings by unit
+---------------
+
+The open cycles are those of each gate's enable in the window of the workload (2,999 ``clk`` cycles, 25 pulses),
+counted on the release's RTL by ``checks/gate_activity.sv``. A closed flop saves its clock-pin power and the leaf of
+the tree that drives it. We count 5 uW a flop, and 3 uW for each gate and the buffer stage behind it when open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 9 7 10 10 12
+
+   * - unit
+     - enable
+     - flops
+     - gates
+     - open
+     - saving, mW
+     - cost, mW
+   * - ``mbist``
+     - ``test_mode`` or fewer than 15 idle cycles
+     - 313
+     - 14
+     - 0%
+     - 1.57
+     - 0.01
+   * - ``lsq_solver``
+     - from ``fit_start`` to the end of the schedule
+     - 531
+     - 7
+     - 21%
+     - 2.10
+     - 0.01
+   * - dividers (2)
+     - load or step, divisor on load
+     - 430
+     - 8
+     - 8 to 15%
+     - 1.88
+     - 0.01
+   * - ``replay``
+     - control to the end of the pipeline, each stage's data on its valid
+     - 317
+     - 8
+     - 53 to 77%
+     - 0.70
+     - 0.02
+   * - SRAM read registers
+     - a read of the port on the edge before
+     - 448
+     - 13
+     - A 0%, B 53 to 57%, edge 26%, ring 1%
+     - 1.75
+     - 0.02
+   * - ``reg_file``
+     - the command toggle, a register operation, run and count events
+     - 219
+     - 5
+     - 0 to 2%
+     - 1.08
+     - 0.01
+   * - ``pulse_queue``
+     - a close of the set, the period steps
+     - 165
+     - 3
+     - 0 to 4%
+     - 0.80
+     - 0.01
+   * - record ring and port
+     - a ring read, a byte to send
+     - 131
+     - 2
+     - 1% and 8%
+     - 0.62
+     - 0.01
+   * - total
+     -
+     - 2,554
+     - 60
+     -
+     - 9.9
+     - 0.10
+
+The flops behind the gates save 9.9 mW less 0.1 mW for the gates, against the 7.4 mW cut, and the leaves of the tree
+behind closed gates save more. The margin of 2.4 mW covers flop power that follows the data and not the clock, and
+the gate copies of the tree (Clock tree). The units that update with every sample (``env_detect``, ``regress_acc``,
+the bank pipelines) stay ungated: their gates would be open in most busy cycles. The sample FIFO's entries
+(``fe_clk``) stay ungated too, since gates behind the test clock mux made the tree builder delay the whole ``clk``
+tree (run 013). A power run on the first gated layout decides whether more is needed.
+
+Gate structure
+--------------
+
+Every gate is an instance of ``clk_gate`` (``sg13g2_slgcp_1``, the kit's only gate with a test enable) in the unit
+that owns its registers, and synthesis keeps it. The gate's latch samples the enable while ``clk`` is low, so an
+enable is a flop output or shallow logic on flops, and the registers behind the gate load on the same edges as in
+release 1.1. The RTL has one gate for each enable and group of up to about 64 flops. The tree stage copies each gate
+beside every group of up to seven of its flops, so that a copy drives its flops directly, as a leaf buffer does
+(fanout limit 8, clock-pin slew). Synchronizer flops, the FIFO's Gray write pointer, its entries and its binary
+pointer, the gates' own enable flops and the ``rec_clk`` divider stay on the free clock.
+
+The enable reaches the latch a whole cycle ahead of the edge that it controls, less the gate's lead over its flops.
+At the slow corner a gate copy is about 0.25 ns ahead of its flops, so an enable path has
+8.333 - 0.25 (uncertainty) - 0.1 (latch setup) - 0.25 = 7.7 ns, less 5% OCV. The enables are one to three levels of
+logic on flops, except the solver's, which adds a 64-bit OR of the coefficients, and stand near their gates.
+
+Test modes
+----------
+
+* ``shift``: ``scan_en`` is the gate's test enable, so every flop is clocked while shifting.
+* ``bist``: the memory BIST's own registers are gated by ``test_mode`` or the idle count, so they are open throughout.
+  Each SRAM read register is clocked after every read of its port, functional or through the BIST pins, so March C-
+  reads the data of the edge before, as in release 1.1 (L1).
+* Capture cycles with ``scan_en`` low follow the enables, which no test of this chip uses.
+
+Reset rule
+----------
+
+Enables come from flops with a reset, so the four-state reset check sees a known gated clock. The SRAM read flags
+leave reset at 1, so the first edge after reset loads the read registers as before. The soft reset clears the datapath
+asynchronously through ``rst_dp_n`` and is in no enable (L4). Only the register file's own synchronous clears (soft
+reset held in ``CTRL``) are.
+
+Clock tree
+----------
+
+The first trial (run 013) let the tree builder build through the gates, with a buffer stage behind each. The
+gated flops came 0.65 ns after their gate's clock pin, and the builder delayed every other leaf to match: the mean
+``clk`` arrival rose from 2.24 ns (release 1.1) to 3.09 ns at the slow corner. That breaks the ``spi_miso`` tester
+budget in bist mode, which needs the mean below about 2.6 ns, and adds hold buffers on every tester input.
+
+The tree stage therefore treats the gates like the SRAM clocks. Each gate is copied beside every group of up to
+seven of its flops, split by place. The copies of the ``clk`` gates are taken off the clock while the builder builds
+the tree of the free registers, and are then hung back on it, a schedule buffer to each group of up to eight copies,
+from the tree net that brings their flops to the mean arrival of the free registers (0.25 ns for the gate and its
+flops, 0.15 ns for the buffer). The existing scheduled groups (SRAM clocks, record port, test clock muxes) stay.
+Clock-pin slew at each gate output and the fanout limit of 8 are checked by sign-off and by the project's clock
+slew check.
+
+Proofs and tests
+----------------
+
+* Each gate has a formal check on the RTL (``make check-gate-proofs``): in the design with every gate replaced by a
+  wire, whenever the enable is low and the registers' asynchronous reset is inactive, every register behind the gate
+  keeps its value across the edge. It runs with ``test_mode`` at 0 and at 1 and the SRAM models in place, and a
+  narrowed enable must fail it. The same check without the reset assumption lists the gates whose registers a reset
+  can clear while the gate is closed.
+* The testbench, coverage and mutants run on the release's RTL. Enable mutants stuck at 1 change no function and are
+  expected to survive; the gate proofs cover their other polarity.
+* The final netlist is proved equal to the release's RTL, and a gate-level run with the extracted delays at the slow
+  and fast corners shows the gates with real timing (reset, pulses and records, one SPI bank read, the first
+  thousand BIST cycles).
+* Scan shift through all eight chains, the four-state reset and the BIST on the final netlist (clean and with a
+  planted stuck bit) run as for release 1.1.
+
+Power grid
+----------
+
+Unchanged. Static drop and current density fall with the power, and are measured at 1.25 times the release's own
+peak power.
