@@ -207,3 +207,6 @@ endif
 
 # The 133 MHz grade, laid out anew from the release 1.1 function
 include grade133/grade133.mk
+
+# The low-power release, laid out anew from the release 1.1 function with clock gates
+include lp/lp.mk

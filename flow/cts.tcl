@@ -29,6 +29,80 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength [concat {*}[dict values $sram_clocks]]]"
 
+# CLOCK GATE COPIES
+# With a buffer stage behind each gate, the tree builder delayed the whole tree to match the gated
+# branches, and the mean clk arrival rose from 2.24 to 3.09 ns at the slow corner. Each clock gate
+# of the RTL is therefore copied beside every group of up to clock_gate_group of its flops, split
+# by place, so that a copy drives its flops directly as a leaf buffer would. The copies share the
+# gate's clock, enable and test enable.
+proc split_by_place {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $sinks]
+    set first [expr {int(ceil(double([llength $sinks]) / $limit)) / 2 * $limit}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$first - 1}]] $limit] \
+                   [split_by_place [lrange $sorted $first end] $limit]]
+}
+
+if {$clock_gate_copies} {
+    set copies 0
+    set gates {}
+    set gated_insts {}
+    # Kept cells can't be reconnected, so the gates are released until the tree is built.
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+            $inst setDoNotTouch 0
+        }
+    }
+    foreach gate $gates {
+        set output [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        foreach sink $sinks {
+            dict set gated_insts [[[lindex $sink 0] getInst] getName] 1
+        }
+        set index 0
+        foreach group [split_by_place $sinks $clock_gate_group] {
+            set x [expr {round([mean [lmap sink $group {lindex $sink 1}]])}]
+            set y [expr {round([mean [lmap sink $group {lindex $sink 2}]])}]
+            if {$index == 0} {
+                $gate setLocation $x $y
+                incr index
+                continue
+            }
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
+            set net [odb::dbNet_create $block [$output getName]_copy$index]
+            $net setSigType CLOCK
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr index
+            incr copies
+        }
+    }
+    puts "clock gates: [llength $gates], copies added: $copies"
+
+}
+
 # CLOCK TREES
 # The test clock muxes are not copied, so that fe_clk and spi_sck keep a root each behind them.
 estimate_parasitics -placement
@@ -164,6 +238,28 @@ dict for {name target} $sram_targets {
     set pin [lindex [dict get $sram_clocks $name] 0]
     set arrival [clock_arrival [get_pins $name/$pin] clk ^ slow]
     puts [format "SRAM clock %s: %.3f ns, %.3f ns from the target" $name $arrival [expr {$arrival - $target}]]
+}
+
+# GATED REGISTERS
+# The arrival of the flops behind the gates, against the free registers
+if {$clock_gate_copies} {
+    set gated {}
+    foreach entry $register_pins {
+        lassign $entry inst pin arrival
+        if {[dict exists $gated_insts [$inst getName]] && $arrival ne ""} {
+            lappend gated $arrival
+        }
+    }
+    if {[llength $gated] == 0} {
+        error "no gated clk register has a clock arrival"
+    }
+    puts [format "gated clk registers: %d, mean arrival %.3f ns, %.3f to %.3f ns" [llength $gated] [mean $gated] \
+        [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated]]
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
 }
 
 # RECORD PORT CLOCKS

@@ -161,6 +161,9 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size $max_fanout
 set clock_cluster_diameter 100
 set clock_max_skew 0.15
+# Copies of the RTL's clock gates at the leaves of the tree, with up to this many flops each
+set clock_gate_copies 0
+set clock_gate_group 6
 # SRAM clock pins hang from the tree this much ahead of the registers around them, which pays
 # most of the SRAMs' input hold (0.85 to 1.03 ns at the slow corner) and lengthens the read path
 # into the output register by as much.

@@ -106,13 +106,46 @@ proc register_clock_mean {scene} {
 }
 
 # HAND SCHEDULED CLOCK PINS
-# Outputs of the tree's buffers, with the arrival at each of one transition of clk
+# Buffers of the tree behind a clock gate, whose clock stops with the gate
+proc gated_tree_cells {} {
+    set gated {}
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm GCLK] getNet]
+        }
+    }
+    while {[llength $nets] > 0} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && ![dict exists $gated [$inst getName]]} {
+                dict set gated [$inst getName] 1
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $gated
+}
+
+# Outputs of the tree's buffers outside the gated branches, with the arrival at each of one
+# transition of clk
 proc tree_drivers {edge transition {scene slow}} {
     global clock_buffers
     set found {}
+    set gated [gated_tree_cells]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {$master ni $clock_buffers || [string match *_schedule [$inst getName]]} {
+        if {$master ni $clock_buffers || [string match *_schedule [$inst getName]]
+            || [dict exists $gated [$inst getName]]} {
             continue
         }
         set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
