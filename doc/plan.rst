@@ -1285,7 +1285,9 @@ Savings by unit
 
 The open cycles are those of each gate's enable in the window of the workload (2,999 ``clk`` cycles, 25 pulses),
 counted on the release's RTL by ``checks/gate_activity.sv``. A closed flop saves its clock-pin power and the leaf of
-the tree that drives it. We count 5 uW a flop, and 3 uW for each gate and the buffer stage behind it when open.
+the tree that drives it. We count 5 uW a flop, as the sign-off command counts an idle flop (run 012), and 2.6 uW for
+each gate and each of its copies, whose clock pin switches every cycle, open or closed. The flop counts are those of
+the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1307,10 +1309,10 @@ the tree that drives it. We count 5 uW a flop, and 3 uW for each gate and the bu
      - 0.01
    * - ``lsq_solver``
      - from ``fit_start`` to the end of the schedule
-     - 531
+     - 390
      - 7
      - 21%
-     - 2.10
+     - 1.54
      - 0.01
    * - dividers (2)
      - load or step, divisor on load
@@ -1354,20 +1356,27 @@ the tree that drives it. We count 5 uW a flop, and 3 uW for each gate and the bu
      - 1% and 8%
      - 0.62
      - 0.01
+   * - gate copies in the tree
+     - the gate's own
+     -
+     - 371
+     - every cycle
+     -
+     - 0.96
    * - total
      -
-     - 2,554
-     - 60
+     - 2,413
+     - 431
      -
      - 9.9
-     - 0.10
+     - 1.06
 
-The flops behind the gates save 9.9 mW less 0.1 mW for the gates, against the 7.4 mW cut, and the leaves of the tree
-behind closed gates save more. The margin of 2.4 mW covers flop power that follows the data and not the clock, and
-the gate copies of the tree (Clock tree). The units that update with every sample (``env_detect``, ``regress_acc``,
+The flops behind the gates save 9.9 mW less 1.1 mW for the gates and their copies, 8.8 mW against the 7.4 mW cut.
+The margin of 1.4 mW covers flop power that follows the data and not the clock. The units that update with every sample (``env_detect``, ``regress_acc``,
 the bank pipelines) stay ungated: their gates would be open in most busy cycles. The sample FIFO's entries
 (``fe_clk``) stay ungated too, since gates behind the test clock mux made the tree builder delay the whole ``clk``
-tree (run 013). A power run on the first gated layout decides whether more is needed.
+tree (run 013). A power run on the first gated layout decides whether more is needed. Run 014 measured 53.38 mW
+on it, 8.05 mW below release 1.1: the flops fell by 9.5 mW and the clock class rose by 1.5 mW with the copies.
 
 Gate structure
 --------------
@@ -1376,7 +1385,7 @@ Every gate is an instance of ``clk_gate`` (``sg13g2_slgcp_1``, the kit's only ga
 that owns its registers, and synthesis keeps it. The gate's latch samples the enable while ``clk`` is low, so an
 enable is a flop output or shallow logic on flops, and the registers behind the gate load on the same edges as in
 release 1.1. The RTL has one gate for each enable and group of up to about 64 flops. The tree stage copies each gate
-beside every group of up to seven of its flops, so that a copy drives its flops directly, as a leaf buffer does
+beside every group of up to six of its flops, so that a copy drives its flops directly, as a leaf buffer does
 (fanout limit 8, clock-pin slew). Synchronizer flops, the FIFO's Gray write pointer, its entries and its binary
 pointer, the gates' own enable flops and the ``rec_clk`` divider stay on the free clock.
 
@@ -1410,13 +1419,24 @@ gated flops came 0.65 ns after their gate's clock pin, and the builder delayed e
 ``clk`` arrival rose from 2.24 ns (release 1.1) to 3.09 ns at the slow corner. That breaks the ``spi_miso`` tester
 budget in bist mode, which needs the mean below about 2.6 ns, and adds hold buffers on every tester input.
 
-The tree stage therefore treats the gates like the SRAM clocks. Each gate is copied beside every group of up to
-seven of its flops, split by place. The copies of the ``clk`` gates are taken off the clock while the builder builds
-the tree of the free registers, and are then hung back on it, a schedule buffer to each group of up to eight copies,
-from the tree net that brings their flops to the mean arrival of the free registers (0.25 ns for the gate and its
-flops, 0.15 ns for the buffer). The existing scheduled groups (SRAM clocks, record port, test clock muxes) stay.
-Clock-pin slew at each gate output and the fanout limit of 8 are checked by sign-off and by the project's clock
-slew check.
+Three more trials settled the tree (run 013):
+
+* Gate copies beside groups of up to seven flops, with the sample FIFO's entries gated as well, still gave a mean of
+  3.11 ns. The FIFO's gates sit behind the ``fe_clk`` test clock mux, whose branch the builder balances against the
+  ``clk`` tree, so it delayed the whole tree. The FIFO entries are ungated since.
+* The ``clk`` gates taken off the clock and hung back by schedule buffers, as the SRAM clocks are, left the free
+  registers at 2.27 ns but spread the gated ones from 1.83 to 4.54 ns: the buffers found room only on nets up to
+  1.6 mm away. A separate tree for the gates from the ``clk`` root put their flops 0.5 ns after the free ones.
+* Gate copies beside groups of up to six flops, built into the one tree by the builder, put the mean at 2.556 ns,
+  with the gated flops at 2.564 ns (2.50 to 2.68 ns). This is the release's tree (run 014).
+
+The tree stage copies each gate beside every group of up to six of its flops, split by place (``flow/cts.tcl``,
+``clock_gate_copies`` in ``flow/settings_lp.tcl``), and the builder balances the copies with the free registers. The
+``spi_miso`` flop leads the mean by 0.33 ns instead of 0.25 ns, within the 0.5 ns of port skew, for its tester budget
+in bist mode. The hand-scheduled clock pins (SRAM clocks, record port, test clock muxes) are never hung on a tree
+net behind a gate: in the first layouts the record port's divider had been hung on a gated net, and ``rec_clk``
+stopped, which only the gate-level runs showed. Clock-pin slew and fanout at each copy are judged by sign-off's
+clocks check at the typical corner.
 
 Proofs and tests
 ----------------
