@@ -183,3 +183,4 @@ check-bist-bad:
 # Over half an hour on the whole chip, so it runs on its own after the sign-off, not in checks.
 include checks/antenna.mk
 include checks/spi_miso.mk
+include checks/sdf_sim.mk

@@ -12,7 +12,7 @@ LOWPOWER_SIGNOFF  := build/signoff/$(LOWPOWER)
 LOWPOWER_CHECKS   := build/checks_lp
 
 .PHONY: lp lp-source lp-synth lp-place lp-check-place lp-equiv lp-early lp-route lp-gds lp-views lp-bench \
-    lp-equiv-final lp-signoff lp-handover lp-antenna-strict lp-ci
+    lp-equiv-final lp-gate-copies-bad lp-signoff lp-handover lp-antenna-strict lp-ci
 
 # PATCHED COPY
 # ECO 1, then the release's clock gates, applied to a copy of the RTL, testbench and design.json
@@ -69,21 +69,38 @@ lp-bench: lp-source
 
 # SIGN-OFF
 # The command with the release's configuration, the project's own proof of the final netlist
-# against the release's RTL, every own check on the release's layout, and the hand-off items at
-# 1.25 times the release's peak power
+# against the release's RTL, every own check on the release's layout, the hand-off items at 1.25
+# times the release's peak power, and the final netlist with extracted delays at the slow and fast
+# corners
 LOWPOWER_CHECK_VARS = SIGNOFF_OUT=$(LOWPOWER_SIGNOFF) SIGNOFF_CONFIG=$(LOWPOWER_CONFIG) CHECKS=$(LOWPOWER_CHECKS) \
     FINAL_DEF=$(LOWPOWER_RUN)/final/$(TOP).def FINAL_GDS=$(LOWPOWER_RUN)/final/$(TOP).gds \
     FINAL_NETLIST=$(LOWPOWER_RUN)/views/$(TOP).v SYNTH_NETLIST=$(LOWPOWER_RUN)/synth/$(TOP).v \
     SCAN_CHAINS=$(LOWPOWER_RUN)/scan_chains.txt CHECK_RTL="$$(tr '\n' ' ' < $(LOWPOWER_SRC)/rtl.f)"
 
+# The tree stage's gate copies hold latches of their own, which the equivalence checker finds no
+# partner for, so each copy is first checked to share its gate's enable and test enable and then
+# folded into the gate. The sign-off command proves every register's clock on the netlist as laid out.
 lp-equiv-final: lp-views
-	$(call equiv_run,$(TOP),$(LOWPOWER_SRC)/rtl.f,$(LOWPOWER_RUN)/views/$(TOP).v,$(LOWPOWER_RUN)/synth/stages,$(LOWPOWER_RUN)/equiv_final)
+	python3 checks/gate_copies.py $(LOWPOWER_RUN)/views/$(TOP).v --out $(LOWPOWER_RUN)/views/$(TOP).folded.v
+	$(call equiv_run,$(TOP),$(LOWPOWER_SRC)/rtl.f,$(LOWPOWER_RUN)/views/$(TOP).folded.v,$(LOWPOWER_RUN)/synth/stages,$(LOWPOWER_RUN)/equiv_final)
+
+# A copy moved onto another gate's enable must stop the folding
+lp-gate-copies-bad:
+	test -f $(LOWPOWER_RUN)/views/$(TOP).v || { echo "no final netlist of the low-power release"; exit 1; }
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	    match = re.search(r'(sg13g2_slgcp_1 \\\\\S+_copy1\s+\(\.GATE\()([^)]*)', text); \
+	    other = re.findall(r'sg13g2_slgcp_1 \\\\\S+\s+\(\.GATE\(([^)]*)', text); \
+	    wrong = next(net for net in other if net != match.group(2)); \
+	    open(sys.argv[2], 'w').write(text[:match.start(2)] + wrong + text[match.end(2):])" \
+	    $(LOWPOWER_RUN)/views/$(TOP).v $(LOWPOWER_CHECKS)/copy_moved.v
+	@$(call expect_fail,python3 checks/gate_copies.py $(LOWPOWER_CHECKS)/copy_moved.v --out $(LOWPOWER_CHECKS)/copy_moved.folded.v,a gate copy on another enable)
 
 lp-signoff: lp
 	verdict=0; signoff run $(LOWPOWER_CONFIG) $(SIGNOFF_FLAGS) --out $(LOWPOWER_SIGNOFF) || verdict=1; \
 	$(MAKE) lp-equiv-final || verdict=1; \
 	$(MAKE) -k checks FINAL_GIVEN=1 $(LOWPOWER_CHECK_VARS) || verdict=1; \
 	$(MAKE) lp-handover || verdict=1; \
+	$(MAKE) check-sdf-sim || verdict=1; \
 	exit $$verdict
 
 lp-handover:

@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+"""Fold the tree stage's copies of each clock gate back into the gate in a flat netlist, after checking
+that every copy takes the enable and test enable of its gate, so that the equivalence checker compares
+the RTL's gates one to one. A copy's clock comes from another leaf of the same tree, which the folded
+netlist leaves out; the sign-off command's equivalence check proves every register's clock on the
+netlist as laid out."""
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "eco"))
+from netlist import Netlist  # noqa: E402
+
+CELL = re.compile(r"^\s*(sg13g2_slgcp_\w+)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.*?)\);\n", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+
+
+def name_of(text):
+    text = text.strip()
+    return text[1:] if text.startswith("\\") else text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # Enables and test enables may reach a copy through buffers of their own
+    netlist = Netlist(args.netlist)
+
+    def source(net):
+        while net in netlist.drivers:
+            cell = netlist.cells[netlist.drivers[net][0]]
+            if not re.fullmatch(r"sg13g2_(buf|dlygate)\w*", cell["master"]):
+                break
+            net = cell["pins"]["A"]
+        return net
+
+    text = open(args.netlist).read()
+    gates = {}
+    for match in CELL.finditer(text):
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        if set(pins) != {"CLK", "GATE", "SCE", "GCLK"}:
+            sys.exit(f"GATE COPIES FAIL: {name_of(match.group(2))} does not connect CLK, GATE, SCE and GCLK")
+        gates[name_of(match.group(2))] = (match, pins)
+    if not gates:
+        sys.exit(f"GATE COPIES FAIL: no clock gate in {args.netlist}")
+
+    renames = {}
+    removed = []
+    for name, (match, pins) in gates.items():
+        found = re.fullmatch(r"(.*)_copy\d+", name)
+        if not found:
+            continue
+        original = gates.get(found.group(1))
+        if original is None:
+            sys.exit(f"GATE COPIES FAIL: {name} has no gate {found.group(1)}")
+        for pin in ("GATE", "SCE"):
+            mine = source(name_of(pins[pin]))
+            theirs = source(name_of(original[1][pin]))
+            if mine != theirs:
+                sys.exit(f"GATE COPIES FAIL: {name} takes {pin} from {mine}, its gate from {theirs}")
+        renames[pins["GCLK"]] = original[1]["GCLK"]
+        removed.append(match)
+
+    # Copies out first, from the end so that earlier offsets hold, then their nets onto the gate's
+    for match in sorted(removed, key=lambda m: m.start(), reverse=True):
+        text = text[:match.start()] + text[match.end():]
+    for net in renames:
+        text = re.sub(r"^\s*wire\s+" + re.escape(net) + r"\s*;\n", "", text, flags=re.M)
+    pattern = re.compile(r"(?<![\w$\\])(" + "|".join(re.escape(net) for net in renames) + r")(?![\w$])")
+    if renames:
+        text = pattern.sub(lambda m: renames[m.group(1)], text)
+
+    open(args.out, "w").write(text)
+    print(f"GATE COPIES PASS: {len(gates) - len(removed)} gates, {len(removed)} copies folded into them, "
+          "each on its gate's enable and test enable")
+
+
+if __name__ == "__main__":
+    main()
