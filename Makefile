@@ -210,3 +210,4 @@ include grade133/grade133.mk
 
 # The low-power release, laid out anew from the release 1.1 function with clock gates
 include lp/lp.mk
+include checks/gate_proofs.mk

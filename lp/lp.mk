@@ -111,6 +111,7 @@ lp-antenna-strict: lp-gds
 	$(MAKE) check-antenna-strict FINAL_GIVEN=1 $(LOWPOWER_CHECK_VARS)
 
 # LANDING CHECK
-# The release's bench, and its flow to a placed and globally routed database with the placed
-# checks, the equivalence proof and the early sign-off
-lp-ci: lp-bench lp-check-place lp-equiv lp-early
+# The release's bench, the proof of each clock gate and its failure on a narrowed enable, and the
+# flow to a placed and globally routed database with the placed checks, the equivalence proof and
+# the early sign-off
+lp-ci: lp-bench check-gate-proofs check-gate-proofs-bad lp-check-place lp-equiv lp-early
