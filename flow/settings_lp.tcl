@@ -1,8 +1,11 @@
 # CLOCK TREE
-# Each clock gate of the RTL is copied beside every group of up to six of its flops, so that a copy
+# Each clock gate of the RTL is copied beside every group of up to four of its flops, so that a copy
 # drives its flops directly, as a leaf buffer does, and the tree builder balances the copies with
-# the free registers.
+# the free registers. With groups of six the copies were slower than the leaf buffers and the builder
+# put the mean clk arrival at 2.81 ns, where spi_miso missed its tester budget in bist mode by
+# 0.10 ns; with groups of four it is 2.49 ns.
 set clock_gate_copies 1
+set clock_gate_group 4
 
 # The gate copies put the mean clk arrival about 0.45 ns after release 1.1's, and the spi_miso flop
 # keeps its tester budget in bist mode with a larger lead, still within the 0.5 ns of port skew.
