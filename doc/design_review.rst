@@ -490,7 +490,7 @@ to a reviewer who had no part in it. The review gave L5 to L10.
        assumed the gate one stage ahead of its flops.
      - serious
      - A gate drives at most about six flops directly. The tree stage copies each gate beside every group of up to
-       six of its flops. The enable budget takes the copy's lead over its flops.
+       four of its flops. The enable budget takes the copy's lead over its flops.
      - sign-off's clocks check (slew, fanout) and the gating setup checks in ``func`` and ``bist`` at the slow
        corner, on each layout
    * - L3
@@ -522,14 +522,15 @@ to a reviewer who had no part in it. The review gave L5 to L10.
        schedule buffer, 2.0 to 2.3 mW for 370 copies and 47 buffers, which uses up the plan's margin.
      - serious
      - No schedule buffers: the tree builder balances the copies with the free registers. The copies' cost is in
-       the savings table, and the power is read by unit on each layout.
+       the savings table, one gate for each four flops, and the power is read by unit on each layout. The RTL has
+       one gate for each enable (27), since the copies are made in the tree stage anyway.
      - run 014's power by class and unit
    * - L7
      - A copy with seven flops spread along a macro edge (106 um of net) reaches about 0.15 ns of clock-pin slew at
        typical and 0.2 ns at slow, so the copy is slower than a leaf buffer and its lead of 0.25 ns is short. The
        project's clock slew check finds no ``set_max_transition -clock_path`` in the constraints and judges nothing.
      - serious
-     - Groups of up to six flops, split by place, and the tree builder times the copies with their loads. Slew and
+     - Groups of up to four flops, split by place, and the tree builder times the copies with their loads. Slew and
        fanout at each copy are judged by sign-off's clocks check at typical. The project's own slew check stays
        without a limit to judge, as for release 1.1.
      - sign-off's clocks check on each layout
@@ -538,9 +539,11 @@ to a reviewer who had no part in it. The review gave L5 to L10.
        gate alone (the pulse queue's records, the register file's command fields), since the ungated register then
        loads every cycle. It also compares the release only with itself, never with release 1.1.
      - serious
-     - The load conditions are back in the RTL, so that each gated register keeps its own condition. That the
-       release keeps release 1.1's function rests on the testbench and the gate-level runs, not on a proof: the
-       replay pipeline's data registers now load only with a valid word, which nothing reads otherwise.
+     - The load conditions are back in the RTL, so that each gated register keeps its own condition. The replay
+       pipeline, whose data registers had been made to load only with a valid word, is ungated again (its gates
+       saved nothing, run 014), so every gated register keeps release 1.1's own load condition. That the release
+       keeps release 1.1's function rests on that, the testbench and the gate-level runs, not on a proof against
+       release 1.1.
      - ``make check-gate-proofs``, every bench run on the RTL and on the final netlist, ``make check-sdf-sim``
    * - L9
      - The review table had no rows for the release while the plan cited them.

@@ -1291,7 +1291,7 @@ the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 34 9 7 10 10 12
+   :widths: 18 34 9 7 12 10 10
 
    * - unit
      - enable
@@ -1302,81 +1302,73 @@ the synthesized netlist.
      - cost, mW
    * - ``mbist``
      - ``test_mode`` or fewer than 15 idle cycles
-     - 313
-     - 14
+     - 315
+     - 1
      - 0%
-     - 1.57
-     - 0.01
+     - 1.62
+     - 0.21
    * - ``lsq_solver``
      - from ``fit_start`` to the end of the schedule
-     - 390
-     - 7
+     - 389
+     - 1
      - 21%
-     - 1.54
-     - 0.01
+     - 1.59
+     - 0.26
    * - dividers (2)
-     - load or step, divisor on load
-     - 430
-     - 8
-     - 8 to 15%
-     - 1.88
-     - 0.01
-   * - ``replay``
-     - control to the end of the pipeline, each stage's data on its valid
-     - 317
-     - 8
-     - 53 to 77%
-     - 0.70
-     - 0.02
-   * - SRAM read registers
+     - load or step
+     - 428
+     - 2
+     - 8 and 15%
+     - 1.95
+     - 0.29
+   * - SRAM read registers (13 ports)
      - a read of the port on the edge before
      - 448
      - 13
-     - A 0%, B 53 to 57%, edge 26%, ring 1%
-     - 1.75
-     - 0.02
+     - A 0%, B 53 to 57%, edge 26 to 28%, ring 1%
+     - 1.76
+     - 0.32
    * - ``reg_file``
      - the command toggle, a register operation, run and count events
-     - 219
+     - 242
      - 5
      - 0 to 2%
-     - 1.08
-     - 0.01
+     - 1.24
+     - 0.17
    * - ``pulse_queue``
      - a close of the set, the period steps
      - 165
      - 3
      - 0 to 4%
-     - 0.80
-     - 0.01
+     - 0.83
+     - 0.12
    * - record ring and port
      - a ring read, a byte to send
-     - 131
+     - 132
      - 2
      - 1% and 8%
-     - 0.62
-     - 0.01
-   * - gate copies in the tree
-     - the gate's own
-     -
-     - 371
-     - every cycle
-     -
-     - 0.96
+     - 0.65
+     - 0.09
    * - total
      -
-     - 2,413
-     - 431
+     - 2,119
+     - 27
      -
-     - 9.9
-     - 1.06
+     - 9.64
+     - 1.46
 
-The flops behind the gates save 9.9 mW less 1.1 mW for the gates and their copies, 8.8 mW against the 7.4 mW cut.
-The margin of 1.4 mW covers flop power that follows the data and not the clock. The units that update with every sample (``env_detect``, ``regress_acc``,
-the bank pipelines) stay ungated: their gates would be open in most busy cycles. The sample FIFO's entries
-(``fe_clk``) stay ungated too, since gates behind the test clock mux made the tree builder delay the whole ``clk``
-tree (run 013). A power run on the first gated layout decides whether more is needed. Run 014 measured 53.38 mW
-on it, 8.05 mW below release 1.1: the flops fell by 9.5 mW and the clock class rose by 1.5 mW with the copies.
+The cost counts each gate with its copies in the tree, one for every four flops (Clock tree). The flops behind the
+gates save 9.6 mW less 1.5 mW for the gates and their copies, 8.2 mW against the 7.4 mW cut. The margin of 0.8 mW
+covers flop power that follows the data and not the clock. The units that update with most samples of the busy stretch
+(``env_detect``, ``regress_acc``, the bank pipelines, the sample FIFO) stay ungated, since their gates would be open
+in most cycles. The replay unit was gated in the first layouts, with each pipeline stage's data loading only with a
+valid word; it saved nothing (run 014: 3.34 mW against 3.26 mW), since its stages are open in 53 to 77% of the
+cycles and the gate copies and the valid multiplexers cost what the flops saved, and its 280 multiplexers took 0.17%
+of the core. It is ungated since. The sample FIFO's entries (``fe_clk``) stay ungated too, since gates behind the test
+clock mux made the tree builder delay the whole ``clk`` tree (run 013).
+
+The first gated layout (run 014) measured 53.38 mW, 8.05 mW below release 1.1: the flops fell by 9.5 mW and the clock
+class rose by 1.5 mW with the copies. That was the go decision for the layout.
 
 Gate structure
 --------------
@@ -1384,8 +1376,8 @@ Gate structure
 Every gate is an instance of ``clk_gate`` (``sg13g2_slgcp_1``, the kit's only gate with a test enable) in the unit
 that owns its registers, and synthesis keeps it. The gate's latch samples the enable while ``clk`` is low, so an
 enable is a flop output or shallow logic on flops, and the registers behind the gate load on the same edges as in
-release 1.1. The RTL has one gate for each enable and group of up to about 64 flops. The tree stage copies each gate
-beside every group of up to six of its flops, so that a copy drives its flops directly, as a leaf buffer does
+release 1.1. The RTL has one gate for each enable, 27 in all. The tree stage copies each gate
+beside every group of up to four of its flops, so that a copy drives its flops directly, as a leaf buffer does
 (fanout limit 8, clock-pin slew). Synchronizer flops, the FIFO's Gray write pointer, its entries and its binary
 pointer, the gates' own enable flops and the ``rec_clk`` divider stay on the free clock.
 
@@ -1428,9 +1420,12 @@ Three more trials settled the tree (run 013):
   registers at 2.27 ns but spread the gated ones from 1.83 to 4.54 ns: the buffers found room only on nets up to
   1.6 mm away. A separate tree for the gates from the ``clk`` root put their flops 0.5 ns after the free ones.
 * Gate copies beside groups of up to six flops, built into the one tree by the builder, put the mean at 2.556 ns,
-  with the gated flops at 2.564 ns (2.50 to 2.68 ns). This is the release's tree (run 014).
+  with the gated flops at 2.564 ns (2.50 to 2.68 ns), on the first RTL with 60 gates (run 014). On the RTL with one
+  gate for each enable it came to 2.808 ns, and ``spi_miso`` missed its bist tester budget by 0.102 ns.
+* Gate copies beside groups of up to four flops put the mean at 2.485 ns, with the gated flops at 2.489 ns (2.37 to
+  2.61 ns). This is the release's tree.
 
-The tree stage copies each gate beside every group of up to six of its flops, split by place (``flow/cts.tcl``,
+The tree stage copies each gate beside every group of up to four of its flops, split by place (``flow/cts.tcl``,
 ``clock_gate_copies`` in ``flow/settings_lp.tcl``), and the builder balances the copies with the free registers. The
 ``spi_miso`` flop leads the mean by 0.33 ns instead of 0.25 ns, within the 0.5 ns of port skew, for its tester budget
 in bist mode. The hand-scheduled clock pins (SRAM clocks, record port, test clock muxes) are never hung on a tree
