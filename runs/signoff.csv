@@ -56,3 +56,22 @@ pfp_chip_eco1,setup_slack_ns,0.121112
 pfp_chip_eco1,synth_cells,33407
 pfp_chip_eco1,timed_endpoints,38998
 pfp_chip_eco1,wire_length_um,2.18419e+06
+pfp_chip_lp,bench_finish_cycles,99
+pfp_chip_lp,bench_finish_margin_cycles,5
+pfp_chip_lp,bench_gate_latency_cycles,8
+pfp_chip_lp,bench_lost_pulses,0
+pfp_chip_lp,bench_queued_finish_margin_cycles,6
+pfp_chip_lp,cell_area_um2,684009
+pfp_chip_lp,core_area_um2,3.03627e+06
+pfp_chip_lp,die_area_um2,6.0927e+06
+pfp_chip_lp,excepted_endpoints,5548
+pfp_chip_lp,exceptions,21
+pfp_chip_lp,hold_slack_ns,0.141533
+pfp_chip_lp,max_delays_ns,8.333
+pfp_chip_lp,multicycles,3
+pfp_chip_lp,period_ns,8.333
+pfp_chip_lp,power_mw,53.7723
+pfp_chip_lp,setup_slack_ns,0.056642
+pfp_chip_lp,synth_cells,33627
+pfp_chip_lp,timed_endpoints,40598
+pfp_chip_lp,wire_length_um,2.3485e+06
