@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Fold the tree stage's copies of each clock gate back into the gate in a flat netlist, after checking
-that every copy takes the enable and test enable of its gate, so that the equivalence checker compares
+that every copy takes the enable and test enable of its gate, through buffers or copies of the same
+cells, so that the equivalence checker compares
 the RTL's gates one to one. A copy's clock comes from another leaf of the same tree, which the folded
 netlist leaves out; the sign-off command's equivalence check proves every register's clock on the
 netlist as laid out."""
@@ -25,18 +26,54 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--move-copy", action="store_true",
+                        help="write the netlist with one copy moved onto another gate's enable, and stop")
     args = parser.parse_args()
 
-    # Enables and test enables may reach a copy through buffers of their own
+    if args.move_copy:
+        text = open(args.netlist).read()
+        cells = list(CELL.finditer(text))
+        copy = next(match for match in cells if name_of(match.group(2)).endswith("_copy1"))
+        base = name_of(copy.group(2))[:-len("_copy1")]
+        other = next(match for match in cells if not name_of(match.group(2)).startswith(base))
+        enable = dict(PIN.findall(other.group(3)))["GATE"].strip()
+        pins = re.sub(r"\.GATE\s*\([^)]*\)", f".GATE({enable})", copy.group(3), count=1)
+        open(args.out, "w").write(text[:copy.start(3)] + pins + text[copy.end(3):])
+        print(f"{name_of(copy.group(2))} moved onto the enable of {name_of(other.group(2))}")
+        return
+
+    # Enables and test enables may reach a copy through buffers of their own, or through copies of
+    # the cells that drive them, which repair makes for load
     netlist = Netlist(args.netlist)
 
     def source(net):
         while net in netlist.drivers:
             cell = netlist.cells[netlist.drivers[net][0]]
-            if not re.fullmatch(r"sg13g2_(buf|dlygate)\w*", cell["master"]):
-                break
-            net = cell["pins"]["A"]
+            if re.fullmatch(r"sg13g2_(buf|dlygate)\w*", cell["master"]):
+                net = cell["pins"]["A"]
+                continue
+            # Two inverters in a row, as repair builds them, pass the signal as a buffer does
+            inner = cell["pins"].get("A")
+            if re.fullmatch(r"sg13g2_inv_\w+", cell["master"]) and inner in netlist.drivers:
+                before = netlist.cells[netlist.drivers[inner][0]]
+                if re.fullmatch(r"sg13g2_inv_\w+", before["master"]):
+                    net = before["pins"]["A"]
+                    continue
+            break
         return net
+
+    def same_signal(first, second, depth=6):
+        first, second = source(first), source(second)
+        if first == second:
+            return True
+        if depth == 0 or first not in netlist.drivers or second not in netlist.drivers:
+            return False
+        one = netlist.cells[netlist.drivers[first][0]]
+        other = netlist.cells[netlist.drivers[second][0]]
+        if one["master"] != other["master"] or netlist.drivers[first][1] != netlist.drivers[second][1]:
+            return False
+        inputs = [pin for pin in one["pins"] if pin != netlist.drivers[first][1]]
+        return all(same_signal(one["pins"][pin], other["pins"].get(pin, ""), depth - 1) for pin in inputs)
 
     text = open(args.netlist).read()
     gates = {}
@@ -58,10 +95,10 @@ def main():
         if original is None:
             sys.exit(f"GATE COPIES FAIL: {name} has no gate {found.group(1)}")
         for pin in ("GATE", "SCE"):
-            mine = source(name_of(pins[pin]))
-            theirs = source(name_of(original[1][pin]))
-            if mine != theirs:
-                sys.exit(f"GATE COPIES FAIL: {name} takes {pin} from {mine}, its gate from {theirs}")
+            mine = name_of(pins[pin])
+            theirs = name_of(original[1][pin])
+            if not same_signal(mine, theirs):
+                sys.exit(f"GATE COPIES FAIL: {name} takes {pin} from {source(mine)}, its gate from {source(theirs)}")
         renames[pins["GCLK"]] = original[1]["GCLK"]
         removed.append(match)
 

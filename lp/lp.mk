@@ -87,12 +87,8 @@ lp-equiv-final: lp-views
 # A copy moved onto another gate's enable must stop the folding
 lp-gate-copies-bad:
 	test -f $(LOWPOWER_RUN)/views/$(TOP).v || { echo "no final netlist of the low-power release"; exit 1; }
-	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
-	    match = re.search(r'(sg13g2_slgcp_1 \\\\\S+_copy1\s+\(\.GATE\()([^)]*)', text); \
-	    other = re.findall(r'sg13g2_slgcp_1 \\\\\S+\s+\(\.GATE\(([^)]*)', text); \
-	    wrong = next(net for net in other if net != match.group(2)); \
-	    open(sys.argv[2], 'w').write(text[:match.start(2)] + wrong + text[match.end(2):])" \
-	    $(LOWPOWER_RUN)/views/$(TOP).v $(LOWPOWER_CHECKS)/copy_moved.v
+	mkdir -p $(LOWPOWER_CHECKS)
+	python3 checks/gate_copies.py $(LOWPOWER_RUN)/views/$(TOP).v --move-copy --out $(LOWPOWER_CHECKS)/copy_moved.v
 	@$(call expect_fail,python3 checks/gate_copies.py $(LOWPOWER_CHECKS)/copy_moved.v --out $(LOWPOWER_CHECKS)/copy_moved.folded.v,a gate copy on another enable)
 
 lp-signoff: lp
