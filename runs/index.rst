@@ -4,8 +4,9 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner (slow_1p08V_125C) with
 5% derates and the specification's uncertainty. Rows 001 use placement parasitics and ideal clocks;
-the others are the sign-off command's figures on the extracted layout. Runs 008 on are of the
-133 MHz grade (``pfp_chip_133``, 7.5 ns), or time a layout at its constraints.
+the others are the sign-off command's figures on the extracted layout. Runs 008 to 011 are of the
+133 MHz grade (``pfp_chip_133``, 7.5 ns), or time a layout at its constraints, and runs 012 on
+measure release 1.1's power or are of the low-power release (``pfp_chip_lp``, 8.333 ns).
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +131,33 @@ the others are the sign-off command's figures on the extracted layout. Runs 008 
      - 0 (lvs pass), all three
      - the routed DEFs of runs 007 and 010, byte for byte
      - ``011-release-1.2.rst``
+   * - 012
+     - 932984e
+     - release 1.1's final netlist through the sign-off command's power check alone
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 61.43 mW, by class and unit
+     - ``012-release-1.1-power.rst``
+   * - 013
+     - working trees of f3921fa
+     - the low-power release's tree trials, placed to routed
+     - -0.369 (``spi_miso``, first tree) to -0.047 (``spi_miso``, copies of seven)
+     - flow's own figures
+     - not judged
+     - 0
+     - not run
+     - mean ``clk`` arrival 3.09 to 2.49 ns against 2.24 ns in release 1.1
+     - ``013-lp-tree-trials.rst``
+   * - 014
+     - 91364dc
+     - the low-power release's filled, sealed GDS; whole sign-off with --record, SIGNOFF PASS
+     - +0.057 (bist, ``spi_miso``), func +0.261
+     - 0
+     - +0.142
+     - 0
+     - 0 (lvs pass)
+     - die 2468.34 um, core 1742.40 um, 54.98% placed, 57.5% final; 53.77 mW
+     - ``014-lp-signoff.rst``
