@@ -7,7 +7,7 @@
 set clock_gate_copies 1
 set clock_gate_group 4
 
-# The gate copies put the mean clk arrival about 0.45 ns after release 1.1's, and the spi_miso flop
+# The gate copies put the mean clk arrival about 0.25 ns after release 1.1's, and the spi_miso flop
 # keeps its tester budget in bist mode with a larger lead, still within the 0.5 ns of port skew.
 set spi_miso_lead 0.33
 
