@@ -19,6 +19,11 @@ The 133 MHz grade, ``pfp_chip_133`` (release 1.2), is the same die with the same
 for a 7.5 ns ``clk``. Its differences for the board are listed in its own section below, and its hand-off items are
 built in ``build/pfp_chip_133`` by ``make signoff``. Its figures come from run 010.
 
+The low-power release, ``pfp_chip_lp`` (release 1.3), is the 120 MHz chip of release 1.1 with clock gates, in the
+same die with the same pads, pin order and supply grid. It behaves as release 1.1 at every pin. Its differences for
+the board are listed in its own section below, and its hand-off items are built in ``build/pfp_chip_lp`` by ``make
+signoff``. Its figures come from run 014.
+
 Supplies
 ========
 
@@ -400,6 +405,44 @@ The grade uses the board of release 1.1 unchanged. What differs:
 The grade's hand-off views are built into ``build/pfp_chip_133/views/`` by the same rules and read back by the same
 checks, with the grade's constraints in the SDC of each mode. The BIST procedure above holds with ``clk`` at 133.3 MHz,
 and the scan shift procedure is unchanged at 20 MHz.
+
+Low-power release
+=================
+
+The release uses the board of release 1.1 unchanged, with the same clocks, port budgets, tester budgets and test
+procedures. What differs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - release 1.1
+     - low-power release
+   * - peak power on the workload
+     - 61.4 mW
+     - 53.8 mW
+   * - static drop at 1.25 times peak power
+     - 0.577% (VDD), 0.582% (VSS)
+     - 0.528% (VDD), 0.496% (VSS)
+   * - worst current density at 1.25 times peak power
+     - 0.242 of the allowed
+     - 0.256 of the allowed
+   * - mean ``clk`` arrival at the registers, slow corner
+     - 2.24 ns
+     - 2.47 ns
+   * - memory BIST
+     - 10,288 cycles, 85.7 us
+     - the same
+   * - clock gates in the netlist
+     - none
+     - 535 ``sg13g2_slgcp_1``: 27 of the RTL and 508 copies that the tree stage placed beside their flops
+
+The gates pass every clock edge while ``scan_en`` is 1, so scan shift is unchanged. In bist mode the memory BIST and
+the SRAM read registers are clocked as in release 1.1. A tool that reads the final netlist sees the gate copies as
+latches of their own: the equivalence proof of the final netlist folds each copy into its gate after checking that it
+takes the gate's enable and test enable (``checks/gate_copies.py``). The worst current density is higher than release
+1.1's although the power is lower; it is judged on the new layout's own worst Metal1 segment.
 
 Known weaknesses
 ================
