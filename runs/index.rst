@@ -161,3 +161,14 @@ measure release 1.1's power or are of the low-power release (``pfp_chip_lp``, 8.
      - 0 (lvs pass)
      - die 2468.34 um, core 1742.40 um, 54.98% placed, 57.5% final; 53.77 mW
      - ``014-lp-signoff.rst``
+   * - 015
+     - 91364dc, moved forward to 6f30861 before the low-power release's stages
+     - release 1.3: clean-checkout make signoff of release 1.0, ECO 1, the 133 MHz grade and the low-power release,
+       SIGNOFF PASS for all four
+     - +0.121 (1.0, 1.1), +0.214 (grade), +0.057 (low power)
+     - 0
+     - +0.126 (1.0, 1.1), +0.117 (grade), +0.142 (low power)
+     - 0
+     - 0 (lvs pass), all four
+     - the routed DEFs of runs 007, 010 and 014, byte for byte
+     - ``015-release-1.3.rst``
