@@ -8,9 +8,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import floorplan  # noqa: E402
 
-# A placed design may sit one point away from the 56% target. The frozen core was sized to whole
-# rows and sites (up to 0.3 points), and the stitch adds lockup latches and their ties. A larger
-# miss means that the netlist no longer fits the frozen outline.
+# A placed design may sit one point away from its outline's target (56% in the release outline,
+# 66.4% in the compact one). The core was sized to whole rows and sites (up to 0.3 points), and
+# the stitch adds lockup latches and their ties. A larger miss means that the netlist no longer
+# fits the outline.
 UTILIZATION_TOLERANCE = 0.01
 CHAIN_SPREAD = 2            # a synchronizer pair is never split, so lengths may differ by two
 CHANNEL_CLEARANCE = 200.0   # free depth in front of every macro pin edge, in um
@@ -208,10 +209,12 @@ def contains(outer, inner, slack=0.001):
 
 # CHECKS
 class Checks:
-    def __init__(self, design, lefs, plan, chains_path, settings_path, tech_layer_order):
+    def __init__(self, design, lefs, plan, chains_path, settings_path, tech_layer_order, band=None):
         self.design = design
         self.lefs = lefs
         self.plan = plan
+        self.outline_name = plan.get("outline", "release")
+        self.band = band or self.outline_name
         self.chains_path = chains_path
         self.settings_path = settings_path
         with open(settings_path) as handle:
@@ -252,7 +255,7 @@ class Checks:
         core = self.core()
         die_square = abs((die[2] - die[0]) - (die[3] - die[1])) < 0.001
         core_width, core_height = core[2] - core[0], core[3] - core[1]
-        frozen_width, frozen_height = floorplan.FROZEN_CORE
+        frozen_width, frozen_height = floorplan.OUTLINES[self.outline_name]["core"]
         frozen = abs(core_width - frozen_width) < 0.001 and abs(core_height - frozen_height) < 0.001
         planned = contains(core, self.plan["core"], 0.01) and contains(self.plan["core"], core, 0.01)
         self.result("outline", die_square and frozen and planned,
@@ -274,10 +277,10 @@ class Checks:
         placed = (macros + cells) / core_area
         growth = self.plan["tree_repair_growth"]
         projected = (macros + cells * (1 + growth)) / core_area
-        target = self.plan["target_utilization"]
+        target = floorplan.OUTLINES[self.band]["target_utilization"]
         self.result("utilization", abs(projected - target) <= UTILIZATION_TOLERANCE,
                     f"placed {100 * placed:.1f}%, {100 * projected:.1f}% with {100 * growth:.0f}% for tree and repair "
-                    f"(target {100 * target:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f})")
+                    f"(target {100 * target:.4g} +- {100 * UTILIZATION_TOLERANCE:.0f})")
 
     def macro_instances(self):
         found = {}
@@ -312,9 +315,9 @@ class Checks:
             if any(overlap(box, zone) for zone in zones):
                 intruders.append(name)
         columns = [b for b in self.design["blockages"] if b["partial"] is not None]
-        ok = not missing and not intruders and len(columns) == len(self.plan["columns"])
+        ok = not missing and not intruders and len(columns) == len(self.plan["columns"]) + len(self.plan.get("mouths", []))
         self.result("keep-outs", ok,
-                    f"{len(zones)} macro halos of {halo} um, {len(columns)} partial column blockages"
+                    f"{len(zones)} macro halos of {halo} um, {len(columns)} partial blockages of columns and their mouths"
                     + (f", no halo blockage for {missing}" if missing else "")
                     + (f", {len(intruders)} cells inside halos (first {intruders[:3]})" if intruders else ""))
 
@@ -524,7 +527,7 @@ def run(def_path, args):
     with open(args.json) as handle:
         plan = json.load(handle)
     design = read_def(def_path)
-    checks = Checks(design, lefs, plan, args.chains, args.settings, tech_layers(tech))
+    checks = Checks(design, lefs, plan, args.chains, args.settings, tech_layers(tech), args.band)
     for step in (checks.outline, checks.utilization, checks.keepouts, checks.pads, checks.bond_pads,
                  checks.macro_orientation, checks.chains, checks.routing_layers):
         try:
@@ -561,6 +564,10 @@ def main():
     parser.add_argument("--settings", default=os.path.join(here, "settings.tcl"))
     parser.add_argument("--negative", action="store_true",
                         help="check a copy with u_edge0 flipped, which must fail")
+    parser.add_argument("--band", choices=sorted(floorplan.OUTLINES),
+                        help="take the utilization band of another outline")
+    parser.add_argument("--negative-band", metavar="OUTLINE", choices=sorted(floorplan.OUTLINES),
+                        help="check against the utilization band of another outline, which must fail")
     args = parser.parse_args()
 
     for path in (args.def_path, args.json, args.settings):
@@ -579,6 +586,15 @@ def main():
             print(f"negative test: {copy} was rejected as it must be")
             return 0
         print(f"FAIL negative test: {copy} passed the orientation check")
+        return 1
+
+    if args.negative_band:
+        args.band = args.negative_band
+        failures = run(args.def_path, args)
+        if "utilization" in failures:
+            print(f"negative test: the placed design was rejected in the {args.negative_band} band as it must be")
+            return 0
+        print(f"FAIL negative test: the placed design passed the {args.negative_band} band")
         return 1
 
     failures = run(args.def_path, args)

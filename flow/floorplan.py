@@ -7,11 +7,7 @@ import re
 import sys
 
 # SIZING
-TARGET_UTILIZATION = 0.56   # macros plus standard cells over the core, after tree and repair
 TREE_REPAIR_GROWTH = 0.10   # cell area added by the clock tree and repair, measured in run 002 (0.579 to 0.637 mm2)
-# The outline was sized from the netlist at the RTL freeze and is kept from then on. A netlist
-# that no longer fits it at the target utilization stops the stage.
-FROZEN_CORE = (1742.40, 1742.58)
 FIT_TOLERANCE = 0.01        # utilization points a netlist may lie over the target
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -44,13 +40,44 @@ SRAM_1P_32 = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 SRAM_1P_64 = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SRAM_2P_32 = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# Rows from the south. R0 leaves the pins (y = 0 of the macro) on the bottom edge, MX on the top.
-MACRO_ROWS = [
-    ("south", "MX", "north", [("u_edge0", SRAM_1P_32), ("u_edge1", SRAM_1P_32)]),
-    ("middle_lower", "R0", "south", [("u_bank_res_sum", SRAM_2P_32), ("u_bank_res_sq", SRAM_2P_32)]),
-    ("middle_upper", "MX", "north", [("u_bank_count", SRAM_2P_32), ("u_ring", SRAM_1P_64)]),
-    ("north", "R0", "south", [("u_bank_env_sum", SRAM_2P_32), ("u_bank_env_sq", SRAM_2P_32)]),
-]
+# OUTLINES
+# Each outline is sized once and kept from then on. A netlist that no longer fits it at its
+# target utilization stops the stage. Rows run from the south, and each lists its macros from
+# west to east. R0 leaves the pins (y = 0 of the macro) on the bottom edge, MX on the top. A row
+# is centred, or set against the west edge of the core. The middle rows stand back to back, and
+# the columns beside them carry the nets between channels A and B.
+#
+# release: sized from the netlist at the RTL freeze for 56% utilization.
+# compact: the low-power release in a die of at most 5.48 mm2, 427 rows by 3,363 sites. The ring
+# leaves the middle upper row, where it left 57 um columns, for the east end of the north row,
+# beside the record port's pads. The SPI region shrinks to the north-east bay that remains.
+OUTLINES = {
+    "release": {
+        "core": (1742.40, 1742.58),
+        "target_utilization": 0.56,
+        "mouth": None,
+        "rows": [
+            ("south", "MX", "north", "centre", [("u_edge0", SRAM_1P_32), ("u_edge1", SRAM_1P_32)]),
+            ("middle_lower", "R0", "south", "centre", [("u_bank_res_sum", SRAM_2P_32), ("u_bank_res_sq", SRAM_2P_32)]),
+            ("middle_upper", "MX", "north", "centre", [("u_bank_count", SRAM_2P_32), ("u_ring", SRAM_1P_64)]),
+            ("north", "R0", "south", "west", [("u_bank_env_sum", SRAM_2P_32), ("u_bank_env_sq", SRAM_2P_32)]),
+        ],
+    },
+    "compact": {
+        "core": (1614.24, 1614.06),
+        "target_utilization": 0.664,
+        "mouth": (60.0, 40.0),
+        "rows": [
+            ("south", "MX", "north", "centre", [("u_edge0", SRAM_1P_32), ("u_edge1", SRAM_1P_32)]),
+            ("middle_lower", "R0", "south", "centre", [("u_bank_res_sum", SRAM_2P_32), ("u_bank_res_sq", SRAM_2P_32)]),
+            ("middle_upper", "MX", "north", "centre", [("u_bank_count", SRAM_2P_32), ("u_bank_env_sum", SRAM_2P_32)]),
+            ("north", "R0", "south", "west", [("u_bank_env_sq", SRAM_2P_32), ("u_ring", SRAM_1P_64)]),
+        ],
+    },
+}
+# Partial blockages at the column mouths, as deep into each channel and as far under the middle
+# rows as given, where the crossing nets turn into the columns
+MIN_BAY = 100.0             # least width of the north-east bay beside the north row, for the north pads' nets
 
 # Sides of the signal ports, as the specification gives them. fe_time may sit on either of its two sides.
 PORT_SIDES = {
@@ -195,20 +222,23 @@ def snap_up(value, step):
 
 
 # GEOMETRY
-def derive(area, macros):
-    size = {name: macros[master]["size"] for _, _, _, row in MACRO_ROWS for name, master in row}
+def derive(area, macros, outline):
+    rows = OUTLINES[outline]["rows"]
+    target = OUTLINES[outline]["target_utilization"]
+    size = {name: macros[master]["size"] for _, _, _, _, row in rows for name, master in row}
     final_cells = (area["cells"] + area["scan"]) * (1 + TREE_REPAIR_GROWTH)
-    side_util = math.sqrt((area["macros"] + final_cells) / TARGET_UTILIZATION)
+    side_util = math.sqrt((area["macros"] + final_cells) / target)
 
-    row_widths = [sum(size[n][0] for n, _ in row) + MACRO_GAP * (len(row) - 1) for _, _, _, row in MACRO_ROWS]
-    row_heights = [max(size[n][1] for n, _ in row) for _, _, _, row in MACRO_ROWS]
-    side_fit = max(max(row_widths) + 2 * MIN_COLUMN, sum(row_heights) + MIDDLE_GAP + 2 * MIN_CHANNEL)
+    row_widths = [sum(size[n][0] for n, _ in row) + MACRO_GAP * (len(row) - 1) for _, _, _, _, row in rows]
+    row_heights = [max(size[n][1] for n, _ in row) for _, _, _, _, row in rows]
+    side_fit = max(max(row_widths[1:3]) + 2 * MIN_COLUMN, row_widths[3] + MACRO_HALO + MIN_BAY,
+                   sum(row_heights) + MIDDLE_GAP + 2 * MIN_CHANNEL)
 
-    # The frozen core: whole rows up and whole sites across, square to within half a site.
-    width, height = FROZEN_CORE
+    # The outline: whole rows up and whole sites across, square to within half a site.
+    width, height = OUTLINES[outline]["core"]
     projected = (area["macros"] + final_cells) / (width * height)
-    if projected > TARGET_UTILIZATION + FIT_TOLERANCE or side_fit > min(width, height):
-        sys.exit(f"floorplan: the netlist no longer fits the frozen core {width} x {height} um "
+    if projected > target + FIT_TOLERANCE or side_fit > min(width, height):
+        sys.exit(f"floorplan: the netlist no longer fits the {outline} core {width} x {height} um "
                  f"(projected utilization {projected:.1%}, macro rows need {side_fit:.1f} um)")
 
     margin = snap_up(IO_OFFSET + PAD_DEPTH + RING_SPACE, MARGIN_STEP)
@@ -225,7 +255,7 @@ def derive(area, macros):
     north_y = math.floor((height - row_heights[3]) / ROW_HEIGHT) * ROW_HEIGHT
 
     placement = {}
-    orients = {n: orient for _, orient, _, row in MACRO_ROWS for n, _ in row}
+    orients = {n: orient for _, orient, _, _, row in rows for n, _ in row}
 
     def put(name, x, y):
         x = round(x / SITE_WIDTH) * SITE_WIDTH
@@ -233,25 +263,21 @@ def derive(area, macros):
         placement[name] = {"x": round(margin + x, 3), "y": round(margin + y, 3), "orient": orient,
                            "width": size[name][0], "height": size[name][1]}
 
-    # south row, centred, with a passage between the two edge stores
-    pair = size["u_edge0"][0] + size["u_edge1"][0] + EDGE_PAIR_GAP
-    x = (width - pair) / 2
-    put("u_edge0", x, 0.0)
-    put("u_edge1", x + size["u_edge0"][0] + EDGE_PAIR_GAP, 0.0)
-
-    # middle rows, back to back; the upper row sets the columns, the lower row is centred under it
+    # The south row leaves a passage for the south pads between its macros. The middle rows are
+    # centred, so the upper row sets the columns. The north row stands against the west edge and
+    # leaves the north-east bay for SPI and the register file.
+    row_ys = (0.0, lower_y, upper_y, north_y)
+    for index in (0, 2, 1, 3):
+        name, _, _, align, row = rows[index]
+        row_y = row_ys[index]
+        gap = EDGE_PAIR_GAP if name == "south" else MACRO_GAP
+        span = sum(size[member][0] for member, _ in row) + gap * (len(row) - 1)
+        x = (width - span) / 2 if align == "centre" else 0.0
+        for member, _ in row:
+            put(member, x, row_y)
+            x = x + size[member][0] + gap
     upper = row_widths[2]
     column = (width - upper) / 2
-    put("u_bank_count", column, upper_y)
-    put("u_ring", column + size["u_bank_count"][0] + MACRO_GAP, upper_y)
-    lower = row_widths[1]
-    x = (width - lower) / 2
-    put("u_bank_res_sum", x, lower_y)
-    put("u_bank_res_sq", x + size["u_bank_res_sum"][0] + MACRO_GAP, lower_y)
-
-    # north row against the west edge, leaving the north-east bay for SPI and the register file
-    put("u_bank_env_sum", 0.0, north_y)
-    put("u_bank_env_sq", size["u_bank_env_sum"][0] + MACRO_GAP, north_y)
 
     # Partial blockages over the crossing columns keep their tracks for the nets between the channels.
     column_low = lower_y
@@ -260,13 +286,20 @@ def derive(area, macros):
         (margin + PAD_STRIP, margin + column_low, margin + column - MACRO_HALO, margin + column_high),
         (margin + width - column + MACRO_HALO, margin + column_low, margin + width - PAD_STRIP, margin + column_high),
     ]
+    mouths = []
+    if OUTLINES[outline]["mouth"]:
+        depth, reach = OUTLINES[outline]["mouth"]
+        for low, high in ((column_low - depth, column_low), (column_high, column_high + depth)):
+            mouths.append((margin + PAD_STRIP, margin + low, margin + column + reach, margin + high))
+            mouths.append((margin + width - column - reach, margin + low, margin + width - PAD_STRIP, margin + high))
 
     return {
         "die": [0.0, 0.0, round(die, 3), round(die, 3)],
         "core": [round(c, 3) for c in core],
         "core_width": round(width, 3),
         "core_height": round(height, 3),
-        "frozen_core": list(FROZEN_CORE),
+        "outline": outline,
+        "frozen_core": list(OUTLINES[outline]["core"]),
         "projected_utilization": round(projected, 4),
         "side_from_utilization": round(side_util, 1),
         "side_from_macros": round(side_fit, 1),
@@ -276,14 +309,15 @@ def derive(area, macros):
         "bond_pad": BOND_PAD,
         "seal_ring": SEAL_RING,
         "seal_to_bond_pad": SEAL_TO_BOND_PAD,
-        "target_utilization": TARGET_UTILIZATION,
+        "target_utilization": target,
         "tree_repair_growth": TREE_REPAIR_GROWTH,
         "netlist": area,
         "macro_halo": MACRO_HALO,
         "macros": placement,
-        "macro_masters": {n: m for _, _, _, row in MACRO_ROWS for n, m in row},
-        "pins_face": {n: faces for _, _, faces, row in MACRO_ROWS for n, _ in row},
+        "macro_masters": {n: m for _, _, _, _, row in rows for n, m in row},
+        "pins_face": {n: faces for _, _, faces, _, row in rows for n, _ in row},
         "columns": [[round(v, 3) for v in box] for box in columns],
+        "mouths": [[round(v, 3) for v in box] for box in mouths],
         "column_density": COLUMN_DENSITY,
         "pads": PAD_ORDER,
         "port_sides": PORT_SIDES,
@@ -310,18 +344,20 @@ def write_tcl(plan, path):
         lines.append(f"    {{{name} {plan['macro_masters'][name]} {spot['x']} {spot['y']} {spot['orient']}}}")
     lines.append("}")
     lines.append("set fp_columns {")
-    for box in plan["columns"]:
+    for box in plan["columns"] + plan["mouths"]:
         lines.append(f"    {tcl_list(box)}")
     lines.append("}")
+
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Lay out the pfp_chip floorplan in its frozen outline.")
+    parser = argparse.ArgumentParser(description="Lay out the pfp_chip floorplan in one of its outlines.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--tcl", required=True, help="data file for the floorplan stage")
     parser.add_argument("--json", required=True, help="data file for the placement check")
+    parser.add_argument("--outline", default="release", choices=sorted(OUTLINES))
     args = parser.parse_args()
 
     errors = check_pad_order()
@@ -332,20 +368,21 @@ def main():
     area = netlist_area(args.netlist, macros)
     if area["count"] == 0:
         sys.exit(f"floorplan: no standard cells found in {args.netlist}")
-    for _, _, _, row in MACRO_ROWS:
+    rows = OUTLINES[args.outline]["rows"]
+    for _, _, _, _, row in rows:
         for name, _ in row:
             if not any(re.search(rf"(^|[./]){name}[./]u_mem$", found) for found in area["found"]):
                 sys.exit(f"floorplan: macro {name} is missing from {args.netlist}")
-    if len(area["found"]) != sum(len(row) for _, _, _, row in MACRO_ROWS):
+    if len(area["found"]) != sum(len(row) for _, _, _, _, row in rows):
         sys.exit(f"floorplan: unexpected macros in {args.netlist}: {area['found']}")
-    plan = derive(area, macros)
+    plan = derive(area, macros, args.outline)
     write_tcl(plan, args.tcl)
     with open(args.json, "w") as out:
         json.dump(plan, out, indent=1)
 
     print(f"cells {area['count']}, {area['cells'] / 1e6:.3f} mm2, {area['flops']} flops "
           f"(+{area['scan'] / 1e6:.3f} mm2 scan), macros {area['macros'] / 1e6:.3f} mm2")
-    print(f"frozen core {plan['core_width']} x {plan['core_height']} um, projected utilization "
+    print(f"{args.outline} core {plan['core_width']} x {plan['core_height']} um, projected utilization "
           f"{plan['projected_utilization']:.1%} (the netlist alone would size {plan['side_from_utilization']} um, "
           f"the macro rows {plan['side_from_macros']} um), die {plan['die'][2]} um, channels "
           f"{plan['channel_height']} um, columns {plan['column_width']} um")

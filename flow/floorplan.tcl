@@ -12,7 +12,7 @@ read_verilog $netlist
 link_design $design
 
 # SIZES FROM THE NETLIST
-exec python3 $flow_dir/floorplan.py --netlist $netlist \
+exec python3 $flow_dir/floorplan.py --netlist $netlist --outline $floorplan_outline \
     --tcl $run_dir/floorplan_data.tcl --json $run_dir/floorplan.json >@ stdout
 source $run_dir/floorplan_data.tcl
 

@@ -159,10 +159,11 @@ global_connect
 # and the spi_sck test mux stand. Its clock subtree from the mux then stays short, and the miso
 # flop, clocked straight from the mux, leads the other registers by less than port skew allows.
 set core [$block getCoreArea]
-set side [expr {round($spi_bay_size * $dbu)}]
+set bay_width [expr {round($spi_bay_width * $dbu)}]
+set bay_height [expr {round($spi_bay_height * $dbu)}]
 set bay [odb::dbRegion_create $block spi_bay]
 $bay setRegionType INCLUSIVE
-odb::dbBox_create $bay [expr {[$core xMax] - $side}] [expr {[$core yMax] - $side}] [$core xMax] [$core yMax]
+odb::dbBox_create $bay [expr {[$core xMax] - $bay_width}] [expr {[$core yMax] - $bay_height}] [$core xMax] [$core yMax]
 set members 0
 foreach inst [$block getInsts] {
     if {[regexp $spi_bay_cells [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
@@ -170,7 +171,7 @@ foreach inst [$block getInsts] {
         incr members
     }
 }
-puts "spi bay: $members cells in the north-east $spi_bay_size um of the core"
+puts "spi bay: $members cells in the north-east $spi_bay_width x $spi_bay_height um of the core"
 
 # GLOBAL PLACEMENT
 # Timing-driven, with ideal clocks. The scan inputs are still open, and are stitched from

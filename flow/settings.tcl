@@ -26,6 +26,8 @@ foreach master $sram_masters {
 }
 
 # FLOORPLAN
+# The outline, core size and macro rows of flow/floorplan.py
+set floorplan_outline release
 set core_site CoreSite
 set io_site sg13g2_ioSite
 set io_corner_site sg13g2_cornerSite
@@ -103,7 +105,8 @@ set pad_side_skip {u_pad_rec_clk}
 # The SPI target's cells are placed in this square at the north-east corner of the core, behind
 # the SPI pads, and free of the macro rows.
 set spi_bay_cells {^u_core\\?[./]u_spi_target\\?[./]}
-set spi_bay_size 300.0
+set spi_bay_width 300.0
+set spi_bay_height 300.0
 
 # PLACEMENT
 set place_density 0.62
