@@ -169,10 +169,12 @@ gds: $(RUN)/final/$(TOP).gds
 # SIGNOFF_FLAGS passes further options to the command, --record or --release.
 SIGNOFF_FLAGS ?=
 # The release is signed off first, then the ECO made on its database (eco/eco.mk), then the
-# 133 MHz grade (grade133/grade133.mk) and the low-power release (lp/lp.mk).
+# 133 MHz grade (grade133/grade133.mk), the low-power release (lp/lp.mk) and the compact release
+# (compact/compact.mk).
 signoff:
 	verdict=0; $(MAKE) signoff-release || verdict=1; $(MAKE) eco-signoff || verdict=1; \
-	$(MAKE) grade-signoff || verdict=1; $(MAKE) lp-signoff || verdict=1; exit $$verdict
+	$(MAKE) grade-signoff || verdict=1; $(MAKE) lp-signoff || verdict=1; \
+	$(MAKE) compact-signoff || verdict=1; exit $$verdict
 
 signoff-release: $(RUN)/final/$(TOP).gds views
 	verdict=0; $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || verdict=1; \
@@ -194,7 +196,7 @@ early: $(RUN)/6_detail_place.odb
 	$(SIGNOFF) --early $(RUN)/6_detail_place.def --out build/signoff/early
 
 # LANDING CHECK (README, Checks)
-ci: model-check bench eco-bench place check-place equiv early grade-ci lp-ci
+ci: model-check bench eco-bench place check-place equiv early grade-ci lp-ci compact-ci
 
 FORCE:
 clean:
@@ -211,3 +213,6 @@ include grade133/grade133.mk
 # The low-power release, laid out anew from the release 1.1 function with clock gates
 include lp/lp.mk
 include checks/gate_proofs.mk
+
+# The compact release, the low-power release laid out anew in a smaller die
+include compact/compact.mk

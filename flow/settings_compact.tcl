@@ -1,0 +1,18 @@
+# The compact release is the low-power release in a smaller die, so its settings start from that
+# release's.
+source [file join [file dirname [info script]] settings_lp.tcl]
+
+# FLOORPLAN
+set floorplan_outline compact
+
+# The SPI target stands in the north-east bay that the north row leaves, between the ring's halo
+# and the core's east edge (124 um), from the core's top edge down to the foot of the north row's
+# halo (233 um). Its 107 cells take about 6,800 um2, a quarter of the bay.
+set spi_bay_width 120.0
+set spi_bay_height 230.0
+
+# PLACEMENT
+# The floorplan check's band is centred on this outline's own figure, so repair at placement keeps
+# the margin of releases 1.0 to 1.2.
+set place_setup_margin 0.10
+
