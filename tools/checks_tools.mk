@@ -26,3 +26,9 @@ sdf_sim_run = rm -f $(7).log $(7).tchk $(7).annotation $(7).violations; \
 	    print "violations $$3 ", $$1 * {fs => 0.001, ps => 1, ns => 1000}->{$$2}, "\n"; }' $(7).log > $(7).annotation; \
 	test -f $(7).tchk && awk -F'\t' -v OFS='\t' 'NR > 1 { print $$1, $$2, $$3, $$4 }' $(7).tchk > $(7).violations; \
 	test $$sim_status -eq 0
+
+# Equivalence of two RTL designs, register by register, the second with its clock gates replaced
+# by GATE_MODEL: $(call rtl_equiv_run,TOP,BASE_FILELIST,RELEASE_FILELIST,GATE_MODEL,OUTDIR).
+# Exit 0 when every proof holds, 1 when one finds a difference, 2 for any other end.
+RTL_EQUIV_THREADS ?= 4
+rtl_equiv_run = tools/rtl_equiv.sh $(1) $(2) $(3) $(4) $(5) $(RTL_EQUIV_THREADS)

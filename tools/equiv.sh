@@ -12,20 +12,8 @@ mkdir -p "$outdir"
 work=$(realpath "$outdir")
 rm -rf "$work/in"
 mkdir -p "$work/in"
-libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
-for macro in RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist; do
-    libs="$libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"
-done
-liblist=""
-for lib in $libs; do
-    cp "$lib" "$work/in/"
-    liblist="$liblist, 'in/$(basename "$lib")'"
-done
-liblist=${liblist#, }
-# eqcheck takes a pad cell as a black box, so the held scan_en and test_mode would not reach
-# the core through their input pads. The run-time copy drops that mark, and the pads are read
-# by their Liberty functions (p2c = pad, pad = c2p).
-sed -i '/pad_cell : true;/d' "$work"/in/sg13g2_io_*.lib
+. tools/equiv_libs.sh
+equiv_libraries "$work"
 
 files=$(sed "s|^|$root/|" "$filelist")
 gatesyn ref --top "$top" $(for lib in $libs; do printf -- '--lib %s ' "$lib"; done) \
