@@ -213,6 +213,7 @@ include grade133/grade133.mk
 # The low-power release, laid out anew from the release 1.1 function with clock gates
 include lp/lp.mk
 include checks/gate_proofs.mk
+include checks/lp_rtl_equiv.mk
 
 # The compact release, the low-power release laid out anew in a smaller die
 include compact/compact.mk

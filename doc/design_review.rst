@@ -541,10 +541,13 @@ to a reviewer who had no part in it. The review gave L5 to L10.
      - serious
      - The load conditions are back in the RTL, so that each gated register keeps its own condition. The replay
        pipeline, whose data registers had been made to load only with a valid word, is ungated again (its gates
-       saved nothing, run 014), so every gated register keeps release 1.1's own load condition. That the release
-       keeps release 1.1's function rests on that, the testbench and the gate-level runs, not on a proof against
-       release 1.1.
-     - ``make check-gate-proofs``, every bench run on the RTL and on the final netlist, ``make check-sdf-sim``
+       saved nothing, run 014), so every gated register keeps release 1.1's own load condition. The release's RTL,
+       with each gate taken as a wire, is proved equal to release 1.1's register by register.
+     - ``make check-gate-proofs``, every bench run on the RTL and on the final netlist, ``make check-sdf-sim``,
+       and ``make check-lp-rtl-equiv``: 4,912 of 4,912 register bits paired with ``test_mode`` at 0, at 1 and
+       with every input free. The 13 SRAM read flags and the 4-bit BIST idle count feed only gate enables and
+       are listed outside the proof. ``make check-lp-rtl-equiv-bad`` fails with a counterexample on a narrowed
+       load condition that the gate proofs pass.
    * - L9
      - The review table had no rows for the release while the plan cited them.
      - lesser

@@ -107,7 +107,9 @@ lp-antenna-strict: lp-gds
 	$(MAKE) check-antenna-strict FINAL_GIVEN=1 $(LOWPOWER_CHECK_VARS)
 
 # LANDING CHECK
-# The release's bench, the proof of each clock gate and its failure on a narrowed enable, and the
+# The release's bench, the proof of each clock gate and its failure on a narrowed enable, the proof
+# of the release's RTL against release 1.1's and its failure on a narrowed load condition, and the
 # flow to a placed and globally routed database with the placed checks, the equivalence proof and
 # the early sign-off
-lp-ci: lp-bench check-gate-proofs check-gate-proofs-bad lp-check-place lp-equiv lp-early
+lp-ci: lp-bench check-gate-proofs check-gate-proofs-bad check-lp-rtl-equiv check-lp-rtl-equiv-bad lp-check-place \
+    lp-equiv lp-early
