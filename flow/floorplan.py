@@ -274,7 +274,12 @@ def derive(area, macros, outline):
         span = sum(size[member][0] for member, _ in row) + gap * (len(row) - 1)
         x = (width - span) / 2 if align == "centre" else 0.0
         for member, _ in row:
-            put(member, x, row_y)
+            # A macro lower than the north row stands against the core's top edge, so that no rows
+            # are left behind it, cut off from the channel.
+            lift = 0.0
+            if name == "north":
+                lift = math.floor((row_heights[index] - size[member][1]) / ROW_HEIGHT) * ROW_HEIGHT
+            put(member, x, row_y + lift)
             x = x + size[member][0] + gap
     upper = row_widths[2]
     column = (width - upper) / 2
