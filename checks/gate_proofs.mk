@@ -16,6 +16,12 @@ GATE_PROOF_JOBS            ?= 8
 GATE_PROOF_TIMEOUT         ?= 180
 GATE_PROOF_NORESET_TIMEOUT ?= 1800
 
+# At test_mode 1 the SPI frame counter stops after one frame until the next reset, so a run can
+# start once per reset, and the register file's run gate first closes on a running register
+# after the 48-bit frame and the 512-address clear sweep, 565 edges from reset. Its search
+# starts at frame 580.
+GATE_PROOF_NORESET_DEEP    ?= u_core.u_reg_file.u_run_gate:1:580
+
 # The copy's design file is the target that makes the copy
 GATE_PROOF_SOURCE = $(dir $(GATE_PROOF_RTL_F))design.json
 GATE_PROOF_RUN    = python3 checks/gate_proofs.py --jobs $(GATE_PROOF_JOBS)
@@ -27,7 +33,7 @@ check-gate-proofs: $(GATE_PROOF_SOURCE)
 # The proofs of the dividers' low words took 10 to 30 minutes each, hence the longer time-out
 check-gate-proofs-noreset: $(GATE_PROOF_SOURCE)
 	$(GATE_PROOF_RUN) --timeout $(GATE_PROOF_NORESET_TIMEOUT) --rtl-f $(GATE_PROOF_RTL_F) --out $(GATE_PROOF_OUT)/noreset \
-	    --variant noreset --expect-fails $(GATE_PROOF_NORESET_FAILS)
+	    --variant noreset --expect-fails $(GATE_PROOF_NORESET_FAILS) $(addprefix --deep-search ,$(GATE_PROOF_NORESET_DEEP))
 
 # One gate's enable without one of its terms. The gate must prove on the release's RTL and fail
 # on the narrowed copy, with a counterexample and not for want of an answer.

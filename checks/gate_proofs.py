@@ -370,6 +370,14 @@ PROOF = {"mode": "prove", "engine": "abc pdr", "options": ["aigsmt z3"]}
 SEARCH = {"mode": "bmc", "engine": "abc bmc3", "options": ["depth 80", "vcd_sim on"]}
 
 
+# A proof whose shortest counterexample lies hundreds of edges deep gets a further search that
+# solves only the frames from a given one on, since the plain search slows with every frame it
+# clears. CaDiCaL is used there because MiniSat had not decided the same frame in three times as
+# long.
+def deep_search(frame):
+    return {"mode": "bmc", "engine": f"abc bmc3 -c -S {frame}", "options": [f"depth {frame + 20}", "vcd_sim on"]}
+
+
 def sby_text(design_file, cell, stage, timeout):
     return "\n".join([
         "[options]",
@@ -421,10 +429,12 @@ def run_stage(job, stage, folder, timeout):
 
 def run_job(job, timeout, search_first):
     start = time.monotonic()
-    search = (SEARCH, job["folder"].with_name(job["folder"].name + "_search"))
+    search = [(SEARCH, job["folder"].with_name(job["folder"].name + "_search"))]
+    if job["deep"] is not None:
+        search.append((deep_search(job["deep"]), job["folder"].with_name(job["folder"].name + "_deep")))
     proof = (PROOF, job["folder"])
     outcome = None
-    for stage, folder in [search, proof] if search_first else [proof, search]:
+    for stage, folder in search + [proof] if search_first else [proof] + search:
         verdict = run_stage(job, stage, folder, timeout)
         if verdict == "FAIL" or stage is PROOF:
             outcome = (verdict, folder, stage)
@@ -492,6 +502,8 @@ def main():
     parser.add_argument("--expect-fails", help="file of 'gate test_mode' lines that must fail, all others pass")
     parser.add_argument("--expect-fail-gate", help="the run must fail on this gate and on no other")
     parser.add_argument("--gate", help="prove this gate alone")
+    parser.add_argument("--deep-search", action="append", default=[], metavar="GATE:TEST_MODE:FRAME",
+                        help="also search this proof for a counterexample from FRAME on")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=180)
@@ -515,6 +527,13 @@ def main():
         if port not in top["ports"] or len(top["ports"][port]["bits"]) != 1:
             raise CheckError(f"{args.top} has no one-bit port {port}")
     ties = {top["ports"][args.scan_en]["bits"][0]: 0}
+
+    deep = {}
+    for text in args.deep_search:
+        match = re.fullmatch(r"([^:\s]+):([01]):(\d+)", text)
+        if match is None:
+            raise CheckError(f"--deep-search {text} is not GATE:TEST_MODE:FRAME")
+        deep[(match[1], int(match[2]))] = int(match[3])
 
     # PROOF DESIGNS AND JOBS
     jobs, tables, netlists, cuts = [], {}, {}, []
@@ -554,7 +573,12 @@ def main():
                 if not entry["problems"]:
                     jobs.append({"gate": entry["gate"], "test_mode": test_mode, "entry": entry,
                                  "design": design_file.resolve(), "cell": f"hold_{index}_{args.variant}",
+                                 "deep": deep.pop((entry["gate"], test_mode), None),
                                  "folder": out / args.variant / f"{folder_name(entry['gate'])}_tm{test_mode}"})
+
+    for gate, test_mode in sorted(deep):
+        if args.gate in (None, gate):
+            raise CheckError(f"--deep-search names {gate} test_mode {test_mode}, which has no proof")
 
     say(f"CLOCK GATE PROOFS, {args.variant} variant: the registers behind each gate hold across every "
         f"clk edge with the gate closed, in the ungated design")
