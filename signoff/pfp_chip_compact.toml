@@ -9,11 +9,13 @@ def = "build/pfp_chip_compact/final/pfp_chip.def"
 gds = "build/pfp_chip_compact/final/pfp_chip.gds"
 
 # FROZEN
-# The ports, pad edges and pin order of release 1.3, so that the board keeps its routing, and its
-# logic up to sizing, buffering and the tree's gate copies
+# The ports, pad edges and pin order of release 1.3, so that the board keeps its routing. The logic
+# is not held: the scan chains are stitched anew by place, which changes the scan input of nearly
+# every flop (4,707 changes in run 016), and the command takes that as changed logic. The logic is
+# proved instead by equiv and rtl against the same synthesized netlist and RTL as release 1.3's.
 [frozen]
 start = "build/pfp_chip_lp/final/pfp_chip.def"
-keep = ["ports", "pin_order", "logic"]
+keep = ["ports", "pin_order"]
 reason = "The compact release is a new layout of release 1.3's netlist in a smaller die with the same pads, pad edges and pin order"
 
 # LAYOUT VIEWS
