@@ -28,9 +28,14 @@ LP_RTL_EQUIV_UNREAD := u_core.u_lsq_solver.n_square_q_reg[19] \
 
 LP_RTL_EQUIV_PROOF = $(LP_RTL_EQUIV_OUT)/proof
 
+# Release 1.1's copy, which both targets read
+$(LP_RTL_EQUIV_OUT)/base/design.json: $(LP_RTL_EQUIV_BASE_PATCHES) eco/source_copy.py design.json $(wildcard rtl/*.sv) \
+		$(wildcard tb/*.sv) FORCE
+	python3 eco/source_copy.py $(addprefix --patch ,$(LP_RTL_EQUIV_BASE_PATCHES)) --out $(LP_RTL_EQUIV_OUT)/base \
+	    --stamp $(LP_RTL_EQUIV_OUT)/base.sha --inputs $(filter-out FORCE,$^)
+
 # The copy's design file is the target that makes the copy
-check-lp-rtl-equiv: $(dir $(LP_RTL_EQUIV_RELEASE_F))design.json
-	python3 eco/source_copy.py $(addprefix --patch ,$(LP_RTL_EQUIV_BASE_PATCHES)) --out $(LP_RTL_EQUIV_OUT)/base
+check-lp-rtl-equiv: $(dir $(LP_RTL_EQUIV_RELEASE_F))design.json $(LP_RTL_EQUIV_OUT)/base/design.json
 	$(call rtl_equiv_run,$(TOP),$(LP_RTL_EQUIV_OUT)/base/rtl.f,$(LP_RTL_EQUIV_RELEASE_F),$(LP_RTL_EQUIV_GATE_MODEL),$(LP_RTL_EQUIV_PROOF))
 	@set -f; printf '%s\n' $(LP_RTL_EQUIV_GATE_ONLY) | diff - $(LP_RTL_EQUIV_PROOF)/gate_only.txt \
 	    || { echo "LP RTL EQUIV FAIL: the registers read only by clock gates are not those listed"; exit 1; }
@@ -46,8 +51,7 @@ check-lp-rtl-equiv: $(dir $(LP_RTL_EQUIV_RELEASE_F))design.json
 
 # One gated register loads on fewer cycles than in release 1.1 and still holds while its gate is
 # closed, so the gate proofs pass on it. The proof must end with a difference at that register.
-check-lp-rtl-equiv-bad:
-	python3 eco/source_copy.py $(addprefix --patch ,$(LP_RTL_EQUIV_BASE_PATCHES)) --out $(LP_RTL_EQUIV_OUT)/base
+check-lp-rtl-equiv-bad: $(LP_RTL_EQUIV_OUT)/base/design.json
 	python3 eco/source_copy.py $(addprefix --patch ,$(LP_RTL_EQUIV_PATCHES) $(LP_RTL_EQUIV_BAD_PATCH)) \
 	    --out $(LP_RTL_EQUIV_OUT)/changed/src
 	@status=0; $(call rtl_equiv_run,$(TOP),$(LP_RTL_EQUIV_OUT)/base/rtl.f,$(LP_RTL_EQUIV_OUT)/changed/src/rtl.f,$(LP_RTL_EQUIV_GATE_MODEL),$(LP_RTL_EQUIV_OUT)/changed/proof) \

@@ -20,11 +20,8 @@ ECO_REGISTERS := u_core.u_env_detect.*
 
 # PATCHED COPY
 $(ECO_SRC)/design.json: $(ECO_PATCH) eco/source_copy.py design.json $(RTL_FILES) $(wildcard tb/*.sv) FORCE
-	@mkdir -p $(ECO_RUN)
-	@sha256sum $(filter-out FORCE,$^) > $(ECO_RUN)/source.sha.new
-	@if ! cmp -s $(ECO_RUN)/source.sha.new $(ECO_RUN)/source.sha || ! test -f $@; then \
-	    python3 eco/source_copy.py --patch $(ECO_PATCH) --out $(ECO_SRC) && mv $(ECO_RUN)/source.sha.new $(ECO_RUN)/source.sha; \
-	else rm -f $(ECO_RUN)/source.sha.new; fi
+	python3 eco/source_copy.py --patch $(ECO_PATCH) --out $(ECO_SRC) \
+	    --stamp $(ECO_RUN)/source.sha --inputs $(filter-out FORCE,$^)
 
 eco-source: $(ECO_SRC)/design.json
 

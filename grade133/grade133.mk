@@ -24,12 +24,8 @@ GRADE_PERIOD   := 7.5
 # ECO 1, then the grade's patch, applied to a copy of the RTL, testbench and design.json
 $(GRADE_SRC)/design.json: $(GRADE_PATCHES) eco/source_copy.py design.json $(wildcard rtl/*.sv) $(wildcard tb/*.sv) \
 		FORCE
-	@mkdir -p $(GRADE_RUN)
-	@sha256sum $(filter-out FORCE,$^) > $(GRADE_RUN)/source.sha.new
-	@if ! cmp -s $(GRADE_RUN)/source.sha.new $(GRADE_RUN)/source.sha || ! test -f $@; then \
-	    python3 eco/source_copy.py $(addprefix --patch ,$(GRADE_PATCHES)) --out $(GRADE_SRC) \
-	    && mv $(GRADE_RUN)/source.sha.new $(GRADE_RUN)/source.sha; \
-	else rm -f $(GRADE_RUN)/source.sha.new; fi
+	python3 eco/source_copy.py $(addprefix --patch ,$(GRADE_PATCHES)) --out $(GRADE_SRC) \
+	    --stamp $(GRADE_RUN)/source.sha --inputs $(filter-out FORCE,$^)
 
 grade-source: $(GRADE_SRC)/design.json
 

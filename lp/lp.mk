@@ -18,12 +18,8 @@ LOWPOWER_CHECKS   := build/checks_lp
 # ECO 1, then the release's clock gates, applied to a copy of the RTL, testbench and design.json
 $(LOWPOWER_SRC)/design.json: $(LOWPOWER_PATCHES) eco/source_copy.py design.json $(wildcard rtl/*.sv) \
 		$(wildcard tb/*.sv) FORCE
-	@mkdir -p $(LOWPOWER_RUN)
-	@sha256sum $(filter-out FORCE,$^) > $(LOWPOWER_RUN)/source.sha.new
-	@if ! cmp -s $(LOWPOWER_RUN)/source.sha.new $(LOWPOWER_RUN)/source.sha || ! test -f $@; then \
-	    python3 eco/source_copy.py $(addprefix --patch ,$(LOWPOWER_PATCHES)) --out $(LOWPOWER_SRC) \
-	    && mv $(LOWPOWER_RUN)/source.sha.new $(LOWPOWER_RUN)/source.sha; \
-	else rm -f $(LOWPOWER_RUN)/source.sha.new; fi
+	python3 eco/source_copy.py $(addprefix --patch ,$(LOWPOWER_PATCHES)) --out $(LOWPOWER_SRC) \
+	    --stamp $(LOWPOWER_RUN)/source.sha --inputs $(filter-out FORCE,$^)
 
 lp-source: $(LOWPOWER_SRC)/design.json
 
