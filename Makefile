@@ -11,7 +11,7 @@ include checks/checks.mk
 include handover/handover.mk
 include tests/mutants/mutants.mk
 
-.PHONY: all rtl synth place route gds views picture check-place equiv model-check bench early ci signoff signoff-release clean FORCE
+.PHONY: all rtl synth place route gds views picture check-place equiv model-check bench early ci release-ci signoff signoff-release clean FORCE
 # The included files define targets of their own, so the default is named.
 .DEFAULT_GOAL := all
 all: place picture
@@ -196,7 +196,25 @@ early: $(RUN)/6_detail_place.odb
 	$(SIGNOFF) --early $(RUN)/6_detail_place.def --out build/signoff/early
 
 # LANDING CHECK (README, Checks)
-ci: model-check bench eco-bench place check-place equiv early grade-ci lp-ci compact-ci
+# The parts run side by side, CI_JOBS at a time, each tool at THREADS threads, and each part's wall
+# time is printed at the end.
+CI_JOBS  ?= 4
+CI_PARTS := model-check bench eco-bench release-ci grade-ci lp-ci compact-ci
+ci:
+	@rm -rf build/ci && mkdir -p build/ci
+	@start=$$(date +%s); status=0; \
+	$(MAKE) -k -j$(CI_JOBS) --output-sync=target $(addprefix ci-part-,$(CI_PARTS)) || status=1; \
+	echo "landing check, $(CI_JOBS) parts at a time, $(THREADS) threads each:"; \
+	cat $(addprefix build/ci/,$(addsuffix .time,$(CI_PARTS))) 2>/dev/null; \
+	echo "all parts: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+ci-part-%:
+	@start=$$(date +%s); status=0; $(MAKE) --no-print-directory $* || status=$$?; \
+	echo "  $* $$(( $$(date +%s) - start )) s$$(test $$status -eq 0 || echo ', FAILED')" > build/ci/$*.time; \
+	exit $$status
+
+release-ci: place check-place equiv early
 
 FORCE:
 clean:
