@@ -1454,3 +1454,155 @@ Power grid
 
 Unchanged. Static drop and current density fall with the power, and are measured at 1.25 times the release's own
 peak power.
+
+Compact release
+===============
+
+The compact release ``pfp_chip_compact`` is the low-power release in a smaller die, for a lower die cost. Its RTL,
+synthesis, clock gates, testbench, clocks, modes, port budgets and cycle targets are release 1.3's, and so is its peak
+power goal of at most 54.0 mW on the workload. The die must be square and at most 5,480,000 um2, 10% below release
+1.3's 6,092,700 um2. The 63 pads keep their types, edges and pin order. The die, the pad positions along each edge and
+everything inside the pad ring are new. The layout runs from the low-power release's copy of the RTL with
+``flow/settings_compact.tcl``, which takes ``flow/settings_lp.tcl`` first (``compact/compact.mk``). Releases 1.0 to
+1.3 keep their outlines and rebuild as before.
+
+Core and die
+------------
+
+The pad ring keeps release 1.3's margin of 362.88 um on each side (seal ring, bond pads, pads and supply ring, 351.4
+um, rounded to the track and row grids), so the whole saving comes from the core. A core of at most 1,615.2 um fits
+the goal. Rounded up to whole rows, as release 1.3 was, it would be 428 rows and a 2,343.60 um die of 5,492,461 um2,
+over the goal, so the core rounds down:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.3
+     - compact release
+   * - core, rows by sites
+     - 461 by 3,630
+     - 427 by 3,363
+   * - core, um
+     - 1,742.40 x 1,742.58
+     - 1,614.24 x 1,614.06
+   * - core area
+     - 3.036 mm2
+     - 2.605 mm2
+   * - die, square
+     - 2,468.34 um, 6,092,702 um2
+     - 2,340.00 um, 5,475,600 um2
+
+The fullest edges (west and south) carry 18 pads of 80 um. The compact die leaves 1,717 um between the corner cells,
+room for 21, so the core sets the die and the pads do not. The pad placer spreads each edge's pads evenly between its
+corner cells in the pin order of release 1.3: 94.6 um apart on the west and south edges (101 um in release 1.3),
+119.8 um on the east edge and 128.4 um on the north edge.
+
+The floorplan check keeps its measure, macros plus placed cells with 10% more for the tree and repair, over the core.
+Release 1.3's placed cells (0.607 mm2, run 014) and macros (1.063 mm2) come to 1.730 mm2 by that measure, 66.4% of
+the compact core, so the check's band for this outline is centred there, 66.4 +- 1%. The outline goal replaces the
+56% sizing of the specification for this release alone. The synthesized netlist with its scan flops and the same 10%
+projects 65.3%.
+
+Macro rows
+----------
+
+The four rows keep their orientations and the channels they face. In release 1.3 the middle upper row held
+``u_bank_count`` and ``u_ring``, 1,479.97 um with the gap between them. In a 1,614 um core it would leave columns of
+67 um, 57 um inside the halos, against 121 um in release 1.3, while the columns carry every net between the channels.
+Each pair of two-port banks is 1,380.98 um, and a one-port 512 x 64 ring beside an edge SRAM would not reach the
+edge store's channel. The ring therefore trades places with ``u_bank_env_sq``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 40 26
+
+   * - row, from the south
+     - orientation
+     - macros, west to east
+     - pins face
+   * - south edge
+     - MX
+     - ``u_edge0``, ``u_edge1``, centred, 80 um apart
+     - channel A
+   * - middle, lower
+     - R0
+     - ``u_bank_res_sum``, ``u_bank_res_sq``, centred
+     - channel A
+   * - middle, upper
+     - MX
+     - ``u_bank_count``, ``u_bank_env_sum``, centred
+     - channel B
+   * - north edge
+     - R0
+     - ``u_bank_env_sq``, ``u_ring``, from the west edge
+     - channel B
+
+Every unit keeps its channel. The ring stands at the east end of the north row, with the record port below it, and
+its records at finish still come from channel A through the east column, as in release 1.3. The record pads spread
+along the whole east edge, so only ``rec_data[6]``, ``rec_data[7]`` and ``rec_valid`` lie beside channel B. The ring
+is 28 um lower than the banks, and stands against the core's top edge: the first compact floorplan left five rows
+above it that only the bay reached, and the ``sts_err`` flop, which stands at the free site nearest its pad, was
+placed there (run 016).
+
+Channels and columns
+--------------------
+
+The rows take 850.65 um of the core height and the middle rows stand 6 um apart, which leaves 757.4 um, or 378.7 um
+a channel (443 um in release 1.3). Snapped to whole rows, channel A is 379.4 um and channel B 373.7 um high.
+
+Both middle rows are 1,380.98 um long, so each column is (1,614.24 - 1,380.98) / 2 = 116.6 um wide, 106.6 um inside
+the halo, and 446.6 um long. That is 222 vertical tracks on each of Metal2 and Metal4, against 252 in release 1.3. The
+partial blockage that keeps a column's cells at 40% stops 10 um short of the core edge for the pad-side cells, and the
+crossing check counts the tracks over its 96.6 um: after the global router's adjustments, 80 on Metal2 and 181 on
+Metal4, 261 in all. The allotment of release 1.0 (216 signals, 81 west and 135 east) stands, since no unit changes
+channel. Release 1.3 measured at most 179 nets across one cut of a column (the east one, beside the ring), which
+would fill 69% of a compact column, more than the half that the release's floorplan plans for. The compact columns
+are held instead to the crossing check's limit: on each vertical layer, at both cuts, no more nets than adjusted
+tracks. Run 016 measured at most 177 nets at one cut (the west column beside the lower middle row), 76 of 80
+tracks on Metal2 and 101 of 181 on Metal4. The east column carries about as many, so the rows stay centred.
+
+The channels split the free height evenly although channel A holds most of the logic. In run 016's routed layout
+channel A has 0.393 mm2 of cells on 0.727 mm2 of rows (54%) and channel B 0.284 mm2 on 0.619 mm2 (46%).
+
+The first placement of the compact floorplan overflowed the global route by 3 tracks on 3 gcell edges, all in the
+mouth where the west column opens into channel A, where the nets turn from the channel into the column across a
+TopMetal1 strap and its rail via stacks (run 016). Partial blockages at 40% now also cover each column's two mouths,
+60 um deep into the channel and 40 um under the middle rows, so the turning nets find free tracks there.
+
+SPI region
+----------
+
+The north row is 1,479.97 um long and stands against the west edge, so the bay at its east end is 134.2 um wide, 124.2
+um inside the ring's halo, and 233 um from the core's top edge down to the foot of the halo. Release 1.3 held the SPI
+target to a 300 um square there, which no longer fits. Its 108 flops take 6,858 um2, so a region of 120 x 230 um
+inside the bay holds them and their logic at about 30% of its area (``spi_bay_width`` and ``spi_bay_height``). The
+``spi_sck`` test clock mux and the ``spi_miso`` flop stand at the ``spi_miso`` pad.
+
+The ``spi_miso`` flop leads the mean ``clk`` arrival in bist mode. It must come early enough for the tester budget of
+20% of the period through a 16 mA pad into 5 pF, and no more than 0.5 ns early for port skew. In release 1.3 the flop
+came 0.353 ns ahead of a bist mean of 2.748 ns at the tree stage, for a lead of 0.33 ns, and sign-off read +0.057 ns
+of tester slack and 0.490 ns of port skew. The compact tree comes out at about the same mean (2.789 ns, the flop
+0.345 ns ahead, run 016), so the lead stays at 0.33 ns. Sign-off reads +0.131 ns of tester slack and 0.419 ns of
+port skew on that layout.
+
+Power grid
+----------
+
+The grid keeps its structure and sizing. The ring is 128 um shorter on each side, and the straps keep their 100 um
+pitch and 25 um offset from the core corner, so 16 straps of each net cross the core on TopMetal1 and
+TopMetal2, in place of 18 VDD and 17 VSS straps. The Metal5 macro straps are drawn over each SRAM where it now stands, since the grid
+script finds the macros by their masters. The six supply pairs and their current are unchanged, so static drop and current density change
+little, and both are measured at 1.25 times the compact release's own peak power. The pad feeds move with the pads,
+and the sign-off configuration names the new feed points.
+
+Timing and power
+----------------
+
+The macros keep their pins and the tree is smaller, so the SRAM read paths and the hand-scheduled clocks keep
+release 1.3's budgets. The channels are about 44% full of cells beside the macros, against 35% in release 1.3. A power
+run on the first routed layout against 54.0 mW decides go or no-go, read by class and by unit against run 014, since
+release 1.3 met the goal by only 0.23 mW. Placement repair aims at 0.10 ns of setup slack, as in releases 1.0 to 1.2.
+Release 1.3 aimed at 0 ns to stay inside its band by 0.02 points. The compact band is centred on release 1.3's placed
+cells, and the compact layout places at 66.4% with the 0.10 ns aim (run 016).
