@@ -567,3 +567,97 @@ from ``func`` to ``bist`` and back without ``rst_n``; four-state known enables a
 closed; SPI writes landing while a gate is closed; the replay stages loading only with a valid word; the solver's
 enable terms; the record port at idle and through a disable in a record; no gate that can stay closed while its
 work waits.
+
+Compact release
+===============
+
+The compact plan (Plan, Compact release) was first worked against its budgets with release 1.3's floorplan
+document, floorplan script and figures and the kit's macro and pad sizes, which found C1 to C4, and the plan was
+fixed. The plan was then given with the requirements and this table alone to a reviewer who had no part in it,
+after the first placement trials of run 016 and before its first detailed route. The review gave C5 to C8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A core of at most 1,615.2 um with the 362.88 um pad ring margin gives a 2,340.96 um die, 5,480,094 um2, over
+       the 5,480,000 um2 goal. Rounded up to whole 3.78 um rows, as release 1.3 was, the core is 428 rows, the die
+       2,343.60 um and 5,492,461 um2.
+     - serious
+     - The core rounds down: 427 rows (1,614.06 um) by 3,363 sites (1,614.24 um), a die of 2,340.00 um and
+       5,475,600 um2.
+     - sign-off's ``die_area_um2`` goal, run 016
+   * - C2
+     - The specification sized the die for 56% core utilization. The same 1.730 mm2 (placed cells plus 10%, and
+       the macros) at 57% needs a 3.035 mm2 core and a 6.09 mm2 die, so 56% and 5.48 mm2 exclude each other, and
+       the band's measure was not stated.
+     - serious
+     - The outline goal replaces the 56% sizing for this release alone. The floorplan check keeps its measure
+       (placed cells plus 10%, and the macros) and centres its band on this outline's figure, 66.4 +- 1%.
+     - the floorplan check on the compact layout (66.4%, run 016) and its failure in the release outline's band
+       (``make compact-check-place``)
+   * - C3
+     - The release 1.3 baselines came from a 1,769 um core: channels of 456 um and columns of 134.7 um inside the
+       halos. The frozen core gives 443.0 um channels and 131.2 um columns, 121.2 um inside the halos, 252 tracks
+       a layer.
+     - lesser
+     - The plan uses 443 um, 121 um and 252 tracks for release 1.3 and restates the column budget on the compact
+       core.
+     - the crossing counts at the first global route, run 016
+   * - C4
+     - The SPI target's 300 um square behind the north-east pads no longer fits. The north row leaves a bay of
+       224.2 um in the compact core against 351.4 um, and the square would overlap ``u_bank_env_sq``'s halo by
+       75.8 x 229.8 um. The ``spi_miso`` lead rests on that region.
+     - lesser
+     - The ring moves to the east end of the north row, which leaves a bay of 134.2 um, and the SPI region is a
+       120 x 230 um rectangle inside it. The lead stays at 0.33 ns.
+     - ``spi_miso`` setup in ``bist`` (+0.131 ns) and port skew (0.419 ns of 0.5 ns), run 016
+   * - C5
+     - The channels split the free height evenly, but the plan gives channel A most of the logic: by run 014's
+       flop counts about two thirds of the cells, so about 62% local density in A against 36% in B once the tree
+       and repair have grown, close to the placer's target of 62%, and cells would spill into the columns.
+     - serious
+     - No change to the split. The routed layout of run 016 puts 0.392 mm2 of cells on 0.727 mm2 of rows in
+       channel A (54%) and 0.284 mm2 on 0.619 mm2 in channel B (46%). The placed design routes globally without
+       overflow, with the column mouths under partial blockages.
+     - run 016: the cell area by channel, the global route at placement and after the tree
+   * - C6
+     - The columns fill beyond the half of their tracks that the release's floorplan plans for: 130 of the 261
+       adjusted tracks of a compact column, against the 179 nets that release 1.3 measured at one cut.
+     - lesser
+     - The compact plan takes the crossing check's limit, every layer at both cuts within its adjusted tracks,
+       and states the measured use. Run 016 measured at most 177 nets at one cut (the west column beside the
+       lower middle row), 95% of Metal2's adjusted tracks and 56% of Metal4's. The two columns carry about as
+       many nets each, so the rows stay centred.
+     - the crossing check of ``make compact-place``, run 016
+   * - C7
+     - ``u_ring`` is 191.34 um high in a 219.77 um row, so the first compact floorplan left five rows above it,
+       cut off from the channel by the north row. The ``sts_err`` flop stands at the site nearest its pad's
+       ``c2p`` pin, which lay in that strip, so its input, scan and clock nets had to go round through the bay.
+       The first compact layout placed it there, 78 um from its pad.
+     - lesser
+     - A macro lower than the north row stands against the core's top edge, which leaves no rows above it. The
+       ``sts_err`` flop now stands below the north row, 302 um from its pad, as in release 1.3.
+     - the floorplan of run 016, ``sts_err`` at 302 um in the pad-side report of the placement stage
+   * - C8
+     - Wrong figures in the plan: the SPI target has 108 flops, the lead measured at the tree stage was 0.341 ns
+       and not 0.33 ns, the north pads stand 128.4 um apart, release 1.3 had 18 VDD and 17 VSS straps, only three
+       record pads face channel B, and the 66.4% band comes from release 1.3's placed cells taken over the compact
+       core.
+     - lesser
+     - The plan's figures are corrected.
+     - this table, the plan
+
+Cases worked without a fault: the die, core and rounding; 63 pads as 18, 18, 14 and 13 per edge with room for 21 and
+the pad placer's rows and corners; the row widths and heights, channel and column sizes and their tracks; the SPI bay
+and region; the utilization band and its headroom; the ``spi_miso`` lead band; the straps, pad feeds and TopMetal2
+spacing of the new ring; the record port's longer nets; the south pads over the edge SRAMs; the live stream's
+length; the power margin; the routing layers, the clock period and the gate latency. The count bank's carry into
+``u_bank_env_sum``'s top byte runs along the row, up to about 990 um against 720 um before, and was left to the
+first timing report (run 016: setup +0.465 ns in ``func``, on the replay multiplier).
