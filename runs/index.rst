@@ -6,7 +6,8 @@ One row for each run that decided something. Timing is at the slow corner (slow_
 5% derates and the specification's uncertainty. Rows 001 use placement parasitics and ideal clocks;
 the others are the sign-off command's figures on the extracted layout. Runs 008 to 011 are of the
 133 MHz grade (``pfp_chip_133``, 7.5 ns), or time a layout at its constraints, and runs 012 on
-measure release 1.1's power or are of the low-power release (``pfp_chip_lp``, 8.333 ns).
+measure release 1.1's power or are of the low-power release (``pfp_chip_lp``, 8.333 ns). Run 016 is of
+the compact release (``pfp_chip_compact``, 8.333 ns, a 2,340 um die).
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +173,13 @@ measure release 1.1's power or are of the low-power release (``pfp_chip_lp``, 8.
      - 0 (lvs pass), all four
      - the routed DEFs of runs 007, 010 and 014, byte for byte
      - ``015-release-1.3.rst``
+   * - 016
+     - 23ccce3 to 2746845
+     - the compact release: placement trials, two routed layouts, whole sign-off on the second
+     - +0.131 (bist, ``spi_miso``), func +0.465; first placement -0.209 placed
+     - 0
+     - +0.136
+     - 3 tracks on 3 edges at the first placement, then 0
+     - 0 (lvs pass)
+     - die 2340.00 um, core 1614.24 um, 64.1% placed, 67.5% final; 53.82 mW
+     - ``016-compact-layout.rst``
