@@ -16,7 +16,7 @@ gds = "build/pfp_chip_compact/final/pfp_chip.gds"
 [frozen]
 start = "build/pfp_chip_lp/final/pfp_chip.def"
 keep = ["ports", "pin_order"]
-reason = "The compact release is a new layout of release 1.3's netlist in a smaller die with the same pads, pad edges and pin order"
+reason = "The compact release is a new layout of release 1.3's netlist in a smaller die with the same pads, pad edges and pin order. Its logic is not held here, since the scan chains stitched anew by place change the scan input of nearly every flop, which this check counts as changed logic; equiv and rtl prove the logic instead."
 
 # LAYOUT VIEWS
 # The layout is drawn with the kit's own technology, cell, pad and SRAM LEFs. The ORFS platform's
