@@ -18,21 +18,18 @@ all: place picture
 
 # INPUT DIGESTS
 # A stage depends on a digest of its inputs, which changes only when their content does.
+# Runs side by side may check the same digest, so each writes its own temporary file.
 define digest
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@mkdir -p $(@D); new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; cmp -s $$new $@ || mv $$new $@; rm -f $$new
 endef
 
 # DESIGN_FILE names another design file, such as that of a speed grade.
 DESIGN_FILE ?= design.json
 
 $(RUN)/rtl.f: $(DESIGN_FILE) FORCE
-	@mkdir -p $(@D)
-	@python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_FILE)'))['files']))" > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN_FILE)'))['files']))" > $$new; \
+	cmp -s $$new $@ || mv $$new $@; rm -f $$new
 
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 FLOW_SDC ?= constraints/flow.sdc
@@ -89,7 +86,8 @@ $(RUN)/final/$(TOP).odb $(RUN)/final/$(TOP).def:
 	@test -f $@
 endif
 
-place: $(RUN)/6_congestion.odb
+# The placed netlist too, so that the checks that read it can run side by side.
+place: $(RUN)/6_congestion.odb $(RUN)/6_detail_place.v
 route: $(RUN)/final/$(TOP).def
 
 # Layout picture and congestion map, drawn by the open tool from the placed DEF

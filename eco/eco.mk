@@ -29,9 +29,8 @@ eco-source: $(ECO_SRC)/design.json
 # The same script and constraints as the release
 $(ECO_RUN)/synth/patched.sha: $(ECO_SRC)/design.json $(FLOW_SDC) tools/synth.tcl FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SRC)/rtl.f $$(cat $(ECO_SRC)/rtl.f) $(FLOW_SDC) tools/synth.tcl > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@new=$@.new.$$$$; sha256sum $(ECO_SRC)/rtl.f $$(cat $(ECO_SRC)/rtl.f) $(FLOW_SDC) tools/synth.tcl > $$new; \
+	cmp -s $$new $@ || mv $$new $@; rm -f $$new
 
 $(ECO_RUN)/synth/$(TOP).v: $(ECO_RUN)/synth/patched.sha
 	$(call synth_run,$(TOP),$(ECO_SRC)/rtl.f,$(FLOW_SDC),$(ECO_RUN)/synth)
