@@ -37,6 +37,25 @@ pfp_chip_133,setup_slack_ns,0.214395
 pfp_chip_133,synth_cells,32953
 pfp_chip_133,timed_endpoints,38996
 pfp_chip_133,wire_length_um,2.22938e+06
+pfp_chip_compact,bench_finish_cycles,99
+pfp_chip_compact,bench_finish_margin_cycles,5
+pfp_chip_compact,bench_gate_latency_cycles,8
+pfp_chip_compact,bench_lost_pulses,0
+pfp_chip_compact,bench_queued_finish_margin_cycles,6
+pfp_chip_compact,cell_area_um2,682775
+pfp_chip_compact,core_area_um2,2.60548e+06
+pfp_chip_compact,die_area_um2,5.4756e+06
+pfp_chip_compact,excepted_endpoints,5548
+pfp_chip_compact,exceptions,21
+pfp_chip_compact,hold_slack_ns,0.136492
+pfp_chip_compact,max_delays_ns,8.333
+pfp_chip_compact,multicycles,3
+pfp_chip_compact,period_ns,8.333
+pfp_chip_compact,power_mw,53.8239
+pfp_chip_compact,setup_slack_ns,0.13114
+pfp_chip_compact,synth_cells,33627
+pfp_chip_compact,timed_endpoints,40598
+pfp_chip_compact,wire_length_um,2.46581e+06
 pfp_chip_eco1,bench_finish_cycles,99
 pfp_chip_eco1,bench_finish_margin_cycles,5
 pfp_chip_eco1,bench_gate_latency_cycles,8
