@@ -647,9 +647,9 @@ after the first placement trials of run 016 and before its first detailed route.
      - the floorplan of run 016, ``sts_err`` at 302 um in the pad-side report of the placement stage
    * - C8
      - Wrong figures in the plan: the SPI target has 108 flops, the lead measured at the tree stage was 0.341 ns
-       and not 0.33 ns, the north pads stand 128.4 um apart, release 1.3 had 18 VDD and 17 VSS straps, only three
-       record pads face channel B, and the 66.4% band comes from release 1.3's placed cells taken over the compact
-       core.
+       and not 0.33 ns, the north pads stand 128 um apart (128.4 um before rounding to the pad site), release 1.3
+       had 18 VDD and 17 VSS straps, only three record pads face channel B, and the 66.4% band comes from release
+       1.3's placed cells taken over the compact core.
      - lesser
      - The plan's figures are corrected.
      - this table, the plan

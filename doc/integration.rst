@@ -444,6 +444,45 @@ latches of their own: the equivalence proof of the final netlist folds each copy
 takes the gate's enable and test enable (``checks/gate_copies.py``). The worst current density is higher than release
 1.1's although the power is lower; it is judged on the new layout's own worst Metal1 segment.
 
+Compact release
+===============
+
+Release 1.4 is the low-power release's netlist in a smaller die, with the same clocks, port budgets, tester budgets,
+test procedures and pin order. Each pad keeps its edge and its place in the order, but the pads stand closer
+together, so the package's bond diagram changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - low-power release
+     - compact release
+   * - die, square
+     - 2,468.34 um
+     - 2,340.00 um
+   * - pad pitch, west and south edges (18 pads)
+     - 101 um
+     - 94 um
+   * - pad pitch, east edge (14 pads)
+     - 128 um
+     - 119 um
+   * - pad pitch, north edge (13 pads)
+     - 137 um
+     - 128 um
+   * - peak power on the workload
+     - 53.8 mW
+     - 53.8 mW
+   * - static drop at 1.25 times peak power
+     - 0.528% (VDD), 0.496% (VSS)
+     - 0.510% (VDD), 0.584% (VSS)
+   * - worst current density at 1.25 times peak power
+     - 0.256 of the allowed
+     - 0.317 of the allowed
+
+The pad coordinates are in the release's LEF and DEF (``build/pfp_chip_compact/views``). The hand-off views, the
+test procedures and the memory BIST (10,289 cycles) are as for the low-power release.
+
 Known weaknesses
 ================
 

@@ -1496,8 +1496,8 @@ over the goal, so the core rounds down:
 
 The fullest edges (west and south) carry 18 pads of 80 um. The compact die leaves 1,717 um between the corner cells,
 room for 21, so the core sets the die and the pads do not. The pad placer spreads each edge's pads evenly between its
-corner cells in the pin order of release 1.3: 94.6 um apart on the west and south edges (101 um in release 1.3),
-119.8 um on the east edge and 128.4 um on the north edge.
+corner cells in the pin order of release 1.3, on whole microns of the pad site: 94 um apart on the west and south
+edges (101 um in release 1.3), 119 um on the east edge and 128 um on the north edge (run 016).
 
 The floorplan check keeps its measure, macros plus placed cells with 10% more for the tree and repair, over the core.
 Release 1.3's placed cells (0.607 mm2, run 014) and macros (1.063 mm2) come to 1.730 mm2 by that measure, 66.4% of
