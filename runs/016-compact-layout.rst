@@ -173,5 +173,7 @@ Before and after
      - 0, 0
      - 0, 0
 
-Not run here: the stricter antenna deck, the kit's extra DRC rules, scan test patterns. The pictures are
+The stricter antenna deck (``make compact-antenna-strict``, 34 minutes) passed on the filled GDS: worst ratio
+172.9 at the input of a buffer on ``u_bank_res_sum``'s read data, none above the kit's 200. Not run: the kit's
+extra DRC rules and scan test patterns. The pictures are
 ``016-compact-layout/placed.png`` (with the column and mouth blockages) and ``016-compact-layout/routed.png``.

@@ -183,3 +183,14 @@ the compact release (``pfp_chip_compact``, 8.333 ns, a 2,340 um die).
      - 0 (lvs pass)
      - die 2340.00 um, core 1614.24 um, 64.1% placed, 67.5% final; 53.82 mW
      - ``016-compact-layout.rst``
+   * - 017
+     - be35342
+     - release 1.4: clean checkout, make signoff for release 1.0 and ECO 1, then the grade, low-power and compact
+       parts side by side after the disk filled; SIGNOFF PASS for all five
+     - +0.121 (1.0, 1.1), +0.214 (grade), +0.057 (low power), +0.131 (compact)
+     - 0
+     - +0.126 (1.0, 1.1), +0.117 (grade), +0.142 (low power), +0.136 (compact)
+     - 0
+     - 0 (lvs pass), all five
+     - the routed DEFs of runs 007, 010, 014 and 016, byte for byte
+     - ``017-release-1.4.rst``
