@@ -169,10 +169,32 @@ SIGNOFF_FLAGS ?=
 # The release is signed off first, then the ECO made on its database (eco/eco.mk), then the
 # 133 MHz grade (grade133/grade133.mk), the low-power release (lp/lp.mk) and the compact release
 # (compact/compact.mk).
+# The releases run side by side, SIGNOFF_JOBS at a time, each part one step at a time. ECO 1 is made
+# on release 1.0's database, so those two go in turn, the ECO's layout first. The grade's and the
+# low-power release's frozen checks start from ECO 1's routed DEF, and the compact release's from the
+# low-power release's, so those parts lay out their own release and then wait for the layout they
+# start from, which its part marks as done or failed in build/ready.
+SIGNOFF_JOBS ?= 4
 signoff:
-	verdict=0; $(MAKE) signoff-release || verdict=1; $(MAKE) eco-signoff || verdict=1; \
-	$(MAKE) grade-signoff || verdict=1; $(MAKE) lp-signoff || verdict=1; \
-	$(MAKE) compact-signoff || verdict=1; exit $$verdict
+	@rm -rf build/ready && mkdir -p build/ready
+	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix signoff-part-,release-eco grade lp compact)
+
+# $(call mark_layout,NAME,TARGET) makes the layout and marks it; $(call wait_layout,NAME) waits for the mark
+mark_layout = if $(MAKE) -j1 $(2); then echo done > build/ready/$(1); else echo failed > build/ready/$(1); false; fi
+wait_layout = while ! test -f build/ready/$(1); do sleep 20; done; grep -q done build/ready/$(1)
+
+signoff-part-release-eco:
+	verdict=0; $(call mark_layout,eco1,eco) || verdict=1; \
+	$(MAKE) -j1 signoff-release || verdict=1; $(MAKE) -j1 eco-signoff || verdict=1; exit $$verdict
+
+signoff-part-grade:
+	$(MAKE) -j1 grade && $(call wait_layout,eco1) && $(MAKE) -j1 grade-signoff
+
+signoff-part-lp:
+	$(call mark_layout,lp,lp) && $(call wait_layout,eco1) && $(MAKE) -j1 lp-signoff
+
+signoff-part-compact:
+	$(MAKE) -j1 compact && $(call wait_layout,lp) && $(MAKE) -j1 compact-signoff
 
 signoff-release: $(RUN)/final/$(TOP).gds views
 	verdict=0; $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || verdict=1; \
