@@ -194,3 +194,13 @@ the compact release (``pfp_chip_compact``, 8.333 ns, a 2,340 um die).
      - 0 (lvs pass), all five
      - the routed DEFs of runs 007, 010, 014 and 016, byte for byte
      - ``017-release-1.4.rst``
+   * - 018
+     - 0b22996
+     - release 1.4: one make signoff on a clean checkout, four parts side by side, SIGNOFF PASS for all five
+     - +0.121 (1.0, 1.1), +0.214 (grade), +0.057 (low power), +0.131 (compact)
+     - 0
+     - +0.126 (1.0, 1.1), +0.117 (grade), +0.142 (low power), +0.136 (compact)
+     - 0
+     - 0 (lvs pass), all five
+     - the routed DEFs of runs 007, 010, 014 and 016, byte for byte
+     - ``018-release-1.4-one-run.rst``
