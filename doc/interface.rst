@@ -534,3 +534,52 @@ Requests that meet
    * - ``rst_n`` during any transfer
      - Every domain is reset. The transfer is lost and the SPI port accepts the next frame as soon as ``rst_n`` rises.
        A frame still open at the release is ignored until ``spi_cs_n`` rises
+
+Long-burst derivative
+=====================
+
+The long-burst derivative (``pfp_chip_1k``) has the pins, port timing, SPI frames, record format and every rule
+above, with the depths doubled to 1,024 edges a pulse, 1,024 bins a bank and 1,024 records in the ring. Software tells
+the parts apart by ``ID``. The table lists every difference that is seen at the ports and registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - item
+     - release 1.3
+     - long-burst derivative
+   * - ``ID``
+     - 0x50465031
+     - 0x5046504C
+   * - ``BANK`` address
+     - 0x1000 + 0x200 b + n, bin ``n`` 0 to 511, last word 0x19FF
+     - 0x1000 + 0x400 b + n, bin ``n`` 0 to 1,023, last word 0x23FF
+   * - first unmapped address above the banks
+     - 0x1A00
+     - 0x2400
+   * - ``RING``
+     - bits 9:0, 0 to 512 records waiting
+     - bits 10:0, 0 to 1,024 records waiting
+   * - record dropped with the ring full
+     - finish with 512 records waiting
+     - finish with 1,024 records waiting
+   * - edges accepted a pulse
+     - the first 512, later edges masked
+     - the first 1,024, later edges masked
+   * - bins updated
+     - ``p / bin_width`` 0 to 511, later samples dropped by both streams
+     - ``p / bin_width`` 0 to 1,023, later samples dropped by both streams
+   * - bank clear at a start
+     - 512 cycles
+     - 1,024 cycles
+   * - finish of a pulse alone in the queue
+     - within ``N + 40`` cycles for ``N`` up to 512
+     - within ``N + 40`` cycles for ``N`` up to 1,024
+   * - memory BIST in bist mode, ``sts_done`` after ``rst_n`` rises
+     - about 10,300 cycles
+     - about 20,500 cycles
+
+The bank words, the record fields and their saturation are unchanged. The position stays 16 bits, so at bin width
+16 only positions below 16,384 reach a bin. A pulse of 1,024 edges holds its set for up to about 1,060 cycles after its gate
+closes, so further pulses are dropped and counted while both sets are busy, as in release 1.3 for 512 edges.
