@@ -2,7 +2,7 @@
 # WORK/in: sets libs (the kit's files) and liblist (the job file's list).
 equiv_libraries() {
     libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
-    for macro in RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist; do
+    for macro in ${SRAM_MASTERS:-RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}; do
         libs="$libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib"
     done
     liblist=""

@@ -3,17 +3,22 @@
 
 lassign $argv top filelist sdc outdir threads
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The SRAM masters of the release being built, the 512-word ones unless the make rule names others
+set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+if {[info exists ::env(SRAM_MASTERS)]} {
+    set macros $::env(SRAM_MASTERS)
+}
 
 # LIBRARIES (slow corner; macros last, the first file sets the units)
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_io/lef/sg13g2_io_notracks.lef
-foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 
