@@ -16,7 +16,7 @@ SIGNOFF_OUT   ?= build/signoff/$(TOP)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-SRAMS        := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAMS        ?= RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 LAYOUT_LEFS  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
                 $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
                 $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
@@ -26,6 +26,8 @@ KIT_SRAM_MODELS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 FAULT_SRAM_MODELS := $(wildcard tb/models/RM_IHPSG13_*.v)
+# The scripts that read the kit's SRAM views take the same masters.
+export SRAM_MASTERS = $(SRAMS)
 CHECK_RTL    = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # A mode's SDC files, as the sign-off configuration lists them

@@ -29,6 +29,9 @@ switch $corner {
     default {fail "unknown corner $corner"}
 }
 set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+if {[info exists ::env(SRAM_MASTERS)]} {
+    set macros $::env(SRAM_MASTERS)
+}
 
 # A layout made with another copy of the technology LEF names its own list, technology first.
 set lef_files [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \

@@ -31,7 +31,11 @@ switch $corner {
 }
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
-foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+set macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+if {[info exists ::env(SRAM_MASTERS)]} {
+    set macros $::env(SRAM_MASTERS)
+}
+foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_$memories.lib
 }
 

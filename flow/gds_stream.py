@@ -7,7 +7,7 @@ import pya
 
 # Run as: klayout -zz -r flow/gds_stream.py -rd def_file=X.def -rd gds_file=X.gds -rd work_dir=DIR
 DESIGN = "pfp_chip"
-SRAMS = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
+SRAMS = os.environ.get("SRAM_MASTERS", "RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist").split()
 
 
 def fail(message):

@@ -12,6 +12,10 @@ set sram_masters {
     RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_2P_512x32_c2_bm_bist
 }
+# The long-burst derivative names its 1,024-word masters here.
+if {[info exists ::env(SRAM_MASTERS)]} {
+    set sram_masters $::env(SRAM_MASTERS)
+}
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 # The kit ships the bond pad's GDS and LEF only with the ORFS platform.
 set bond_pad_master bondpad_70x70
