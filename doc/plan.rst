@@ -1606,3 +1606,268 @@ run on the first routed layout against 54.0 mW decides go or no-go, read by clas
 release 1.3 met the goal by only 0.23 mW. Placement repair aims at 0.10 ns of setup slack, as in releases 1.0 to 1.2.
 Release 1.3 aimed at 0 ns to stay inside its band by 0.02 points. The compact band is centred on release 1.3's placed
 cells, and the compact layout places at 66.4% with the 0.10 ns aim (run 016).
+
+Long-burst derivative
+=====================
+
+The long-burst derivative ``pfp_chip_1k`` (release 1.5) is release 1.3's chip, ECO 1 and the 27 clock gates included,
+with every depth of 512 doubled. A pulse takes up to 1,024 edges, each of the five banks has 1,024 bins and the ring
+holds 1,024 records. It keeps release 1.3's 63 pads with their pad edges and pin order, the clocks (``clk`` 8.333 ns,
+``fe_clk`` 10 ns, ``spi_sck`` 40 ns or longer, ``rec_clk`` 16.667 ns), every mode, every port budget and every cycle
+target. The gate latency stays within 9 cycles. Every pulse alone in the queue finishes within ``N + 40`` cycles for
+every ``N`` up to 1,024, and so does a queued pulse counted from the previous finish. The peak load of 64-edge pulses,
+one a microsecond, loses no pulse and finishes each within 104 cycles. Its RTL is release 1.3's copy with
+``long/rtl.patch`` on top, and its testbench is the locked testbench with ``long/tb.patch``. ``make`` applies both to
+a copy, so releases 1.0 to 1.4 rebuild byte for byte. Its sign-off configuration ``signoff/pfp_chip_1k.toml`` includes
+the locked limits ``signoff/pfp_chip_1k.limits.toml``. What software sees at the ports and registers is in the
+interface notes (Long-burst derivative). Figures below taken from the RTL, the kit's views or arithmetic are derived,
+and those that need a layout are estimates until one measures them.
+
+Macros
+------
+
+The kit's 1,024-word macros take the places of the 512-word ones under the same instance names, each still ``u_mem``
+inside its wrapper, with the pins of the 512-word macros and a tenth address line. ``u_edge0`` and ``u_edge1`` become
+``RM_IHPSG13_1P_1024x32_c2_bm_bist`` (416.64 x 336.46 um), the five banks ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` (685.49
+x 385.37 um) and ``u_ring`` ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (784.48 x 336.46 um). They take 2 x 416.64 x 336.46 +
+5 x 685.49 x 385.37 + 784.48 x 336.46 um = 1.865 mm2, against 1.063 mm2.
+
+Clock to ``DOUT`` in the kit's slow Liberty, over its clock slews and loads, is 7.25 to 7.55 ns for the edge SRAMs,
+7.41 to 7.71 ns for the banks and 7.27 to 7.58 ns for the ring, 0.85 to 0.88 ns longer than for 512 words. At the
+fastest clock slew a bank gives 7.41 to 7.55 ns. In the slow, typical and fast Liberty the setup and hold of every
+input pin keep their worst entries, and no entry moves by more than 4 ps at the slow corner. The minimum pulse width
+stays 0.4 ns. At the fast corner clock to ``DOUT`` is at least 2.63 ns (2.30 ns for 512 words). A 32-bit read costs
+48.3 pJ against 36.0 pJ at the typical corner, and a write 58.9 pJ against 42.3 pJ.
+
+Widths
+------
+
+Every depth, address, edge index, edge count, bin, ring pointer and record count gains one bit. Edge addresses,
+``edge_index``, bins, bank addresses, the clear address, the ring pointers and the BIST addresses take 10 bits. The
+edge count, ``close_edges``, ``fit_n`` and ``ring_level`` take 11, and so does the live bin counter, with bit 10 as
+its end flag. The position stays 16 bits, and the record and the bank words stay as they are. The sums and the
+solver's terms grow with powers of ``N``. The bounds are taken at ``N = 1,024`` and ``t = 2^28 - 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - quantity
+     - release 1.3
+     - derivative
+     - bound
+   * - ``S0``, ``S1``
+     - 37, 46
+     - 38, 48
+     - ``S1 <= N(N+1)/2 x t`` = 1.409e14, just over 2^47
+   * - ``Sx``, ``Sxx``, ``D``
+     - 17, 26, 33
+     - 19, 29, 37
+     - 523,776, 357,389,824 and 91,625,881,600
+   * - solver coefficients ``n``, ``n^2``, ``n(n+1)/2``, the product of two of ``n - 1``, ``n``, ``n + 1``, the
+       third divided by three, ``(n-1)n(n+1)/6``
+     - 10, 20, 18, 19, 8, 25
+     - 11, 21, 20, 21, 9, 28
+     - ``(n-1)n(n+1)/6`` = 178,956,800, four bytes
+   * - numerator register (``Na``, ``Nb``)
+     - 63
+     - 67
+     - ``Na < 2^55``, ``|Nb| < 2^65`` (2^52 and 2^61)
+   * - divisor, partial remainder (sum and carry), dividend
+     - 33, 36, 72
+     - 37, 40, 76
+     - ``D`` normalized to bit 36
+
+``P`` keeps 36 bits because the least-squares slope of times below 2^28 stays below 2^28 fine LSB for every ``N`` of 2
+or more. The slope is the sum of the steps ``t_j - t_(j-1)``, each at least 1, weighted by
+``6 j (N - j) / (N (N^2 - 1))``. No weight exceeds 1 (``N = 2`` gives exactly 1, ``N >= 3`` at most 1/2), and the
+steps add up to ``t_(N-1) - t_0``, which is below 2^28. The reason is not that the slope times ``N - 1`` spans less
+than 2^28. That fails at ``N = 4``, where the times 0, 1, ``T - 1``, ``T`` with ``T = 2^28`` give a slope of
+``(2T - 1)/5``, and three times that is 1.2 ``T``. ``B`` keeps 38 bits because the intercept of rising times, a
+weighted sum of the times whose weights add up to 1, stays between about ``-T/3`` and ``T`` at every ``N``. Both
+quotients stay below 2^36 in magnitude, so the dividers keep 36 quotient digits.
+
+The numerator engine keeps three bytes for ``Na`` (``n(n+1)/2`` has 20 bits) and four for ``Nb``, and takes one byte
+of each coefficient a cycle, 8 x 38 and 8 x 48 bits against 8 x 37 and 8 x 46. Its register is exact modulo 2^67.
+``n mod 3`` sums six base-4 digits of ``n``, and ``floor(n/3)`` stays ``n * 683 >> 11``, which holds for ``n`` below
+2,048. The divisor is ``D`` shifted left by ``36 - msb(D)`` (0 to 36), and the digit estimate reads bits 39:36 of the
+remainder. The reciprocal divides by ``{m, 13'b0}`` from a first remainder of 2^32, which gives ``floor(2^47 / m)`` as
+before. In replay ``i`` reaches 1,023, so ``F_i = B + i*P`` stays below 2^46 + 2^36 in magnitude and ``Rr_i`` below
+2^47, inside their 48 bits. ``P``, ``B``, ``L``, ``Rcp`` and ``f`` keep their widths. The replay's bin division covers
+ten position bits in its five stages, one of which takes a third restoring step, and ``p >> 10`` at or above the bin
+width marks a sample past bin 1,023.
+
+Solver and finish
+-----------------
+
+We counted the replay path cycle by cycle on release 1.3's RTL, with ``fit_start`` as cycle 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step
+     - cycles
+   * - internal gate close to ``fit_start``
+     - 2
+   * - ``fit_start`` to ``replay_start``, with the coefficients in cycles 1 to 3, ``Na`` bytes 2 to 4, ``Nb``
+       bytes 5 to 8, ``P`` loaded in 5 and done in 15, ``B`` in 9 and 19, and the reciprocal in 16 and 24 for the
+       replay's multiply in cycle 25
+     - 20
+   * - edge reads, one a cycle
+     - N
+   * - last read to the last residual (SRAM and read register, four stages, output register)
+     - 7
+   * - flush for the residual bank update, then the finish
+     - 4
+   * - finish to ``sts_done`` at the output register, less the cycle of ``gate_out_q`` after the internal gate
+     - 1
+   * - total, release 1.3 and derivative
+     - N + 34
+
+No step depends on the depth. The wider coefficients fit the same byte counts, and at 4 quotient bits the dividers
+still take 9 cycles and the reciprocal 7, so ``replay_start`` stays at cycle 20. The Finish table plans ``N + 36``
+with rows of ``N + 30`` and 3 where the count gives ``N + 27`` and 4, so its total holds with two cycles to spare. The
+bench reads ``N + 35``, since its simulated ``clk`` period is 8.334 ns (half-periods rounded to 1 ps) while it divides
+by 8.333 ns and rounds up. At ``N = 1,024`` a pulse alone in the queue finishes 1,058 cycles after ``gate_out`` falls
+(the bench reads 1,059), 6 below the limit of 1,064. The workload's 64-edge pulses finish in 98 (99 as read) against
+104. The live path does not depend on ``N``, and the bench reads 37 cycles at ``W = 16``, ``H = 15``. The schedule
+stays below ``N + 37``, so ``QUOTIENT_BITS`` stays 4. At 3 the solver takes 5 more cycles, ``N + 39``, which the bench
+would read as the limit.
+
+A start clears the banks in 1,024 cycles (8.5 us), and no pulse is tagged before the clear is done. A 1,024-edge pulse
+holds its set through at least 1,024 of its own samples, about 1,230 cycles, and for ``N + 34`` cycles after its
+close, about 19 us in all. Pulses that find no free set in that time are dropped and counted, as in release 1.3.
+
+Cycle time
+----------
+
+In the sign-off timing of release 1.3's layout at the slow corner the divider step has +0.672 ns (``u_div_period``,
+``carry_q[31]`` to ``sum_q[15]``) and the numerator engine +0.596 ns (``coef_s1_q`` to ``numerator_q[62]``). At 40
+bits the divider step keeps its depth. Each of its four digit selections still reads a 4-bit estimate of the top bits,
+and each carry-save row is one level of full adders at any width. Only each digit's fan-out grows, from 33 to 37
+operand bits, which we estimate at 0.1 ns at most, leaving about +0.55 ns. The numerator engine's product grows from 8
+x 46 to 8 x 48 bits and its three-operand sum from 63 to 67 bits, one more level of carry lookahead. We estimate 0.1
+to 0.2 ns, leaving about +0.4 ns. Both figures are estimates until the first synthesis. The SRAM paths move most.
+
+SRAM read and write
+-------------------
+
+The lead is the read register's clock arrival less its macro's clock pin arrival at the slow corner, as the sign-off
+timing reports them. Release 1.3's worst bank read (port B of ``u_bank_res_sq``, with 1.26 ns of buffers and wire from
+``DOUT`` to its register) has +0.486 ns at a lead of 1.02 ns. Its worst bank update into ``DIN`` (``u_bank_env_sum``)
+has +0.619 ns at the same lead. The 1,024-word banks add 0.90 ns with the 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 82 18
+
+   * - read of a bank at 8.333 ns, slow corner, 3% uncertainty, 5% OCV
+     - ns
+   * - clock to ``DOUT`` with OCV, 7.55 ns at the fastest clock slew (7.71 ns at the slowest)
+     - 7.93 (8.10)
+   * - cycle less uncertainty and the read register's setup (0.56 ns for the scan flop)
+     - 7.52
+   * - lead needed with no wire from ``DOUT`` to the register
+     - 0.41 (0.58)
+   * - lead needed, from run 008 (1.03 ns at 7.5 ns, plus 0.90, less the 0.81 ns that 8.333 ns gives back)
+     - 1.12
+   * - lead needed on release 1.3's worst bank read (1.02 + 0.90 - 0.486)
+     - 1.43
+   * - most lead that the bank update allows, from run 008 (1.14 ns at 7.5 ns, plus 0.81)
+     - 1.95
+   * - most lead that release 1.3's worst bank update allows (1.02 + 0.619)
+     - 1.64
+   * - aim after extraction
+     - 1.5
+
+The bank update keeps one cycle less the lead, and its logic changes only by the tenth bit of the bin compare. A lead
+of 1.5 ns fits both windows. Release 1.3's wiring leaves only 1.43 to 1.64 ns, so each bank's port-B read register has
+to stand at its macro's ``DOUT`` edge. The edge SRAMs, the ring and the banks' port A read with +1.56, +1.81 and +1.68
+ns in release 1.3, and keep +0.64 ns or more at the same lead. At the fast corner the read register's hold had +1.71
+ns in release 1.3. Clock to ``DOUT`` there gains 0.33 ns and the added lead takes about 0.3 ns (an estimate), so about
++1.7 ns remains. Hold into the SRAM pins (+0.167 ns at worst in release 1.3) gains what the lead gains, since the
+pins' hold constraints are unchanged.
+
+Memory BIST
+-----------
+
+The March C- makes ten operations an address over 1,024 words. The power-of-two pass writes ``~X`` to addresses 1, 2,
+4 and so on up to 512, which reaches the tenth address line, so it takes 16 operations instead of 15 and its step
+counter keeps 4 bits. A port takes 10 x 1,024 + 16 = 10,256 operations, and the 13 ports run in the same two groups.
+Counted on the RTL, the first March C- starts 7 cycles after the ``rst_n`` release, and ``sts_done`` rises
+``2 x (10 x depth + log2(depth) + 6) + 17`` cycles after it. That is 10,287 at 512 words (the bench reads 10,288 to
+10,289) and 20,529 at 1,024, or 171.1 us.
+
+The bench's BIST wait and reset points scale with the depth. The locked bench waits up to 20,000 cycles for the BIST
+entered in mid-pulse. It stops or cuts the BIST at 4, 5, 1,777 and 2,000 cycles after the release (start-up and the
+first group's March C-), at 5,133 (the first group's address pass, cycles 5,127 to 5,141) and at 7,001 (the second
+group's March C-, from cycle 5,142). At 1,024 words the wait becomes about 24,000 cycles and the last two points about
+10,258 and 12,300, since the first group's address pass runs from cycle 10,247 to 10,262 and the second group's March
+C- starts at 10,263. The four early points stay.
+
+Test and model
+--------------
+
+``long/tb.patch`` changes only what follows the depth. That is the edge limit of the bench's detector reference, the
+bins and the bank map of its bank reads, ``ID``, the full ring (1,027 records with the port disabled, of which 1,024
+wait and three are dropped), the 512-edge pulses of ``runctl``, ``status`` and ``+finish``, which take 1,024 edges,
+and the BIST points above. Every figure that the bench prints keeps its meaning and its limit. The Python model
+(``model/pfp_model.py``) takes the depth as a parameter for the bins, the edge limit and the width checks of ``S0``
+and ``S1``. At 512 it gives release 1.3's results, so release 1.3's cases regenerate byte for byte, and the
+derivative's cases are generated at 1,024 beside them.
+
+Die and power
+-------------
+
+The first synthesis sets the core for 56% utilization, as release 1.0's did. Release 1.3's placed cells (0.607 mm2)
+with the 10% for tree and repair come to 0.668 mm2, and the wider registers add about 3%. With the macros that is
+about 2.56 mm2, a core of about 2,135 um, and with release 1.3's margin of 362.88 um on each side a die of about 2,860
+um, 8.2 mm2. The limit of 8.6 mm2 is a die of 2,932 um, which leaves about 0.86 mm2 for cells at 56%. The derivative
+has no power goal. With release 1.3's macro class of 18.1 mW a third higher, its workload comes to about 60 mW (an
+estimate), which the power analysis measures for the grid's drop and current density at 1.25 times peak.
+
+Differences from release 1.3
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 1.3
+     - long-burst derivative
+   * - level, configuration
+     - ``pfp_chip`` laid out flat, ``pfp_chip_lp`` (``signoff/pfp_chip_lp.toml``)
+     - ``pfp_chip`` laid out flat, ``pfp_chip_1k`` (``signoff/pfp_chip_1k.toml`` with the locked
+       ``signoff/pfp_chip_1k.limits.toml``)
+   * - edges a pulse, bins a bank, records in the ring, cycles of the bank clear
+     - 512
+     - 1,024
+   * - macros
+     - 512 words, 1.063 mm2
+     - 1,024 words, 1.865 mm2
+   * - ``S0``, ``S1``, ``Sx``, ``Sxx``, ``D``, numerator, divisor, remainder, in bits
+     - 37, 46, 17, 26, 33, 63, 33, 36
+     - 38, 48, 19, 29, 37, 67, 37, 40
+   * - solver, ``fit_start`` to ``replay_start``
+     - 20 cycles at ``QUOTIENT_BITS`` 4
+     - 20 cycles at ``QUOTIENT_BITS`` 4
+   * - finish at the largest ``N``, counted (bench)
+     - 546 (547) at 512, limit 552
+     - 1,058 (1,059) at 1,024, limit 1,064
+   * - memory BIST, ``rst_n`` release to ``sts_done``
+     - 10,287 cycles, 85.7 us
+     - 20,529 cycles, 171.1 us
+   * - bank map, ``ID``
+     - 0x1000 + 0x200 b + n to 0x19FF, 0x50465031
+     - 0x1000 + 0x400 b + n to 0x23FF, 0x5046504C
+   * - die
+     - 2,468.34 um, 6.09 mm2
+     - about 2,860 um and 8.2 mm2 at 56%, from the first synthesis, at most 8.6 mm2
+   * - power
+     - at most 54.0 mW (53.77 mW)
+     - no goal, measured for the grid at 1.25 times peak
+
+The floorplan, power grid and clock tree of the derivative are planned in a subsection of this section, written from
+the first synthesis before the first placement.
