@@ -2,6 +2,7 @@
 import argparse
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -221,9 +222,10 @@ def case_short(min_width):
     return config, stim
 
 
-def case_edges():
+def case_edges(depth=model.RELEASE_DEPTH):
     stim = Stimulus(4)
     stim.idle(LEAD_IN)
+    settle = 900 * depth // model.RELEASE_DEPTH
 
     # zero, one and two edges
     for edge_samples in ([], [4], [3, 7]):
@@ -234,23 +236,23 @@ def case_edges():
         stim.add(envs, times)
         stim.idle(100)
 
-    # exactly 512 edges, then two one-sample echoes: the first takes the
+    # exactly `depth` edges, then two one-sample echoes: the first takes the
     # free set, and the second finds both sets busy (the long pulse replays
-    # for at least 512 cycles, and the echo waits behind it) and is dropped
-    envs = [200] * 520 + [0]
-    times = [None] * 4 + stim.edge_times(512, "every", 4096, 30) + [None] * 5
+    # for at least `depth` cycles, and the echo waits behind it) and is dropped
+    envs = [200] * (depth + 8) + [0]
+    times = [None] * 4 + stim.edge_times(depth, "every", 4096, 30) + [None] * 5
     stim.add(envs, times)
     stim.idle(3)
     stim.add([150, 0], [2222, None])
     stim.idle(5)
     stim.add([160, 0], [1111, None])
-    stim.idle(900)
+    stim.idle(settle)
 
-    # 600 edges, of which the first 512 are kept
-    envs = [190] * 610 + [0]
-    times = [None] * 5 + stim.edge_times(600, "every", 4096, 30) + [None] * 6
+    # depth + 88 edges, of which the first `depth` are kept
+    envs = [190] * (depth + 98) + [0]
+    times = [None] * 5 + stim.edge_times(depth + 88, "every", 4096, 30) + [None] * 6
     stim.add(envs, times)
-    stim.idle(900)
+    stim.idle(settle)
 
     # an ordinary pulse after the drop
     stim.burst(rise=2, flat=30, fall=2, period=4096 + 600)
@@ -307,6 +309,113 @@ def case_workload():
     return config, stim
 
 
+# CASES OF THE LONG-BURST DERIVATIVE
+
+LONG = model.LONG_DEPTH
+
+
+def case_long_edges():
+    """The edges case at depth 1,024, then 1,025 edges whose last one lies 40
+    samples behind the rest, far enough off their line that taking it would
+    move the record's period."""
+    config, stim = case_edges(LONG)
+    times = [1000 + stim.rng.randint(-20, 20) for _ in range(LONG)] + [None] * 39 + [3000]
+    stim.add([0xB0] * len(times) + [0], times + [None])
+    stim.idle(100)
+    return replace(config, run_pulses=config.run_pulses + 1), stim
+
+
+def case_long_bins():
+    """The last bins at bin width 16: positions 16,368 to 16,383 fill bin 1,023,
+    and from 16,384 on both streams drop the samples and residuals. The first
+    pulse runs on past that position, the second ends on it."""
+    stim = Stimulus(301)
+    rng = stim.rng
+    stim.idle(LEAD_IN)
+    pretrig = 5
+    last = LONG * 16
+    edges = set(range(37, last - 600, 1229)) | {last - 33, last - 20, last - 12, last - 1, last, last + 2}
+    for length in (last - pretrig + 40, last - pretrig):
+        envs = [rng.randint(0x90, 0xFF) for _ in range(length)]
+        times = [rng.randint(0, 4095) if k + pretrig in edges else None for k in range(length)]
+        stim.add(envs + [0], times + [None])
+        stim.idle(2400)
+    config = Config(thr_high=0x80, thr_low=0x40, min_width=1, pretrig=pretrig, bin_width=16,
+                    run_pulses=2)
+    return config, stim
+
+
+def case_long_sums():
+    """1,024 edges on the last positions before 65,536, so that t is near 2^28
+    and S0 reaches 38 bits, then edges past position 65,535. The fine times
+    fall by about 3 LSB a sample, so that the period is not a round number."""
+    stim = Stimulus(302)
+    rng = stim.rng
+    stim.idle(LEAD_IN)
+    length = model.MAX_POSITION + 1 + 6
+    first_edge = model.MAX_POSITION + 1 - LONG
+    envs = [rng.randint(0x90, 0xFF) for _ in range(length)]
+    times = [None] * first_edge + [max(0, 4095 - 3 * k - rng.randint(0, 40)) for k in range(length - first_edge)]
+    stim.add(envs + [0], times + [None])
+    stim.idle(2400)
+    config = Config(thr_high=0x80, thr_low=0x40, min_width=1, pretrig=0, bin_width=16,
+                    run_pulses=1)
+    return config, stim
+
+
+def case_long_clear():
+    """A short run after one that filled every bin: the clear at its start
+    must have reached bin 1,023."""
+    stim = Stimulus(303)
+    stim.idle(LEAD_IN)
+    for flat in (20, 45):
+        stim.burst(rise=2, flat=flat, fall=2, period=4096 + 900, jitter=50)
+        stim.idle(200)
+    config = Config(thr_high=0x80, thr_low=0x40, min_width=2, pretrig=3, bin_width=1,
+                    run_pulses=2)
+    return config, stim
+
+
+def case_long_finish(bin_width):
+    """Pulses of 2, 64, 512, 513 and 1,024 edges alone in the queue at W = 16
+    and H = 15, each far enough behind the one before to be isolated."""
+    stim = Stimulus(310 + bin_width)
+    stim.idle(LEAD_IN)
+    for edges in (2, 64, 512, 513, LONG):
+        length = max(edges, 16)
+        step = length // edges
+        times = [None] * length
+        for k in range(edges):
+            times[k * step] = stim.rng.randint(0, 4095)
+        stim.add([0xC0 + stim.rng.randint(0, 0x3F) for _ in range(length)] + [0], times + [None])
+        stim.idle(edges + 200)
+    config = Config(thr_high=0x80, thr_low=0x40, min_width=16, pretrig=15, bin_width=bin_width,
+                    run_pulses=5)
+    return config, stim
+
+
+LONG_RING_PULSES = LONG + 3
+
+
+def case_long_ring():
+    """With the record port disabled the ring holds 1,024 records, and the
+    three pulses after them finish with their records dropped. Pulses stand
+    44 samples apart, so that one set is always free at any finish drain."""
+    stim = Stimulus(304)
+    rng = stim.rng
+    stim.idle(LEAD_IN)
+    for k in range(LONG_RING_PULSES):
+        width = 2 + k % 3
+        times = [None] * width
+        times[0] = rng.randint(0, 4095)
+        times[-1] = rng.randint(0, 4095)
+        stim.add([rng.randint(0x90, 0xFF) for _ in range(width)] + [0], times + [None])
+        stim.idle(43 - width)
+    config = Config(thr_high=0x80, thr_low=0x40, min_width=1, pretrig=0, bin_width=1,
+                    run_pulses=LONG_RING_PULSES)
+    return config, stim
+
+
 CASES = {
     "basic": case_basic,
     "spikes": case_spikes,
@@ -323,7 +432,23 @@ CASES = {
     "full": case_full,
     "workload": case_workload,
 }
-SUSTAINED = {"full", "workload"}
+SUSTAINED = {"full", "workload", "long_ring"}
+
+LONG_CASES = {
+    "long_edges": case_long_edges,
+    "long_bins": case_long_bins,
+    "long_sums": case_long_sums,
+    "long_clear": case_long_clear,
+    "long_finish": lambda: case_long_finish(1),
+    "long_finish16": lambda: case_long_finish(16),
+    "long_ring": case_long_ring,
+}
+RING_HELD = {"long_ring"}
+ALL_CASES = {**CASES, **LONG_CASES}
+
+
+def case_depth(name):
+    return model.LONG_DEPTH if name in LONG_CASES else model.RELEASE_DEPTH
 
 
 # ROBUSTNESS
@@ -332,14 +457,22 @@ def drop_pattern(result):
     return [(pulse.start, pulse.dropped) for pulse in result.pulses]
 
 
-def drain_window(samples, config, nominal, low, high):
+def run_case_model(name, samples, config, **options):
+    return model.run(samples, config, depth=case_depth(name), ring_held=name in RING_HELD, **options)
+
+
+def drain_window(name, samples, config, nominal, low, high):
     """Widest drain range around the nominal value with the nominal drops."""
     reference = drop_pattern(nominal)
+
+    def same(drain):
+        return drop_pattern(run_case_model(name, samples, config, drain_cycles=drain)) == reference
+
     first = model.FINISH_DRAIN_CYCLES
-    while first > low and drop_pattern(model.run(samples, config, drain_cycles=first - 1)) == reference:
+    while first > low and same(first - 1):
         first -= 1
     last = model.FINISH_DRAIN_CYCLES
-    while last < high and drop_pattern(model.run(samples, config, drain_cycles=last + 1)) == reference:
+    while last < high and same(last + 1):
         last += 1
     return first, last
 
@@ -347,17 +480,20 @@ def drain_window(samples, config, nominal, low, high):
 def check_robust(name, samples, config, nominal):
     problems = []
     low, high = SUSTAINED_DRAIN_RANGE if name in SUSTAINED else DRAIN_RANGE
-    first, last = drain_window(samples, config, nominal, low, high)
+    first, last = drain_window(name, samples, config, nominal, low, high)
     if (first, last) != (low, high):
         problems.append(f"drops change with the drain: same only for {first}..{last} cycles")
 
-    delayed = model.run(samples, config, discard_delay_cycles=DISCARD_DELAY_CYCLES)
+    delayed = run_case_model(name, samples, config, discard_delay_cycles=DISCARD_DELAY_CYCLES)
     if drop_pattern(delayed) != drop_pattern(nominal):
         problems.append("drops change when a discard frees its set later")
 
-    unclipped = model.run(samples, config, clip_at_dropped=False)
+    unclipped = run_case_model(name, samples, config, clip_at_dropped=False)
     if unclipped.banks.words() != nominal.banks.words():
         problems.append("banks depend on whether a dropped pulse ends the next pre-trigger")
+
+    if name in RING_HELD and nominal.dropped:
+        problems.append("a held-ring case drops pulses for want of a set, which the bench can not tell apart")
 
     tagged = len(nominal.tagged)
     if tagged != config.run_pulses:
@@ -380,9 +516,9 @@ def case_files(config, samples, result):
 
 
 def build(name):
-    config, stim = CASES[name]()
+    config, stim = ALL_CASES[name]()
     samples = stim.samples
-    result = model.run(samples, config)
+    result = run_case_model(name, samples, config)
     return config, samples, result
 
 
@@ -393,16 +529,21 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in --out instead of writing them")
     parser.add_argument("--quick", action="store_true", help="skip the robustness checks")
+    parser.add_argument("--depth", type=int, choices=model.DEPTHS,
+                        help="only the cases of this depth (default: every case)")
     args = parser.parse_args()
 
-    names = args.names or list(CASES)
-    unknown = [name for name in names if name not in CASES]
+    names = args.names or [name for name in ALL_CASES if args.depth in (None, case_depth(name))]
+    unknown = [name for name in names if name not in ALL_CASES]
     if unknown:
         parser.error("unknown case: " + ", ".join(unknown))
+    wrong = [name for name in names if args.depth not in (None, case_depth(name))]
+    if wrong:
+        parser.error(f"not a case of depth {args.depth}: " + ", ".join(wrong))
 
     failed = []
-    print(f"{'case':10} {'samples':>8} {'gated':>6} {'dropped':>7} {'records':>7} {'tagged':>6} "
-          f"{'discarded':>9}  drain")
+    print(f"{'case':13} {'depth':>5} {'samples':>8} {'gated':>6} {'dropped':>7} {'records':>7} "
+          f"{'ring drop':>9} {'tagged':>6} {'discarded':>9}  drain")
     for name in names:
         config, samples, result = build(name)
         window = ("-", "-")
@@ -412,9 +553,9 @@ def main():
                 print(f"{name}: {problem}")
             if problems:
                 failed.append(name)
-        print(f"{name:10} {len(samples):8} {len(result.pulses):6} {len(result.dropped):7} "
-              f"{len(result.records):7} {len(result.tagged):6} {result.discarded:9}  "
-              f"{window[0]}..{window[1]}")
+        print(f"{name:13} {case_depth(name):5} {len(samples):8} {len(result.pulses):6} "
+              f"{len(result.dropped):7} {len(result.records):7} {len(result.ring_dropped):9} "
+              f"{len(result.tagged):6} {result.discarded:9}  {window[0]}..{window[1]}")
 
         files = case_files(config, samples, result)
         for suffix, text in files.items():

@@ -1,8 +1,15 @@
 from dataclasses import dataclass, field
 
-BINS = 512
-MAX_EDGES = 512
+# Depth of release 1.3 and of the long-burst derivative: edges a pulse, bins a
+# bank, records in the ring and cycles of the bank clear
+RELEASE_DEPTH = 512
+LONG_DEPTH = 1024
+DEPTHS = (RELEASE_DEPTH, LONG_DEPTH)
+
+BINS = RELEASE_DEPTH
+MAX_EDGES = RELEASE_DEPTH
 MAX_POSITION = 65535
+TIME_BITS = 28
 RECORD_START_MASK = (1 << 20) - 1
 WIDTH_MAX = 4095
 PERIOD_FIELD_MAX = (1 << 24) - 1
@@ -26,6 +33,51 @@ ENV_SUM_BITS = 24
 ENV_SQ_BITS = 32
 RES_SUM_BITS = 32
 RES_SQ_BITS = 32
+PERIOD_BITS = 36
+INTERCEPT_BITS = 38
+
+
+# PARTS
+
+@dataclass(frozen=True)
+class Part:
+    """What the depth changes at the ports and registers, and the widths it sets."""
+    depth: int = RELEASE_DEPTH
+
+    def __post_init__(self):
+        assert self.depth in DEPTHS
+
+    @property
+    def chip_id(self):
+        return 0x50465031 if self.depth == RELEASE_DEPTH else 0x5046504C
+
+    def bank_address(self, bank, bin_index):
+        assert 0 <= bank < len(Banks.NAMES) and 0 <= bin_index < self.depth
+        return 0x1000 + bank * self.depth + bin_index
+
+    @property
+    def first_unmapped(self):
+        return 0x1000 + len(Banks.NAMES) * self.depth
+
+    @property
+    def ring_bits(self):
+        return self.depth.bit_length()
+
+    @property
+    def clear_cycles(self):
+        return self.depth
+
+    def sum_bits(self):
+        """Widths of S0, S1, Sx, Sxx and D for pulses of up to `depth` edges."""
+        n = self.depth
+        t_max = (1 << TIME_BITS) - 1
+        return {
+            "S0": (n * t_max).bit_length(),
+            "S1": (n * (n + 1) // 2 * t_max).bit_length(),
+            "Sx": (n * (n - 1) // 2).bit_length(),
+            "Sxx": ((n - 1) * n * (2 * n - 1) // 6).bit_length(),
+            "D": (n * n * (n * n - 1) // 12).bit_length(),
+        }
 
 
 # CONFIGURATION
@@ -74,22 +126,25 @@ class Fit:
     reciprocal: int   # Rcp
 
 
-def fit_edges(times):
+def fit_edges(times, depth=RELEASE_DEPTH):
     n = len(times)
-    assert n >= 2
+    assert 2 <= n <= depth
+    bits = Part(depth).sum_bits()
 
     sum_t = 0
     sum_running = 0
     for t in times:
+        assert 0 <= t < (1 << TIME_BITS)
         sum_t += t
         sum_running += sum_t
-    assert sum_t < (1 << 37) and sum_running < (1 << 46)
+    assert sum_t < (1 << bits["S0"]) and sum_running < (1 << bits["S1"])
 
     sxy = n * sum_t - sum_running
     sx = n * (n - 1) // 2
     sxx = (n - 1) * n * (2 * n - 1) // 6
     denominator = n * sxx - sx * sx
     assert denominator == n * n * (n * n - 1) // 12
+    assert sx < (1 << bits["Sx"]) and sxx < (1 << bits["Sxx"]) and denominator < (1 << bits["D"])
 
     num_a = n * sxy - sx * sum_t
     num_b = sxx * sum_t - sx * sxy
@@ -97,8 +152,8 @@ def fit_edges(times):
 
     period = (num_a * 256) // denominator
     intercept = (num_b * 256) // denominator
-    assert 256 <= period < (1 << 36)
-    assert -(1 << 37) <= intercept < (1 << 37)
+    assert 256 <= period < (1 << PERIOD_BITS)
+    assert -(1 << (INTERCEPT_BITS - 1)) <= intercept < (1 << (INTERCEPT_BITS - 1))
 
     length = period.bit_length()
     if length >= 24:
@@ -135,13 +190,14 @@ def residual_fractions(times, fit):
 class Banks:
     NAMES = ("env_sum", "env_sq", "count", "res_sum", "res_sq")
 
-    def __init__(self):
-        self.sample_count = [0] * BINS
-        self.edge_count = [0] * BINS
-        self.env_sum = [0] * BINS
-        self.env_sq = [0] * BINS
-        self.res_sum = [0] * BINS
-        self.res_sq = [0] * BINS
+    def __init__(self, depth=RELEASE_DEPTH):
+        self.depth = depth
+        self.sample_count = [0] * depth
+        self.edge_count = [0] * depth
+        self.env_sum = [0] * depth
+        self.env_sq = [0] * depth
+        self.res_sum = [0] * depth
+        self.res_sq = [0] * depth
 
     def add_sample(self, bin_index, env, edge):
         self.sample_count[bin_index] += 1
@@ -154,7 +210,7 @@ class Banks:
         self.res_sq[bin_index] += fraction * fraction
 
     def check_ranges(self):
-        for n in range(BINS):
+        for n in range(self.depth):
             assert self.sample_count[n] < (1 << SAMPLE_COUNT_BITS)
             assert self.edge_count[n] < (1 << EDGE_COUNT_BITS)
             assert self.env_sum[n] < (1 << ENV_SUM_BITS)
@@ -163,11 +219,11 @@ class Banks:
             assert self.res_sq[n] < (1 << RES_SQ_BITS)
 
     def words(self):
-        """All 2560 bank words, bank by bank in the order of NAMES."""
+        """All 5 x depth bank words, bank by bank in the order of NAMES."""
         self.check_ranges()
         env_sum = []
         count = []
-        for n in range(BINS):
+        for n in range(self.depth):
             samples = self.sample_count[n]
             edges = self.edge_count[n]
             env_sum.append(((edges >> 16) << 25) | ((samples >> 16) << 24) | self.env_sum[n])
@@ -194,6 +250,7 @@ class Pulse:
     fit: Fit = None
     fractions: list = field(default_factory=list)
     finish_tick: int = None
+    ring_dropped: bool = False       # finished with the ring full
 
     @property
     def width(self):
@@ -244,7 +301,11 @@ class Result:
 
     @property
     def records(self):
-        return [p.record() for p in self.finished]
+        return [p.record() for p in self.finished if not p.ring_dropped]
+
+    @property
+    def ring_dropped(self):
+        return [p for p in self.finished if p.ring_dropped]
 
     @property
     def dropped(self):
@@ -261,7 +322,7 @@ IDLE, CANDIDATE, PULSE = range(3)
 
 
 def run(samples, config, drain_cycles=FINISH_DRAIN_CYCLES, clip_at_dropped=True,
-        discard_delay_cycles=0):
+        discard_delay_cycles=0, depth=RELEASE_DEPTH, ring_held=False):
     """Run the measurement on a list of (edge, time, env) samples.
 
     Samples before the list are taken as idle. The list must end idle so
@@ -269,14 +330,19 @@ def run(samples, config, drain_cycles=FINISH_DRAIN_CYCLES, clip_at_dropped=True,
     dropped pulse that reached its gate also ends the next pulse's
     pre-trigger. drain_cycles and discard_delay_cycles move the times at
     which sets are freed, to show that drop decisions do not depend on them.
+    depth is the part's depth (edges a pulse, bins, ring records). With
+    ring_held the record port stays disabled, so the ring keeps the first
+    depth records and every later finish drops its record.
     """
-    banks = Banks()
+    assert depth in DEPTHS
+    banks = Banks(depth)
     pool = SetPool()
     pulses = []
     discarded = 0
     tagged_count = 0
     previous_end = None
     queue_tick = 0
+    ring_count = 0
 
     state = IDLE
     pulse = None
@@ -300,6 +366,9 @@ def run(samples, config, drain_cycles=FINISH_DRAIN_CYCLES, clip_at_dropped=True,
                 pulses.append(pulse)
                 queue_tick = close_pulse(pulse, samples, config, banks, pool,
                                          previous_end, queue_tick, drain_cycles)
+                if ring_held and not pulse.dropped:
+                    pulse.ring_dropped = ring_count == depth
+                    ring_count += not pulse.ring_dropped
                 if clip_at_dropped or not pulse.dropped:
                     previous_end = x
             state = IDLE
@@ -308,7 +377,7 @@ def run(samples, config, drain_cycles=FINISH_DRAIN_CYCLES, clip_at_dropped=True,
 
         pulse.peak = max(pulse.peak, env)
         position = x - pulse.start + config.pretrig
-        if edge and pulse.edge_total < MAX_EDGES and position <= MAX_POSITION:
+        if edge and pulse.edge_total < depth and position <= MAX_POSITION:
             pulse.edge_samples.append(x)
             pulse.edge_times.append(position * 4096 + time)
 
@@ -330,7 +399,7 @@ def close_pulse(pulse, samples, config, banks, pool, previous_end, queue_tick, d
         return queue_tick
 
     if pulse.edge_total >= 2:
-        pulse.fit = fit_edges(pulse.edge_times)
+        pulse.fit = fit_edges(pulse.edge_times, banks.depth)
         pulse.fractions = residual_fractions(pulse.edge_times, pulse.fit)
 
     close_tick = pulse.end * TICKS_PER_SAMPLE
@@ -353,7 +422,7 @@ def stream_live(pulse, samples, config, banks, previous_end):
         _, _, env = samples[x]
         edge = 1 if x in accepted else 0
         bin_index = (x - origin) // config.bin_width
-        if bin_index < BINS:
+        if bin_index < banks.depth:
             banks.add_sample(bin_index, env, edge)
 
 
@@ -362,5 +431,5 @@ def stream_residuals(pulse, config, banks):
         return
     for t, fraction in zip(pulse.edge_times, pulse.fractions):
         bin_index = (t >> 12) // config.bin_width
-        if bin_index < BINS:
+        if bin_index < banks.depth:
             banks.add_residual(bin_index, fraction)

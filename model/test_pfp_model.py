@@ -23,6 +23,16 @@ def pulse(envs, times=None):
     return [(0, 0, env) if time is None else (1, time, env) for env, time in zip(envs, times)]
 
 
+def period_field(times):
+    """Record period of a least-squares fit of any number of edges."""
+    n = len(times)
+    sxy = sum(i * t for i, t in enumerate(times))
+    sx = n * (n - 1) // 2
+    sxx = (n - 1) * n * (2 * n - 1) // 6
+    period = ((n * sxy - sx * sum(times)) * 256) // (n * sxx - sx * sx)
+    return (period + 8) >> 4
+
+
 # SOLVE AND REPLAY
 
 class FitTest(unittest.TestCase):
@@ -175,6 +185,110 @@ class DetectorTest(unittest.TestCase):
         self.assertEqual(banks.sample_count[1:], [0] * 511)
 
 
+# LONG-BURST DERIVATIVE
+
+class PartTest(unittest.TestCase):
+    def test_sum_widths(self):
+        self.assertEqual(model.Part(512).sum_bits(), {"S0": 37, "S1": 46, "Sx": 17, "Sxx": 26, "D": 33})
+        self.assertEqual(model.Part(1024).sum_bits(), {"S0": 38, "S1": 48, "Sx": 19, "Sxx": 29, "D": 37})
+
+    def test_ports_and_registers(self):
+        release, long = model.Part(512), model.Part(1024)
+        self.assertEqual((release.chip_id, long.chip_id), (0x50465031, 0x5046504C))
+        self.assertEqual(release.bank_address(4, 511), 0x19FF)
+        self.assertEqual(long.bank_address(4, 1023), 0x23FF)
+        self.assertEqual(long.bank_address(1, 0), 0x1400)
+        self.assertEqual((release.first_unmapped, long.first_unmapped), (0x1A00, 0x2400))
+        self.assertEqual((release.ring_bits, long.ring_bits), (10, 11))
+        self.assertEqual((release.clear_cycles, long.clear_cycles), (512, 1024))
+        with self.assertRaises(AssertionError):
+            model.Part(2048)
+
+
+class LongDepthTest(unittest.TestCase):
+    def test_edge_limit(self):
+        config = Config(min_width=1, pretrig=0, bin_width=2, run_pulses=1)
+        many = idle(1) + pulse([200] * 1100 + [0], [100] * 1100 + [None])
+        for depth, kept in ((512, 512), (1024, 1024)):
+            result = model.run(many, config, depth=depth)
+            self.assertEqual(result.pulses[0].edge_total, kept)
+            self.assertEqual(sum(result.banks.edge_count), kept)
+            self.assertEqual(len(result.banks.words()), 5 * depth)
+
+    def test_last_bins(self):
+        # positions 16,368 to 16,383 fill bin 1,023, and 16,384 on are dropped
+        config = Config(min_width=1, pretrig=0, bin_width=16, run_pulses=1)
+        length = 16384 + 20
+        times = [None] * length
+        for k in (16367, 16368, 16383, 16384):
+            times[k] = 5
+        result = model.run(idle(1) + pulse([150] * length + [0], times + [None]), config, depth=1024)
+        banks = result.banks
+        self.assertEqual(banks.sample_count[1022:], [16, 16])
+        self.assertEqual(banks.edge_count[1022:], [1, 2])
+        self.assertEqual(sum(banks.sample_count), 16384)
+        self.assertEqual(result.pulses[0].edge_total, 4)
+
+    def test_widest_fit(self):
+        times = [(65535 - 1023 + i) * 4096 + 4095 for i in range(1024)]
+        fit = model.fit_edges(times, 1024)
+        self.assertEqual(fit.period, 4096 * 256)
+        self.assertEqual(fit.intercept, times[0] * 256)
+        with self.assertRaises(AssertionError):
+            model.fit_edges(times, 512)
+
+    def test_ring_held(self):
+        config = Config(min_width=1, run_pulses=4096)
+        samples = idle(1)
+        for _ in range(1027):
+            samples += pulse([200, 0]) + idle(60)
+        for depth in (512, 1024):
+            result = model.run(samples, config, depth=depth, ring_held=True)
+            self.assertEqual(len(result.records), depth)
+            self.assertEqual(len(result.ring_dropped), 1027 - depth)
+            self.assertEqual(result.records, [p.record() for p in result.finished[:depth]])
+        self.assertEqual(len(model.run(samples, config, depth=1024).records), 1027)
+
+    def test_release_cases_stand_at_long_depth(self):
+        # every release case but edges gives the same records at depth 1,024,
+        # with the bins above 511 clear, so the derivative's bench runs them
+        for name, builder in gen_cases.CASES.items():
+            config, stim = builder()
+            release = model.run(stim.samples, config)
+            long = model.run(stim.samples, config, depth=1024)
+            words = long.banks.words()
+            widened = []
+            for bank in range(5):
+                widened += release.banks.words()[bank * 512:(bank + 1) * 512] + [0] * 512
+            same = release.records == long.records and widened == words
+            self.assertEqual(same, name != "edges", name)
+
+    def test_long_cases_reach_their_limits(self):
+        _, _, sums = gen_cases.build("long_sums")
+        times = sums.pulses[0].edge_times
+        self.assertEqual(len(times), 1024)
+        self.assertEqual(sum(times).bit_length(), 38)
+
+        config, samples, edges = gen_cases.build("long_edges")
+        last = edges.pulses[-1]
+        self.assertEqual(last.edge_total, 1024)
+        masked = (last.end - 1 - last.start + config.pretrig) * 4096 + samples[last.end - 1][1]
+        self.assertNotEqual(period_field(last.edge_times + [masked]), last.record() >> 8 & 0xFFFFFF)
+        self.assertEqual(period_field(last.edge_times), last.record() >> 8 & 0xFFFFFF)
+        self.assertEqual([p.edge_total for p in edges.pulses if p.edge_total > 512], [1024, 1024, 1024])
+
+        _, _, bins = gen_cases.build("long_bins")
+        words = bins.banks.words()
+        self.assertTrue(all(words[bank * 1024 + 1023] for bank in range(5)))
+
+        for name in ("long_finish", "long_finish16"):
+            _, _, finish = gen_cases.build(name)
+            self.assertEqual([p.edge_total for p in finish.pulses], [2, 64, 512, 513, 1024])
+
+        _, _, ring = gen_cases.build("long_ring")
+        self.assertEqual((len(ring.records), len(ring.ring_dropped), len(ring.dropped)), (1024, 3, 0))
+
+
 # CASE FILES
 
 class CaseFileTest(unittest.TestCase):
@@ -192,6 +306,17 @@ class CaseFileTest(unittest.TestCase):
             lines[1 + 2 * 512 + 3] = f"{int(lines[1 + 2 * 512 + 3], 16) + 1:08x}\n"
             bank.write_text("".join(lines))
             self.assertEqual(self.run_generator("basic", "--quick", "--check", "--out", folder), 1)
+
+    def test_checker_rejects_perturbed_long_expectation(self):
+        with tempfile.TemporaryDirectory() as folder:
+            self.assertEqual(self.run_generator("long_clear", "--quick", "--out", folder), 0)
+            bank = Path(folder) / "long_clear.bank.hex"
+            lines = bank.read_text().splitlines(keepends=True)
+            self.assertEqual(len(lines), 1 + 5 * 1024)
+            lines[1 + 5 * 1024 - 1] = "00000001\n"
+            bank.write_text("".join(lines))
+            self.assertEqual(self.run_generator("long_clear", "--quick", "--check", "--out", folder), 1)
+            self.assertEqual(self.run_generator("long_clear", "--depth", "512", "--quick", "--out", folder), 2)
 
     def test_committed_cases_match_model(self):
         folder = gen_cases.CASE_DIR
