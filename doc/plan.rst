@@ -1869,5 +1869,143 @@ Differences from release 1.3
      - at most 54.0 mW (53.77 mW)
      - no goal, measured for the grid at 1.25 times peak
 
-The floorplan, power grid and clock tree of the derivative are planned in a subsection of this section, written from
-the first synthesis before the first placement.
+Floorplan
+---------
+
+The first synthesis of the derivative has 34,865 cells and 5,020 flops, 0.528 mm2 of cells and 0.073 mm2 more once the
+flops become scan flops (release 1.3: 33,584 cells, 0.509 and 0.071 mm2). With the 1.865 mm2 of macros and the
+floorplan check's 10% for the tree and repair, that is 2.526 mm2, which 56% turns into a core of 2,124 um. Release
+1.3's cells grew by 4.7% from synthesis to placement, so the core is sized for the placed figure instead: 0.629 mm2
+of placed cells gives 2.557 mm2 by the check's measure and a core of about 2,137 um. Rounded to whole rows and sites
+it is 565 rows (2,135.70 um) by 4,449 sites (2,135.52 um), 4.561 mm2. With release 1.3's pad ring margin of 362.88 um
+on each side the die is 2,861.46 um square, 8,187,953 um2, 4.8% under the 8.6 mm2 limit. The synthesized netlist with
+scan and the 10% projects 55.4%, and the floorplan check holds the placed design to 56 +- 1% as in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.3
+     - long-burst derivative
+   * - core, rows by sites
+     - 461 by 3,630
+     - 565 by 4,449
+   * - core, um
+     - 1,742.40 x 1,742.58
+     - 2,135.52 x 2,135.70
+   * - die, square
+     - 2,468.34 um, 6,092,702 um2
+     - 2,861.46 um, 8,187,953 um2
+   * - macros, share of the core
+     - 1.063 mm2, 35%
+     - 1.865 mm2, 41%
+
+The pads keep release 1.3's edges and order. The pad placer spreads each edge's pads evenly between its corner cells
+on whole microns of the pad site: 122 um apart on the west and south edges (18 pads each), 154 um on the east edge
+(14) and 165 um on the north edge (13), against 101, 128 and 137 um in release 1.3.
+
+Macro rows
+~~~~~~~~~~
+
+The four rows and their channels stay. Every macro is taller (the edge SRAMs and the ring 336.46 um, the banks 385.37
+um), so the rows take 1,492.57 um of the core's height instead of 850.65 um. The macros are as wide as before, so
+the rows are the compact release's: both middle rows are bank pairs, and the ring stands at the east end of the north
+row against the core's top edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 40 26
+
+   * - row, from the south
+     - orientation
+     - macros, west to east
+     - pins face
+   * - south edge
+     - MX
+     - ``u_edge0``, ``u_edge1``, centred, 80 um apart
+     - channel A
+   * - middle, lower
+     - R0
+     - ``u_bank_res_sum``, ``u_bank_res_sq``, centred
+     - channel A
+   * - middle, upper
+     - MX
+     - ``u_bank_count``, ``u_bank_env_sum``, centred
+     - channel B
+   * - north edge
+     - R0
+     - ``u_bank_env_sq``, ``u_ring``, from the west edge
+     - channel B
+
+Release 1.3's middle upper row (``u_bank_count`` and ``u_ring``, 1,479.97 um) would also fit, with 328 um beside it.
+We keep the compact rows because they make the two middle rows equal, so the regions beside them are as wide at both
+rows, and because the ring then stands beside the east pads of the record port, whose records leave through channel
+B. Every unit keeps its channel.
+
+Channels and side regions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows and the 6 um between the middle rows leave 636.9 um of the core's height. Snapped to whole rows, channel A
+is 321.3 um high (from the south row's top edge to the middle lower row) and channel B 313.9 um, against 443 um in
+release 1.3. Each channel is 2,135.5 um long, so the two hold 1.36 mm2 against 1.54 mm2.
+
+Both middle rows are 1,380.98 um long, so the region beside them is (2,135.52 - 1,380.98) / 2 = 377.3 um wide at each
+end, 367.3 um inside the halos, and 778.5 um high. In release 1.3 these were columns of 131 um that only carried nets,
+kept at 40% of cells by partial blockages. Here each side region is 0.29 mm2, and with the channels it gives the cells
+1.94 mm2 beside the macros, so cells fill about 32% of it (release 1.3: 35%, the compact release: 44%). The side
+regions therefore take logic and get no partial blockage. The placer may put any unit there, and the channels' units
+spill into them at their ends.
+
+The side regions still carry every net between the channels. Release 1.0's allotment is 216 signals (81 west and 135
+east), and release 1.3 measured at most 179 nets at one cut of one column. Inside the halos a side region has 765
+vertical tracks on each of Metal2 and Metal4, 306 and 688 after the global router's adjustments, 994 in all. The
+crossings then take under a fifth of the vertical tracks, and the rest serve the cells placed there. The crossing
+check counts the nets at two cuts of each side region, against the adjusted tracks of its whole width, and the first
+global route is judged by that count, its overflow and the congestion map.
+
+The north row is 1,479.97 um long and stands against the west edge, so the bay at its east end is 655.5 um wide and
+385.6 um high, 645.5 by 375.6 um clear of the ring's halo. Release 1.3's 300 um square region for the SPI target
+fits there again, behind the SPI pads.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its structure, strap widths, 100 um pitch and 25 um offset, and its 12 um rings. The core is 393 um
+wider, so about 21 straps of each net cross it on TopMetal1 and TopMetal2, against 18 and 17 in release 1.3. The
+Metal5 straps over the macros keep their 40 um pitch, which crosses the ``VDD!`` strip at the pin edge of each macro
+(38.8 um high on the one-port macros and 47.0 um on the banks, as at 512 words), and they are 75% longer in all
+since the macros are taller. The six supply pairs stay, fed at the pads that the pad placer puts at the new pitches,
+and the sign-off configuration names the new feed points. The workload's power is about 60 mW (an estimate, Die and
+power), a tenth more than release 1.3's, for a grid sized for 150 mW. At 1.25 times it, a strap end carries about
+1.5 mA and a core pad 13 mA, so current density stays near 0.3 of the allowed, and static drop near 0.7% against the
+2% limit. Both are measured at 1.25 times the derivative's own peak power.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` pad stands on the south edge, as before. The tree starts from a root buffer at the pad and reaches about
+5,100 flops and 27 clock gates (with their copies), in leaves of at most 8 loads (the kit's fanout limit), so about
+650 leaf buffers, in four or five levels above them. The die is 393 um larger on each side, so the trunk from the
+south pad to the north row is about 1.7 mm against 1.4 mm. Release 1.3's mean ``clk`` arrival at the tree stage was
+2.75 ns at the slow corner, and the derivative's is expected about 0.1 to 0.3 ns later.
+
+The SRAMs' clock pins are taken off the tree while it is built, and each macro's pins are then hung from the tree net
+whose arrival, with a schedule buffer of about 0.15 ns, comes closest to the mean arrival of the registers within 150
+um of the macro less the lead. A lead of 1.5 ns after extraction puts those nets at about 1.1 to 1.3 ns, two or three
+levels below the root, where the trunk's branches run along the channels. The advance therefore comes from tapping the
+tree higher up, not from a tree of its own. The tree stage aims at 1.1 ns, since in release 1.3 its estimate came out
+about 0.4 ns short of the lead that sign-off extracted. The read slack and the bank update slack of every bank are
+read by name at placement and at the first routed layout, and the aim is set again from the first extraction.
+
+The compact tree showed chains of fanout-one buffers, with mean arrivals from 2.26 to 3.21 ns over three placements.
+The tree builder adds such chains to balance a far cluster against near ones within its skew bound. The derivative's
+tree is judged over three placements (three seeds of the placer) at the tree stage: the mean arrival, the levels
+from the root to the farthest and the nearest flop, and the count of buffers that drive a single buffer. A chain is
+traced to the cluster that it balances, and fixed there, for example by moving that group's flops or clock gate copy
+or by a trunk buffer nearer to it, not by picking the placement seed that happens to avoid it.
+
+The ``spi_miso`` flop keeps its lead of 0.33 ns over the mean ``clk`` arrival in bist mode, within the 0.5 ns of port
+skew, and its tester budget is read at placement and at the first routed layout together with the port skew. The
+front-end capture (``fe_clk`` pads on the west edge at the new pitch, flops at the west end of channel A) is read
+there too, since release 1.3 left it about 0.23 ns of setup in func mode.

@@ -315,7 +315,11 @@ class Checks:
             if any(overlap(box, zone) for zone in zones):
                 intruders.append(name)
         columns = [b for b in self.design["blockages"] if b["partial"] is not None]
-        ok = not missing and not intruders and len(columns) == len(self.plan["columns"]) + len(self.plan.get("mouths", []))
+        # An outline with wide side regions leaves its columns open and only counts their crossings.
+        expected = len(self.plan.get("mouths", []))
+        if self.plan.get("column_blockages", True):
+            expected += len(self.plan["columns"])
+        ok = not missing and not intruders and len(columns) == expected
         self.result("keep-outs", ok,
                     f"{len(zones)} macro halos of {halo} um, {len(columns)} partial blockages of columns and their mouths"
                     + (f", no halo blockage for {missing}" if missing else "")

@@ -39,6 +39,9 @@ PAD_STRIP = 10.0            # along the core edge, left out of the column blocka
 SRAM_1P_32 = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 SRAM_1P_64 = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SRAM_2P_32 = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+SRAM_1P_32_LONG = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+SRAM_1P_64_LONG = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+SRAM_2P_32_LONG = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 # OUTLINES
 # Each outline is sized once and kept from then on. A netlist that no longer fits it at its
@@ -51,6 +54,10 @@ SRAM_2P_32 = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # compact: the low-power release in a die of at most 5.48 mm2, 427 rows by 3,363 sites. The ring
 # leaves the middle upper row, where it left 57 um columns, for the east end of the north row,
 # beside the record port's pads. The SPI region shrinks to the north-east bay that remains.
+# long: the long-burst derivative on the 1,024-word macros, sized from its first synthesis for 56%
+# utilization. The rows are those of the compact outline, so both middle rows are bank pairs and
+# leave side regions of about 377 um, wide enough for logic, which no column blockage keeps out.
+# The crossing check still counts the nets through them.
 OUTLINES = {
     "release": {
         "core": (1742.40, 1742.58),
@@ -72,6 +79,20 @@ OUTLINES = {
             ("middle_lower", "R0", "south", "centre", [("u_bank_res_sum", SRAM_2P_32), ("u_bank_res_sq", SRAM_2P_32)]),
             ("middle_upper", "MX", "north", "centre", [("u_bank_count", SRAM_2P_32), ("u_bank_env_sum", SRAM_2P_32)]),
             ("north", "R0", "south", "west", [("u_bank_env_sq", SRAM_2P_32), ("u_ring", SRAM_1P_64)]),
+        ],
+    },
+    "long": {
+        "core": (2135.52, 2135.70),
+        "target_utilization": 0.56,
+        "mouth": None,
+        "columns": False,
+        "rows": [
+            ("south", "MX", "north", "centre", [("u_edge0", SRAM_1P_32_LONG), ("u_edge1", SRAM_1P_32_LONG)]),
+            ("middle_lower", "R0", "south", "centre",
+             [("u_bank_res_sum", SRAM_2P_32_LONG), ("u_bank_res_sq", SRAM_2P_32_LONG)]),
+            ("middle_upper", "MX", "north", "centre",
+             [("u_bank_count", SRAM_2P_32_LONG), ("u_bank_env_sum", SRAM_2P_32_LONG)]),
+            ("north", "R0", "south", "west", [("u_bank_env_sq", SRAM_2P_32_LONG), ("u_ring", SRAM_1P_64_LONG)]),
         ],
     },
 }
@@ -176,7 +197,12 @@ def kit_lefs():
         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
         os.path.join(kit, "sg13g2_io", "lef", "sg13g2_io.lef"),
         bond_pad_lef(),
-    ] + [os.path.join(kit, "sg13g2_sram", "lef", f"{m}.lef") for m in (SRAM_1P_32, SRAM_1P_64, SRAM_2P_32)]
+    ] + [os.path.join(kit, "sg13g2_sram", "lef", f"{m}.lef") for m in sram_masters()]
+
+
+def sram_masters():
+    """Every SRAM master that an outline places."""
+    return sorted({master for outline in OUTLINES.values() for *_, row in outline["rows"] for _, master in row})
 
 
 # NETLIST AREA
@@ -322,6 +348,7 @@ def derive(area, macros, outline):
         "macro_masters": {n: m for _, _, _, _, row in rows for n, m in row},
         "pins_face": {n: faces for _, _, faces, _, row in rows for n, _ in row},
         "columns": [[round(v, 3) for v in box] for box in columns],
+        "column_blockages": OUTLINES[outline].get("columns", True),
         "mouths": [[round(v, 3) for v in box] for box in mouths],
         "column_density": COLUMN_DENSITY,
         "pads": PAD_ORDER,
@@ -349,7 +376,8 @@ def write_tcl(plan, path):
         lines.append(f"    {{{name} {plan['macro_masters'][name]} {spot['x']} {spot['y']} {spot['orient']}}}")
     lines.append("}")
     lines.append("set fp_columns {")
-    for box in plan["columns"] + plan["mouths"]:
+    blocked = plan["columns"] if plan["column_blockages"] else []
+    for box in blocked + plan["mouths"]:
         lines.append(f"    {tcl_list(box)}")
     lines.append("}")
 
