@@ -661,3 +661,102 @@ spacing of the new ring; the record port's longer nets; the south pads over the 
 length; the power margin; the routing layers, the clock period and the gate latency. The count bank's carry into
 ``u_bank_env_sum``'s top byte runs along the row, up to about 990 um against 720 um before, and was left to the
 first timing report (run 016: setup +0.465 ns in ``func``, on the replay multiplier).
+
+Long-burst derivative
+=====================
+
+The derivative's plan (Plan, Long-burst derivative) was first worked against its budgets and limits with the kit's
+1,024-word macro views, which found D1 to D3, and the plan was fixed. The plan's section on function and budgets was
+then given with the requirements and this table alone to a reviewer who had no part in it, before the RTL patch was
+applied, which gave D4 to D8. The floorplan was given to another such reviewer before the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A bank read into ``b_dout_q`` at the slow corner. Run 008 read +0.068 ns at 7.5 ns with a 1.1 ns SRAM clock
+       lead, so +0.876 ns at 8.333 ns with 512 words. The 1,024-word bank is 0.85 to 0.87 ns slower at every table
+       point, 0.89 to 0.91 ns with the 5% derate, so the read fails by 0.02 to 0.03 ns at release 1.3's lead, on all
+       13 read ports, before the larger die lengthens the clock paths.
+     - serious
+     - The SRAM clock lead is raised from release 1.3's 1.1 ns after extraction, with the bank update budgeted as
+       the cycle less that lead. Both slacks are go or no-go items at placement and at the first routed layout. D4
+       splits the lead by port.
+     - the read and update slacks by name at placement and at the first routed layout, sign-off slack in ``func``
+       and ``bist``
+   * - D2
+     - ``+test=bist`` of the locked bench waits at most 20,000 cycles for ``sts_done``, and the derivative's BIST
+       takes about 20,530. Its reset points at 5,133 and 7,001 cycles fall inside the first group's March C- at
+       1,024 words, so the cases meant for the address pass and the second group miss them.
+     - lesser
+     - The bench patch scales the wait and the reset points with the depth (D7 gives the values).
+     - the derivative's bench runs ``bist`` and ``bist_fault``, and the BIST on its final netlist
+   * - D3
+     - The plan gave ``P``'s 36 bits as following from the slope times ``N - 1`` spanning less than 2^28. For
+       ``N`` = 4 with times 0, 1, ``T - 1`` and ``T`` that product is 1.2 ``T``.
+     - lesser
+     - The reason is that the least-squares slope of times below 2^28 stays below 2^28 fine LSB for every ``N`` of
+       2 or more, and ``B`` keeps 38 bits because the intercept stays between about ``-T/3`` and ``T``.
+     - ``long_sums`` in ``+test=short +long_limits``, the solver's results against the model at ``N`` = 1,024
+   * - D4
+     - Slow corner, 8.333 ns, one lead for all of a bank's clock pins. On release 1.3's wiring the read needs a lead
+       of at least 1.02 + 0.90 - 0.486 = 1.434 ns and the update allows at most 1.02 + 0.619 = 1.639 ns, so their
+       slacks add up to 0.205 ns at any lead. The aim of 1.5 ns leaves 0.066 ns to the read and 0.139 ns to the
+       update, about the tree's skew bound, while release 1.3's extracted leads came out 0.4 ns from the tree
+       stage's aim. Moving the read register to the ``DOUT`` edge only shifts the window into the update.
+     - serious
+     - The read is clocked by ``B_CLK`` and the update's write by ``A_CLK``, so each bank's port B pins hang from
+       the tree apart from its port A pins: about 1.8 ns of lead for port B and 1.1 ns for port A and the one-port
+       macros, after extraction. Each side then keeps about 0.37 and 0.54 ns on release 1.3's wiring, and the read
+       register stays where it was. The plan states the forwarding order with port B 0.7 ns ahead of port A.
+     - the read and update slacks of every bank by name at placement and at the first routed layout, sign-off
+       slack in ``func`` and ``bist``
+   * - D5
+     - The plan's bench changes only followed the depth. The locked ``edges`` case is a 600-edge pulse over 610
+       samples at bin width 1, below both new limits, so an RTL whose edge address wraps at 1,024 and writes edge
+       1,024 over address 0 passes every run, and nothing reads a non-zero word at 0x23FF.
+     - serious
+     - The plan lists the derivative's own cases and the runs that carry them: a 1,025-edge pulse whose last edge
+       would change the record, bin 1,023 non-zero in every bank at bin width 16 with nothing from bin 1,024, a read
+       of 0x23FF and of 0x2400, the widest sums, ``N + 40`` at ``N`` up to 1,024 and a full ring.
+     - ``+test=short +long_limits``, ``+test=detect +finish +long_finish``, ``+test=recport +long_ring``
+   * - D6
+     - Raising the lead costs its amount of setup on every path into a pin whose clock moves, and the plan
+       budgeted only the bank update. It left open which pins take the lead and what happens to the edge writes,
+       the ring's finish write, the clear, the port B read address and the BIST pins.
+     - lesser
+     - The plan gives the lead of each pin group and what it serves, and the paths into the port B address and
+       enable pins are read by name with the read and update slacks.
+     - the slacks by name at placement and at the first routed layout
+   * - D7
+     - At 1,024 words the locked points 1,777 and 2,000 fall in ``up(r0,w1)`` instead of ``up(r1,w0)``, and the
+       planned "about 12,300" also falls in ``up(r0,w1)`` of the second group, so no point cuts ``up(r1,w0)``. The
+       plan gave the bench's BIST reading at 512 words only.
+     - lesser
+     - Each point keeps its element at the same share of the depth: 3,547, 3,993, 10,253 (address 2 of the pass)
+       and 13,981, from formulas that give the locked points at 512 words. The wait is 24,096 cycles, and the bench
+       reads the BIST at 20,531 to 20,532 cycles.
+     - ``+test=bist`` of the derivative's bench
+   * - D8
+     - Nothing showed that the address pass reaches the tenth address line. A pass that stops at 256 ends two
+       cycles sooner, no check holds the length, and the planted faults are data bits, which March C- finds anyway.
+     - lesser
+     - The SRAM models check every BIST operation of every port against the March C- and the address pass, so a
+       pass that stops at 256 is refused at its sixteenth step.
+     - a copy of the derivative's RTL with the pass cut at 256 failed ``+test=bist`` at operation 10,254 of each
+       macro's port A
+
+Cases worked without a fault in D4 to D8: the macro sizes and the tenth address line; clock to ``DOUT`` at the slow
+and fast corners, pin setup and hold within 4 ps of the 512-word tables, read and write energies; the other SRAM read
+slacks and the fast-corner read hold; the widths of ``S0``, ``S1``, ``Sx``, ``Sxx``, ``D``, the solver's coefficients
+and numerator at ``N`` = 1,024 and ``t`` = 2^28 - 1, and at ``N`` = 2, 513 and 600; the numerator's byte counts,
+``n * 683 >> 11`` up to 2,047, the divider's normalization and dividend, the reciprocal, the slope and intercept
+bounds and the replay fit; the bin limit at bin widths 1 and 16; the finish at ``N + 34`` (1,059 against 1,064 as the
+bench reads it, 99 against 104 at the peak load); the BIST's 10,256 operations a port and 20,529 cycles; the bank map,
+``ID``, ``RING`` and the full ring; the die, core and power estimates.

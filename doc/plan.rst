@@ -1778,13 +1778,43 @@ has +0.619 ns at the same lead. The 1,024-word banks add 0.90 ns with the 5% OCV
      - 1.95
    * - most lead that release 1.3's worst bank update allows (1.02 + 0.619)
      - 1.64
-   * - aim after extraction
-     - 1.5
 
-The bank update keeps one cycle less the lead, and its logic changes only by the tenth bit of the bin compare. A lead
-of 1.5 ns fits both windows. Release 1.3's wiring leaves only 1.43 to 1.64 ns, so each bank's port-B read register has
-to stand at its macro's ``DOUT`` edge. The edge SRAMs, the ring and the banks' port A read with +1.56, +1.81 and +1.68
-ns in release 1.3, and keep +0.64 ns or more at the same lead. At the fast corner the read register's hold had +1.71
+With one lead for all of a bank's clock pins, the read and the update share a window of 1.64 - 1.43 = 0.21 ns: a lead
+that gains the read a picosecond takes it from the update, and on release 1.3's wiring their slacks add up to +0.486
+- 0.90 + 0.619 = 0.205 ns at any lead. That is barely more than the tree's skew bound, and release 1.3's extracted
+leads came out about 0.4 ns away from the tree stage's aim (Design review, D4). The read and the update use different
+pins, though: the read is clocked by ``B_CLK`` and the update's write by ``A_CLK``. The tree therefore hangs each
+bank's port B clock pins (``B_CLK``, ``B_BIST_CLK``) apart from its port A pins and gives them a lead of their own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - clock pins
+     - lead after extraction
+     - what it serves
+   * - ``B_CLK``, ``B_BIST_CLK`` of the five banks
+     - about 1.8 ns
+     - the bank read into ``b_dout_q``, about +0.37 ns on release 1.3's wiring. The port B address and read enable
+       (from the live bin counter, the bin division and the register file) lose 0.8 ns against release 1.3
+   * - ``A_CLK``, ``A_BIST_CLK`` of the five banks
+     - about 1.1 ns
+     - the bank update's write, about +0.54 ns on release 1.3's wiring, the clear, and the BIST's port A reads
+   * - ``A_CLK``, ``A_BIST_CLK`` of ``u_edge0``, ``u_edge1`` and ``u_ring``
+     - about 1.1 ns
+     - the replay's edge reads and the record reads (+1.56 and +1.81 ns in release 1.3, about +0.66 and +0.93 ns
+       with the slower ``DOUT``), the edge writes one cycle after an accepted edge and the finish writes
+
+Port B's clock then runs about 0.7 ns ahead of port A's. A read of the bin being written in the same cycle still
+returns undefined data, which the forwarding replaces, and a write in cycle ``k`` reaches the array about 7.6 ns
+before a read of cycle ``k + 1``, so the order of the forwarding is unchanged. The tree stage aims at 1.4 ns for port
+B and 0.7 ns for the rest (``flow/settings_1k.tcl``), since its estimate came out about 0.4 ns short of the extracted
+lead in release 1.3. The read and update slacks of every bank, the paths into the port B address and enable pins and
+the one-port macros' read slacks are read by name at placement and at the first routed layout, and the aims are set
+again from the first extraction.
+
+The edge SRAMs, the ring and the banks' port A read with +1.56, +1.81 and +1.68 ns in release 1.3, and keep +0.64 ns
+or more at the same lead. At the fast corner the read register's hold had +1.71
 ns in release 1.3. Clock to ``DOUT`` there gains 0.33 ns and the added lead takes about 0.3 ns (an estimate), so about
 +1.7 ns remains. Hold into the SRAM pins (+0.167 ns at worst in release 1.3) gains what the lead gains, since the
 pins' hold constraints are unchanged.
@@ -1800,19 +1830,49 @@ Counted on the RTL, the first March C- starts 7 cycles after the ``rst_n`` relea
 10,289) and 20,529 at 1,024, or 171.1 us.
 
 The bench's BIST wait and reset points scale with the depth. The locked bench waits up to 20,000 cycles for the BIST
-entered in mid-pulse. It stops or cuts the BIST at 4, 5, 1,777 and 2,000 cycles after the release (start-up and the
-first group's March C-), at 5,133 (the first group's address pass, cycles 5,127 to 5,141) and at 7,001 (the second
-group's March C-, from cycle 5,142). At 1,024 words the wait becomes about 24,000 cycles and the last two points about
-10,258 and 12,300, since the first group's address pass runs from cycle 10,247 to 10,262 and the second group's March
-C- starts at 10,263. The four early points stay.
+entered in mid-pulse. It stops or cuts the BIST at 4 and 5 cycles after the release (start-up), at 1,777 and 2,000
+(the first group's ``up(r1,w0)``, which starts at cycle 7 + 3 x 512), at 5,133 (the first group's address pass at
+address 2, cycles 5,127 to 5,141) and at 7,001 (the second group's ``up(r1,w0)``, 5,142 + 3 x 512 on). The derivative's
+bench keeps each point in its element at the same share of the depth: 3,547, 3,993, 10,253 (address 2 of the pass,
+cycles 10,247 to 10,262) and 13,981, with the start-up points as they were, and waits up to 20,000 + 8 x (depth - 512)
+= 24,096 cycles. At 512 words the formulas give the locked bench's points. The bench's ``clk`` runs at 8.334 ns, so it
+reads the BIST at 20,531 to 20,532 cycles.
+
+The SRAM models check every BIST operation of every port against the March C- and the address pass, so a pass that
+stops at address 256 is refused at its sixteenth step. A copy of the derivative's RTL with the pass cut at 256 failed
+the ``bist`` run that way (operation 10,254 of port A, a read of address 0 where a write of ``~X`` at 512 is due).
 
 Test and model
 --------------
 
-``long/tb.patch`` changes only what follows the depth. That is the edge limit of the bench's detector reference, the
-bins and the bank map of its bank reads, ``ID``, the full ring (1,027 records with the port disabled, of which 1,024
-wait and three are dropped), the 512-edge pulses of ``runctl``, ``status`` and ``+finish``, which take 1,024 edges,
-and the BIST points above. Every figure that the bench prints keeps its meaning and its limit. The Python model
+``long/tb.patch`` changes only what follows the depth: the bank map of its bank reads, ``ID``, the bins of the bank
+words it expects, and the BIST wait and points above. The release cases run as they are and expect 0 in bins 512 to
+1,023. The derivative's own cases (``tests/cases/long_*``) join runs of the locked bench through plusargs of their
+own, so the bench keeps twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - cases at the new limits
+   * - ``+test=short +long_limits``
+     - ``long_edges`` in place of ``edges``: 1,024 edges and a pulse of 1,025 whose last edge would change the
+       record's period if it were kept. ``long_sums``: 1,024 edges just below position 65,536, with ``S0`` at 38
+       bits. ``long_bins``: bin width 16 with bin 1,023 non-zero in every bank and nothing from bin 1,024, read at
+       0x23FF, and 0x2400 read as unmapped. ``long_clear``: a run right after it, with the 1,024-cycle clear timed
+   * - ``+test=detect +finish +long_finish``
+     - ``long_finish`` and ``long_finish16``: ``N`` = 2, 64, 512, 513 and 1,024 alone in the queue at ``W`` = 16 and
+       ``H`` = 15, at bin widths 1 and 16, each held to ``N + 40``
+   * - ``+test=recport +long_ring``
+     - ``long_ring``: 1,027 pulses with the record port disabled, so that 1,024 records wait, ``RING`` reads 1,024
+       and three records are dropped and counted
+   * - ``+test=bist_fault +fault=u_bank_count +fault_line=9``
+     - the tenth address line of ``u_bank_count`` stuck at 1 in the model's decoder, which the BIST must fail
+
+The stuck bit of the locked ``bist_fault`` run moves to the final netlist's BIST runs, which plant it in
+``u_edge0``, ``u_ring`` and ``u_bank_res_sq`` and then hold the tenth address line of ``u_bank_count``. Every figure
+that the bench prints keeps its meaning and its limit. The Python model
 (``model/pfp_model.py``) takes the depth as a parameter for the bins, the edge limit and the width checks of ``S0``
 and ``S1``. At 512 it gives release 1.3's results, so release 1.3's cases regenerate byte for byte, and the
 derivative's cases are generated at 1,024 beside them.
@@ -1990,13 +2050,13 @@ The ``clk`` pad stands on the south edge, as before. The tree starts from a root
 south pad to the north row is about 1.7 mm against 1.4 mm. Release 1.3's mean ``clk`` arrival at the tree stage was
 2.75 ns at the slow corner, and the derivative's is expected about 0.1 to 0.3 ns later.
 
-The SRAMs' clock pins are taken off the tree while it is built, and each macro's pins are then hung from the tree net
-whose arrival, with a schedule buffer of about 0.15 ns, comes closest to the mean arrival of the registers within 150
-um of the macro less the lead. A lead of 1.5 ns after extraction puts those nets at about 1.1 to 1.3 ns, two or three
-levels below the root, where the trunk's branches run along the channels. The advance therefore comes from tapping the
-tree higher up, not from a tree of its own. The tree stage aims at 1.1 ns, since in release 1.3 its estimate came out
-about 0.4 ns short of the lead that sign-off extracted. The read slack and the bank update slack of every bank are
-read by name at placement and at the first routed layout, and the aim is set again from the first extraction.
+The SRAMs' clock pins are taken off the tree while it is built, and each group of pins (a bank's port B, a bank's
+port A, a one-port macro) is then hung from the tree net whose arrival, with a schedule buffer of about 0.15 ns, comes
+closest to the mean arrival of the registers within 150 um of the macro less the group's lead (SRAM read and write).
+Leads of 1.8 and 1.1 ns after extraction put those nets at about 0.8 to 1.6 ns, two or three levels below the root,
+where the trunk's branches run along the channels. The advance therefore comes from tapping the tree higher up, not
+from a tree of its own. The read slack and the bank update slack of every bank are read by name at placement and at
+the first routed layout, and the aims are set again from the first extraction.
 
 The compact tree showed chains of fanout-one buffers, with mean arrivals from 2.26 to 3.21 ns over three placements.
 The tree builder adds such chains to balance a far cluster against near ones within its skew bound. The derivative's
