@@ -255,3 +255,7 @@ include checks/lp_rtl_equiv.mk
 
 # The compact release, the low-power release laid out anew in a smaller die
 include compact/compact.mk
+
+# The long-burst derivative, release 1.3's function at twice the depth on the 1,024-word SRAMs
+include long/long.mk
+include checks/long_depth512.mk

@@ -14,15 +14,28 @@ set dbu [$block getDbUnitsPerMicron]
 
 # SRAM CLOCK PINS
 # The SRAMs are taken off the clock while the tree is built, and are hung back on it further up
-# once the registers' arrivals are known.
+# once the registers' arrivals are known. A macro's pins form one group, unless sram_clock_groups
+# gives some of them a lead of their own, which then hang separately.
 set sram_clocks {}
+set sram_leads {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [regexp $sram_clock_pins [[$iterm getMTerm] getName]]} {
-            dict lappend sram_clocks [$inst getName] [[$iterm getMTerm] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getNet] ne "NULL" && [regexp $sram_clock_pins $pin]} {
+            set group [$inst getName]
+            set lead $sram_clock_lead
+            foreach {pattern group_lead} $sram_clock_groups {
+                if {[regexp $pattern $pin]} {
+                    set group "[$inst getName] $pattern"
+                    set lead $group_lead
+                    break
+                }
+            }
+            dict lappend sram_clocks $group $pin
+            dict set sram_leads $group $lead
             $iterm disconnect
         }
     }
@@ -213,7 +226,8 @@ puts [format "clk registers: %d, mean arrival %.3f ns" [llength $register_pins] 
 
 set reach [expr {round($sram_neighbourhood * $dbu)}]
 set sram_targets {}
-dict for {name pins} $sram_clocks {
+dict for {group pins} $sram_clocks {
+    set name [lindex $group 0]
     set macro [$block findInst $name]
     set box [$macro getBBox]
     set arrivals {}
@@ -228,16 +242,17 @@ dict for {name pins} $sram_clocks {
     if {[llength $arrivals] == 0} {
         error "no clk register near $name"
     }
-    set target [expr {[mean $arrivals] - $sram_clock_lead}]
-    dict set sram_targets $name $target
+    set target [expr {[mean $arrivals] - [dict get $sram_leads $group]}]
+    dict set sram_targets $group $target
     hang_from_tree [lmap pin $pins {$macro findITerm $pin}] $target sram_[llength $sram_targets] $schedule_buffer
 }
 detailed_placement
 estimate_parasitics -placement
-dict for {name target} $sram_targets {
-    set pin [lindex [dict get $sram_clocks $name] 0]
+dict for {group target} $sram_targets {
+    set name [lindex $group 0]
+    set pin [lindex [dict get $sram_clocks $group] 0]
     set arrival [clock_arrival [get_pins $name/$pin] clk ^ slow]
-    puts [format "SRAM clock %s: %.3f ns, %.3f ns from the target" $name $arrival [expr {$arrival - $target}]]
+    puts [format "SRAM clock %s %s: %.3f ns, %.3f ns from the target" $name $pin $arrival [expr {$arrival - $target}]]
 }
 
 # GATED REGISTERS

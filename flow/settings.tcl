@@ -176,6 +176,8 @@ set clock_gate_group 6
 # into the output register by as much.
 set sram_clock_pins {^[AB]_(BIST_)?CLK$}
 set sram_clock_lead 0.7
+# Pins that lead by an amount of their own, as pairs of a pin pattern and its lead
+set sram_clock_groups {}
 # Registers within this distance of a macro's outline set the arrival that its clock leads.
 set sram_neighbourhood 150.0
 # Cells of the hand-scheduled clock pins, the inverter for falling-edge flops, and the driver of
