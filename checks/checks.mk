@@ -26,6 +26,8 @@ KIT_SRAM_MODELS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v)
                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 FAULT_SRAM_MODELS := $(wildcard tb/models/RM_IHPSG13_*.v)
+# The testbench, four-state and scan benches, which a derivative takes from its patched copy
+BENCH_DIR    ?= tb
 # The scripts that read the kit's SRAM views take the same masters.
 export SRAM_MASTERS = $(SRAMS)
 CHECK_RTL    = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -117,7 +119,7 @@ check-clock-slew-bad:
 
 # SCAN SHIFT
 scan_shift_run = mkdir -p $(CHECKS)/scan_shift && rm -f $(CHECKS)/scan_shift/$(3).log && \
-    printf '%s\n' $(CELL_MODELS) $(KIT_SRAM_MODELS) $(2) tb/scan_shift_tb.sv > $(CHECKS)/scan_shift/$(3).f && \
+    printf '%s\n' $(CELL_MODELS) $(KIT_SRAM_MODELS) $(2) $(BENCH_DIR)/scan_shift_tb.sv > $(CHECKS)/scan_shift/$(3).f && \
     python3 checks/scan_chains.py $(1) --plusargs $(CHECKS)/scan_shift/$(3)_lengths.f && \
     $(call gate_sim_run,$(CHECKS)/scan_shift/$(3).f,scan_shift_tb,-f $(CHECKS)/scan_shift/$(3)_lengths.f,$(CHECKS)/scan_shift/$(3).log); \
     python3 checks/sim_verdict.py $(CHECKS)/scan_shift/$(3).log "SCAN SHIFT PASS"
@@ -134,7 +136,7 @@ check-scan-shift-bad:
 
 # FOUR-STATE RESET
 reset_x_run = mkdir -p $(CHECKS)/reset_x && rm -f $(CHECKS)/reset_x/$(2).log && \
-    printf '%s\n' $(CELL_MODELS) $(FAULT_SRAM_MODELS) $(1) tb/reset_x_tb.sv > $(CHECKS)/reset_x/$(2).f && \
+    printf '%s\n' $(CELL_MODELS) $(FAULT_SRAM_MODELS) $(1) $(BENCH_DIR)/reset_x_tb.sv > $(CHECKS)/reset_x/$(2).f && \
     $(call gate_sim_run,$(CHECKS)/reset_x/$(2).f,reset_x_tb,,$(CHECKS)/reset_x/$(2).log); \
     python3 checks/sim_verdict.py $(CHECKS)/reset_x/$(2).log "RESET X PASS"
 
@@ -164,17 +166,21 @@ check-reset-x-bad:
 # bit through the testbench's SRAM models, in one macro of each kind.
 BIST_NETLIST ?= $(FINAL_NETLIST)
 BIST_FAULTS  ?= u_edge0 u_ring u_bank_res_sq
+# Macros whose top address line is held stuck in a further run, where the SRAM models can do it
+BIST_LINE_FAULTS ?=
+BIST_LINE        ?= 9
 # A speed grade runs the BIST at its own clk period (+period_ns=N).
 BIST_PLUSARGS ?=
 
 bist_run = mkdir -p $(CHECKS)/bist && rm -f $(CHECKS)/bist/$(2).log && \
-    printf '%s\n' $(CELL_MODELS) $(FAULT_SRAM_MODELS) $(BIST_NETLIST) tb/pfp_tb.sv > $(CHECKS)/bist/files.f && \
+    printf '%s\n' $(CELL_MODELS) $(FAULT_SRAM_MODELS) $(BIST_NETLIST) $(BENCH_DIR)/pfp_tb.sv > $(CHECKS)/bist/files.f && \
     $(call gate_sim_run,$(CHECKS)/bist/files.f,pfp_tb,$(1) $(BIST_PLUSARGS),$(CHECKS)/bist/$(2).log); \
     python3 checks/sim_verdict.py $(CHECKS)/bist/$(2).log "BENCH PASS"
 
 check-bist:
 	@status=0; $(call bist_run,+test=bist,bist) || status=1; \
 	$(foreach fault,$(BIST_FAULTS),$(call bist_run,+test=bist_fault +fault=$(fault),fault_$(fault)) || status=1;) \
+	$(foreach fault,$(BIST_LINE_FAULTS),$(call bist_run,+test=bist_fault +fault=$(fault) +fault_line=$(BIST_LINE),line_$(fault)) || status=1;) \
 	exit $$status
 
 # The pass run with a stuck bit in the ring

@@ -25,7 +25,9 @@ SDF_FE_slow_1p08V_125C   := +fe_delay_ns=4.5
 SDF_FE_fast_1p32V_m40C   := +fe_delay_ns=1.0
 
 SDF_FILES     = $(CELL_MODELS) $(FAULT_SRAM_MODELS) $(SDF_NETLIST) checks/sdf_tb.sv
-SDF_PLUSARGS  = +case=$(SDF_CASE)
+# Words of each SRAM, 1,024 in the long-burst derivative
+SDF_DEPTH     ?= 512
+SDF_PLUSARGS  = +case=$(SDF_CASE) +depth=$(SDF_DEPTH)
 
 .PHONY: check-sdf-sim check-sdf-sim-bad sdf-write
 .SECONDARY: $(foreach corner,$(SDF_CORNERS),$(SDF_OUT)/$(corner).raw.sdf)

@@ -17,6 +17,7 @@ module sdf_tb;
   localparam logic [14:0] REG_BANK       = 15'h1000;
 
   localparam logic [31:0] CHIP_ID        = 32'h5046_5031;
+  localparam logic [31:0] CHIP_ID_LONG   = 32'h5046_504C;   // long-burst derivative, 1,024 words
   localparam logic [31:0] CTRL_START     = 32'h1;
   localparam logic [31:0] CTRL_REC_EN    = 32'h4;
 
@@ -91,6 +92,7 @@ module sdf_tb;
   real   bist_phase_ns;
   real   watchdog_us;
   int    bist_cycles;
+  int    depth;             // words of each SRAM: 512, or 1,024 in the long-burst derivative
   int    errors;
   bit    judging;           // outputs are judged from a few cycles after the rst_n release
 
@@ -106,6 +108,7 @@ module sdf_tb;
     bist_phase_ns = 0.4;
     watchdog_us   = 1000.0;
     bist_cycles   = 0;
+    depth         = 512;
     errors        = 0;
     judging       = 1'b0;
     void'($value$plusargs("part=%s", part));
@@ -117,6 +120,7 @@ module sdf_tb;
     void'($value$plusargs("bist_phase_ns=%f", bist_phase_ns));
     void'($value$plusargs("bist_cycles=%d", bist_cycles));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("depth=%d", depth));
   end
 
   function automatic void fail(input string message);
@@ -398,7 +402,8 @@ module sdf_tb;
   endtask
 
   // The first and last bin of each bank that the reference fills, and the last bin, which it
-  // leaves at 0
+  // leaves at 0. The reference cases have 512 bins, so with 1,024 words the upper half of each
+  // bank must read 0 and the last bin is bin 1,023.
   task automatic compare_banks();
     int reads;
     reads = 0;
@@ -416,11 +421,11 @@ module sdf_tb;
       for (int k = 0; k < 3; k++) begin
         int bin;
         logic [31:0] value;
-        bin = (k == 0) ? first : (k == 1) ? last : 511;
+        bin = (k == 0) ? first : (k == 1) ? last : depth - 1;
         if (bin < 0)
           continue;
-        spi_read(REG_BANK + 15'(b * 512 + bin), value);
-        check_equal($sformatf("bank %0d bin %0d", b, bin), value, case_bank[b * 512 + bin]);
+        spi_read(REG_BANK + 15'(b * depth + bin), value);
+        check_equal($sformatf("bank %0d bin %0d", b, bin), value, (bin < 512) ? case_bank[b * 512 + bin] : 32'h0);
         reads++;
       end
     end
@@ -445,7 +450,7 @@ module sdf_tb;
     wait_clk(4);
     judging = 1'b1;
 
-    expect_reg(REG_ID, CHIP_ID, "ID");
+    expect_reg(REG_ID, (depth == 1024) ? CHIP_ID_LONG : CHIP_ID, "ID");
     expect_reg(REG_STATUS, 32'h0, "STATUS after reset");
 
     // RUN
@@ -502,7 +507,7 @@ module sdf_tb;
     $display("CHECKS FROM %0d ps", longint'($realtime * 1000.0));
     judging = 1'b1;
 
-    limit  = (bist_cycles > 0) ? bist_cycles : 12000;
+    limit  = (bist_cycles > 0) ? bist_cycles : 12000 * depth / 512;
     cycles = 0;
     while (cycles < limit && sts_done !== 1'b1) begin
       @(posedge clk);
@@ -563,7 +568,7 @@ module sdf_bist_probe #(
   input             men,
   input             wen,
   input             ren,
-  input [8:0]       addr,
+  input [9:0]       addr,
   input [WIDTH-1:0] din
 );
 
@@ -585,7 +590,7 @@ module sdf_bist_probe #(
         folded = '0;
         for (int i = 0; i < WIDTH; i++)
           folded[i % 32] ^= din[i];
-        signature = {signature[62:0], signature[63]} ^ {16'(edges), 5'd0, wen, ren, addr, folded};
+        signature = {signature[62:0], signature[63]} ^ {16'(edges), 4'd0, wen, ren, addr, folded};
         ops++;
         edges = 0;
       end
@@ -611,5 +616,21 @@ bind RM_IHPSG13_2P_512x32_c2_bm_bist sdf_bist_probe #(.WIDTH(32)) u_probe_a (
   .addr(A_BIST_ADDR), .din(A_BIST_DIN));
 
 bind RM_IHPSG13_2P_512x32_c2_bm_bist sdf_bist_probe #(.WIDTH(32)) u_probe_b (
+  .clock(B_BIST_CLK), .enable(B_BIST_EN), .men(B_BIST_MEN), .wen(B_BIST_WEN), .ren(B_BIST_REN),
+  .addr(B_BIST_ADDR), .din(B_BIST_DIN));
+
+bind RM_IHPSG13_1P_1024x32_c2_bm_bist sdf_bist_probe #(.WIDTH(32)) u_probe_a (
+  .clock(A_BIST_CLK), .enable(A_BIST_EN), .men(A_BIST_MEN), .wen(A_BIST_WEN), .ren(A_BIST_REN),
+  .addr(A_BIST_ADDR), .din(A_BIST_DIN));
+
+bind RM_IHPSG13_1P_1024x64_c2_bm_bist sdf_bist_probe #(.WIDTH(64)) u_probe_a (
+  .clock(A_BIST_CLK), .enable(A_BIST_EN), .men(A_BIST_MEN), .wen(A_BIST_WEN), .ren(A_BIST_REN),
+  .addr(A_BIST_ADDR), .din(A_BIST_DIN));
+
+bind RM_IHPSG13_2P_1024x32_c2_bm_bist sdf_bist_probe #(.WIDTH(32)) u_probe_a (
+  .clock(A_BIST_CLK), .enable(A_BIST_EN), .men(A_BIST_MEN), .wen(A_BIST_WEN), .ren(A_BIST_REN),
+  .addr(A_BIST_ADDR), .din(A_BIST_DIN));
+
+bind RM_IHPSG13_2P_1024x32_c2_bm_bist sdf_bist_probe #(.WIDTH(32)) u_probe_b (
   .clock(B_BIST_CLK), .enable(B_BIST_EN), .men(B_BIST_MEN), .wen(B_BIST_WEN), .ren(B_BIST_REN),
   .addr(B_BIST_ADDR), .din(B_BIST_DIN));

@@ -55,7 +55,7 @@ $(HANDOVER)/em_1p25.txt: handover-inputs handover/em_1p25.py handover/common.py
 # check-bist runs again when a log lacks its verdict, when the pass run lacks the BIST lengths,
 # when the logs are of another netlist, or when the netlist, the bench or an SRAM model is newer.
 HANDOVER_BIST_LOGS = $(CHECKS)/bist/bist.log $(foreach fault,$(BIST_FAULTS),$(CHECKS)/bist/fault_$(fault).log)
-HANDOVER_BIST_SOURCES = $(HANDOVER_NETLIST) tb/pfp_tb.sv $(FAULT_SRAM_MODELS)
+HANDOVER_BIST_SOURCES = $(HANDOVER_NETLIST) $(BENCH_DIR)/pfp_tb.sv $(FAULT_SRAM_MODELS)
 handover_stale = { test ! -s $(1) || ! grep -q "^BENCH \(PASS\|FAIL\)" $(1) \
     || test -n "$$(find $(HANDOVER_BIST_SOURCES) -newer $(1))"; }
 
@@ -64,7 +64,7 @@ $(HANDOVER)/bist.txt: handover-inputs handover/bist.py handover/common.py
 	@if $(foreach log,$(HANDOVER_BIST_LOGS),$(call handover_stale,$(log)) ||) \
 	    ! grep -q "^BIST length:" $(CHECKS)/bist/bist.log || ! grep -qxF $(HANDOVER_NETLIST) $(CHECKS)/bist/files.f; then \
 	    $(MAKE) --no-print-directory check-bist FINAL_NETLIST=$(HANDOVER_NETLIST) || true; fi
-	python3 handover/bist.py --logs $(CHECKS)/bist --faults $(BIST_FAULTS) --bench tb/pfp_tb.sv \
+	python3 handover/bist.py --logs $(CHECKS)/bist --faults $(BIST_FAULTS) --bench $(BENCH_DIR)/pfp_tb.sv \
 	    --netlist $(HANDOVER_NETLIST) --signoff $(HANDOVER_SIGNOFF)/report.json --out $@
 
 # HAND-OFF VIEWS
@@ -78,7 +78,7 @@ $(HANDOVER)/views.txt: handover-inputs handover/views.py handover/common.py
 HANDOVER_BAD := $(HANDOVER)/bad
 em_item_bad   = python3 handover/em_1p25.py --log $(HANDOVER_BAD)/$(1).log --status 0 --lef $(firstword $(LAYOUT_LEFS)) \
     --def $(HANDOVER_DEF) --ir $(HANDOVER_SIGNOFF)/ir --out $(HANDOVER_BAD)/$(1).txt
-bist_item_bad = python3 handover/bist.py --logs $(HANDOVER_BAD)/$(1) --faults $(BIST_FAULTS) --bench tb/pfp_tb.sv \
+bist_item_bad = python3 handover/bist.py --logs $(HANDOVER_BAD)/$(1) --faults $(BIST_FAULTS) --bench $(BENCH_DIR)/pfp_tb.sv \
     --netlist $(HANDOVER_NETLIST) --signoff $(HANDOVER_SIGNOFF)/report.json --out $(HANDOVER_BAD)/$(1).txt
 bist_logs_copy = mkdir -p $(HANDOVER_BAD)/$(1) && cp $(CHECKS)/bist/*.log $(CHECKS)/bist/files.f $(HANDOVER_BAD)/$(1)
 
