@@ -219,7 +219,7 @@ early: $(RUN)/6_detail_place.odb
 # The parts run side by side, CI_JOBS at a time, each tool at THREADS threads, and each part's wall
 # time is printed at the end.
 CI_JOBS  ?= 4
-CI_PARTS := model-check bench eco-bench release-ci grade-ci lp-ci compact-ci
+CI_PARTS := model-check bench eco-bench release-ci grade-ci lp-ci compact-ci long-ci
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
 	@start=$$(date +%s); status=0; \

@@ -760,3 +760,64 @@ and numerator at ``N`` = 1,024 and ``t`` = 2^28 - 1, and at ``N`` = 2, 513 and 6
 bounds and the replay fit; the bin limit at bin widths 1 and 16; the finish at ``N + 34`` (1,059 against 1,064 as the
 bench reads it, 99 against 104 at the peak load); the BIST's 10,256 operations a port and 20,529 cycles; the bank map,
 ``ID``, ``RING`` and the full ring; the die, core and power estimates.
+
+The floorplan (Plan, Long-burst derivative, Floorplan) was then given with the requirements, this table, the
+floorplan script and its data from the stage before placement to a second reviewer, before the first placement,
+which gave D9 to D13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D9
+     - ``spi_miso`` in bist mode with the lead fixed at 0.33 ns. The tester budget needs the flop clocked at about
+       2.45 ns or earlier at the tree stage (release 1.3: 2.395 ns and +0.057 ns, compact: 2.444 ns and +0.131 ns),
+       and port skew allows a lead of about 0.36 ns at most, so both hold only while the bist mean stays at about
+       2.80 ns or below. The plan expected a mean of 2.85 to 3.05 ns on the larger die: at 2.95 ns the flop comes at
+       2.60 ns and misses the budget by 0.03 to 0.15 ns.
+     - serious
+     - The bist mean at the tree stage is a go or no-go item at about 2.80 ns, judged over three placements, and a
+       tree over it is mended at its cause, since no lead then meets both limits.
+     - the tree stage's mean and ``spi_miso`` arrival over three placements, sign-off's tester slack and port skew
+   * - D10
+     - The tree stage's estimate of the SRAM lead came out 0.32 ns short of the extracted lead in release 1.3, not
+       0.4 ns, and the update's upper bound came from release 1.3's rows, where the count bank's carry into
+       ``u_bank_env_sum`` ran 713 um against 978 to 1,101 um in the derivative's rows. One lead aimed at 1.1 ns
+       would extract 1.42 to 1.50 ns, under the read's floor of 1.43 ns, with the update's bound near 1.54 ns.
+     - lesser
+     - The split leads of D4 take the read off that window. The aims are 1.4 ns for port B and 0.7 ns for the rest,
+       about 1.72 and 1.02 ns once extracted, and are set again from the first extraction.
+     - the read and update slacks by name at placement and at the first routed layout
+   * - D11
+     - The core is the nearest whole rows and sites below the sized 2,136.8 um, 565 rows by 4,449 sites, where the
+       placed figure projects 56.06%, not 56%.
+     - lesser
+     - The plan says so. The band holds up to 11% of growth from synthesis to placement.
+     - the floorplan check's measure at placement
+   * - D12
+     - The floorplan data in the build predated the script that writes the side regions for the crossing count, and
+       held no region, so the crossing check would have counted nothing and passed.
+     - lesser
+     - The crossing check fails when it finds no west and east region, and the floorplan stage runs again.
+     - the crossing check at the first global route, and its failure on floorplan data without regions
+   * - D13
+     - Wrong figures: a core pad carries 10.4 mA on average and 20.8 mA at twice its share, not 13 mA; 22 VDD and 21
+       VSS straps, not about 21 of each; the ring does not stand beside the east pads; the free height is 637.1 um
+       and the middle rows stand 7.75 um apart once snapped; the tree's tapped nets lie four or five levels below the
+       root, not two or three.
+     - lesser
+     - The plan's figures are corrected.
+     - this table, the plan
+
+Cases worked without a fault in D9 to D13: the sizing and the 8.6 mm2 limit; the rows, orientations, pin edges, the
+ring's lift and the macro rows' own side of 2,098.6 um; the channels (321.3 and 313.9 um) and side regions (377.3 by
+778.5 um, 306 and 688 adjusted tracks on Metal2 and Metal4); the SPI bay; 63 pads at 18, 18, 14 and 13 with room for
+27 an edge and pitches of 122, 154 and 165 um; the ``clk`` pad 162 um from its root; the gate and status flops 402
+to 447 um from their pads; the Metal5 straps over each ``VDD!`` strip and a bank's 13.4 mA at 1.25 times; TopMetal2
+spacing, strap current (1.49 mA an end) and drop; the farthest SRAM clock pins reachable at 1.0 to 1.3 ns; the front
+end's capture, 0.06 to 0.08 ns worse than release 1.3's +0.23 ns.

@@ -1782,7 +1782,7 @@ has +0.619 ns at the same lead. The 1,024-word banks add 0.90 ns with the 5% OCV
 With one lead for all of a bank's clock pins, the read and the update share a window of 1.64 - 1.43 = 0.21 ns: a lead
 that gains the read a picosecond takes it from the update, and on release 1.3's wiring their slacks add up to +0.486
 - 0.90 + 0.619 = 0.205 ns at any lead. That is barely more than the tree's skew bound, and release 1.3's extracted
-leads came out about 0.4 ns away from the tree stage's aim (Design review, D4). The read and the update use different
+leads came out 0.32 ns away from the tree stage's aim, and run 008's 0.40 ns (Design review, D4). The read and the update use different
 pins, though: the read is clocked by ``B_CLK`` and the update's write by ``A_CLK``. The tree therefore hangs each
 bank's port B clock pins (``B_CLK``, ``B_BIST_CLK``) apart from its port A pins and gives them a lead of their own:
 
@@ -1808,8 +1808,8 @@ bank's port B clock pins (``B_CLK``, ``B_BIST_CLK``) apart from its port A pins 
 Port B's clock then runs about 0.7 ns ahead of port A's. A read of the bin being written in the same cycle still
 returns undefined data, which the forwarding replaces, and a write in cycle ``k`` reaches the array about 7.6 ns
 before a read of cycle ``k + 1``, so the order of the forwarding is unchanged. The tree stage aims at 1.4 ns for port
-B and 0.7 ns for the rest (``flow/settings_1k.tcl``), since its estimate came out about 0.4 ns short of the extracted
-lead in release 1.3. The read and update slacks of every bank, the paths into the port B address and enable pins and
+B and 0.7 ns for the rest (``flow/settings_1k.tcl``), since its estimate came out 0.32 ns short of the extracted
+lead in release 1.3 (1.02 ns from 0.7 ns), which gives about 1.72 and 1.02 ns. The read and update slacks of every bank, the paths into the port B address and enable pins and
 the one-port macros' read slacks are read by name at placement and at the first routed layout, and the aims are set
 again from the first extraction.
 
@@ -1936,8 +1936,9 @@ The first synthesis of the derivative has 34,865 cells and 5,020 flops, 0.528 mm
 flops become scan flops (release 1.3: 33,584 cells, 0.509 and 0.071 mm2). With the 1.865 mm2 of macros and the
 floorplan check's 10% for the tree and repair, that is 2.526 mm2, which 56% turns into a core of 2,124 um. Release
 1.3's cells grew by 4.7% from synthesis to placement, so the core is sized for the placed figure instead: 0.629 mm2
-of placed cells gives 2.557 mm2 by the check's measure and a core of about 2,137 um. Rounded to whole rows and sites
-it is 565 rows (2,135.70 um) by 4,449 sites (2,135.52 um), 4.561 mm2. With release 1.3's pad ring margin of 362.88 um
+of placed cells gives 2.557 mm2 by the check's measure and a core of 2,136.8 um. The nearest whole rows and sites
+below that are 565 rows (2,135.70 um) by 4,449 sites (2,135.52 um), 4.561 mm2, where that figure projects 56.06%,
+inside the band for up to 11% of growth from synthesis to placement. With release 1.3's pad ring margin of 362.88 um
 on each side the die is 2,861.46 um square, 8,187,953 um2, 4.8% under the 8.6 mm2 limit. The synthesized netlist with
 scan and the 10% projects 55.4%, and the floorplan check holds the placed design to 56 +- 1% as in release 1.3.
 
@@ -2000,14 +2001,15 @@ row against the core's top edge.
 
 Release 1.3's middle upper row (``u_bank_count`` and ``u_ring``, 1,479.97 um) would also fit, with 328 um beside it.
 We keep the compact rows because they make the two middle rows equal, so the regions beside them are as wide at both
-rows, and because the ring then stands beside the east pads of the record port, whose records leave through channel
-B. Every unit keeps its channel.
+rows. The ring's east end stands 655.5 um from the core's east edge, with the SPI bay between, and only
+``rec_data[6]``, ``rec_data[7]``, ``rec_valid`` and ``rec_clk`` face channel B, as in the compact release. Every unit
+keeps its channel.
 
 Channels and side regions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rows and the 6 um between the middle rows leave 636.9 um of the core's height. Snapped to whole rows, channel A
-is 321.3 um high (from the south row's top edge to the middle lower row) and channel B 313.9 um, against 443 um in
+The rows and the 6 um between the middle rows leave 637.1 um of the core's height. Snapped to whole rows (the
+middle rows then stand 7.75 um apart), channel A is 321.3 um high (from the south row's top edge to the middle lower row) and channel B 313.9 um, against 443 um in
 release 1.3. Each channel is 2,135.5 um long, so the two hold 1.36 mm2 against 1.54 mm2.
 
 Both middle rows are 1,380.98 um long, so the region beside them is (2,135.52 - 1,380.98) / 2 = 377.3 um wide at each
@@ -2032,21 +2034,24 @@ Power grid
 ~~~~~~~~~~
 
 The grid keeps its structure, strap widths, 100 um pitch and 25 um offset, and its 12 um rings. The core is 393 um
-wider, so about 21 straps of each net cross it on TopMetal1 and TopMetal2, against 18 and 17 in release 1.3. The
+wider, so 22 VDD and 21 VSS straps cross it on TopMetal1 and TopMetal2, against 18 and 17 in release 1.3. The
 Metal5 straps over the macros keep their 40 um pitch, which crosses the ``VDD!`` strip at the pin edge of each macro
 (38.8 um high on the one-port macros and 47.0 um on the banks, as at 512 words), and they are 75% longer in all
 since the macros are taller. The six supply pairs stay, fed at the pads that the pad placer puts at the new pitches,
 and the sign-off configuration names the new feed points. The workload's power is about 60 mW (an estimate, Die and
-power), a tenth more than release 1.3's, for a grid sized for 150 mW. At 1.25 times it, a strap end carries about
-1.5 mA and a core pad 13 mA, so current density stays near 0.3 of the allowed, and static drop near 0.7% against the
-2% limit. Both are measured at 1.25 times the derivative's own peak power.
+power), a tenth more than release 1.3's, for a grid sized for 150 mW. At 1.25 times it, 62.5 mA a net, a strap end
+carries about 1.5 mA and a core pad 10.4 mA on average (20.8 mA at twice its share), so current density stays near 0.3
+of the allowed, and static drop near 0.7% against the 2% limit. The longest ring run between two VDD feeds is 3.2 mm,
+round the north-east corner from ``vdd_n1`` to ``vdd_e0``, so the drop map is read there first. Both are measured at
+1.25 times the derivative's own peak power.
 
 Clock tree
 ~~~~~~~~~~
 
 The ``clk`` pad stands on the south edge, as before. The tree starts from a root buffer at the pad and reaches about
 5,100 flops and 27 clock gates (with their copies), in leaves of at most 8 loads (the kit's fanout limit), so about
-650 leaf buffers, in four or five levels above them. The die is 393 um larger on each side, so the trunk from the
+650 leaf buffers. Fanout alone would give four or five levels above them, but release 1.0's tree had eight on a
+smaller die, so the nets that the SRAMs tap lie four or five levels below the root. The die is 393 um larger on each side, so the trunk from the
 south pad to the north row is about 1.7 mm against 1.4 mm. Release 1.3's mean ``clk`` arrival at the tree stage was
 2.75 ns at the slow corner, and the derivative's is expected about 0.1 to 0.3 ns later.
 
@@ -2065,7 +2070,14 @@ from the root to the farthest and the nearest flop, and the count of buffers tha
 traced to the cluster that it balances, and fixed there, for example by moving that group's flops or clock gate copy
 or by a trunk buffer nearer to it, not by picking the placement seed that happens to avoid it.
 
-The ``spi_miso`` flop keeps its lead of 0.33 ns over the mean ``clk`` arrival in bist mode, within the 0.5 ns of port
-skew, and its tester budget is read at placement and at the first routed layout together with the port skew. The
+The ``spi_miso`` flop must meet two limits in bist mode that depend on different things. Its tester budget of 20% of
+the period through the 16 mA pad into 5 pF depends on when the flop is clocked: in release 1.3 and the compact
+release the flop came at 2.395 and 2.444 ns at the tree stage and sign-off read +0.057 and +0.131 ns, so it must come
+at about 2.45 ns or earlier. Port skew depends on how far it leads the mean arrival: sign-off read 0.137 and 0.074 ns
+more than the tree stage's lead, so the lead may be about 0.36 ns at most. Together they hold only while the bist
+mean at the tree stage is at most about 2.80 ns, and a larger die pushes the mean up (Design review, D9). The mean
+is therefore a go or no-go item of the tree stage, judged over the three placements. A tree over it is mended at its
+cause (the trunk's route from the south pad, chains of fanout-one buffers), since no lead can then meet both limits
+and neither limit can be relaxed. The lead stays at 0.33 ns while the mean allows it. The
 front-end capture (``fe_clk`` pads on the west edge at the new pitch, flops at the west end of channel A) is read
 there too, since release 1.3 left it about 0.23 ns of setup in func mode.

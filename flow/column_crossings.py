@@ -52,6 +52,8 @@ def main():
 
     with open(args.json) as handle:
         plan = json.load(handle)
+    if len(plan.get("columns", [])) != 2:
+        sys.exit(f"{args.json}: no west and east crossing regions to count")
     adjustments = settings_adjustments(args.settings)
     boxes = read_guides(args.guides, args.dbu)
     if not boxes:
