@@ -204,8 +204,32 @@ proc hang_from_tree {iterms target name cell} {
     }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    puts [format "%s: %d pins, target %.3f ns, fed from %s at %.3f ns, %.0f um away" $name [llength $iterms] \
-        $target [[$output getInst] getName] $arrival $distance]
+
+    # A far source gets repeaters along the way, so that the long wire loads a repeater and not
+    # the tree net, which would slow every register below it.
+    set repeaters 0
+    if {$::schedule_repeater_reach > 0 && $distance > $::schedule_repeater_reach} {
+        set repeaters [expr {int(ceil($distance / $::schedule_repeater_reach)) - 1}]
+        lassign [[$output getInst] getLocation] dx dy
+        set feed [$output getNet]
+        set repeater_master [[ord::get_db] findMaster $::schedule_buffer]
+        for {set index 1} {$index <= $repeaters} {incr index} {
+            set share [expr {double($index) / ($repeaters + 1)}]
+            set repeater [odb::dbInst_create $block $repeater_master ${name}_repeat$index]
+            set repeated [odb::dbNet_create $block ${name}_repeat$index]
+            $repeated setSigType CLOCK
+            [$repeater findITerm A] connect $feed
+            [$repeater findITerm X] connect $repeated
+            $repeater setLocation [expr {round($dx + $share * ($x - $dx))}] [expr {round($dy + $share * ($y - $dy))}]
+            $repeater setPlacementStatus PLACED
+            set feed $repeated
+        }
+        set input [$inst findITerm A]
+        $input disconnect
+        $input connect $feed
+    }
+    puts [format "%s: %d pins, target %.3f ns, fed from %s at %.3f ns, %.0f um away, %d repeaters" $name \
+        [llength $iterms] $target [[$output getInst] getName] $arrival $distance $repeaters]
 }
 
 # Arrivals are read in functional mode, since a free test_mode reaches the test clock muxes as data

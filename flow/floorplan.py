@@ -20,6 +20,7 @@ MARGIN_STEP = 30.24         # common multiple of the track step and the row heig
 # EdgeSeal metal from 32.2 to 36.4 um inside the die edge. The kit's rule Pad.d asks 7.5 um
 # from a pad opening to the seal ring; the recommended 25 um is kept.
 PAD_DEPTH = 180.0
+PAD_WIDTH = 80.0
 BOND_PAD = 70.0             # bondpad_70x70, on the outer edge of every pad
 SEAL_RING = 36.4
 SEAL_TO_BOND_PAD = 25.0
@@ -57,7 +58,9 @@ SRAM_2P_32_LONG = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 # long: the long-burst derivative on the 1,024-word macros, sized from its first synthesis for 56%
 # utilization. The rows are those of the compact outline, so both middle rows are bank pairs and
 # leave side regions of about 377 um, wide enough for logic, which no column blockage keeps out.
-# The crossing check still counts the nets through them.
+# The crossing check still counts the nets through them. The edge SRAMs are 336 um high, so the
+# passage between them stands over the clk pad, where the tree's root buffer and trunk enter the
+# core; with the row centred, the root stood beside u_edge1's far corner.
 OUTLINES = {
     "release": {
         "core": (1742.40, 1742.58),
@@ -86,6 +89,7 @@ OUTLINES = {
         "target_utilization": 0.56,
         "mouth": None,
         "columns": False,
+        "south_gap_over": "u_pad_clk",
         "rows": [
             ("south", "MX", "north", "centre", [("u_edge0", SRAM_1P_32_LONG), ("u_edge1", SRAM_1P_32_LONG)]),
             ("middle_lower", "R0", "south", "centre",
@@ -132,6 +136,15 @@ PAD_ORDER = {
                "u_pad_sts_err", "u_pad_vdd_n1", "u_pad_spi_sck", "u_pad_iovss_n", "u_pad_spi_cs_n",
                "u_pad_vss_n1", "u_pad_spi_mosi", "u_pad_spi_miso"]),
 }
+
+
+def pad_centre(side, pad, die):
+    """Centre of a pad along its edge, as the pad placer spreads the pads: evenly between the
+    corner cells, with equal whole-micron spaces before the first, between pads and after the last."""
+    pads = PAD_ORDER[side]
+    start = IO_OFFSET + PAD_DEPTH
+    space = math.floor((die - 2 * start - len(pads) * PAD_WIDTH) / (len(pads) + 1))
+    return start + space + pads.index(pad) * (PAD_WIDTH + space) + PAD_WIDTH / 2
 
 
 def port_of(pad):
@@ -299,6 +312,10 @@ def derive(area, macros, outline):
         gap = EDGE_PAIR_GAP if name == "south" else MACRO_GAP
         span = sum(size[member][0] for member, _ in row) + gap * (len(row) - 1)
         x = (width - span) / 2 if align == "centre" else 0.0
+        over = OUTLINES[outline].get("south_gap_over")
+        if name == "south" and over:
+            first = size[row[0][0]][0]
+            x = pad_centre("south", over, max(width, height) + 2 * margin) - margin - first - gap / 2
         for member, _ in row:
             # A macro lower than the north row stands against the core's top edge, so that no rows
             # are left behind it, cut off from the channel.

@@ -205,6 +205,8 @@ set test_clock_tolerance 0.15
 # millimetre counts as a 0.2 ns miss, so that near nets are taken first.
 set schedule_wire_delay 0.2
 set schedule_distance_cost 0.2
+# A scheduling cell fed from further than this gets repeaters every so far (0: none)
+set schedule_repeater_reach 0
 # The ECO stage also checks the record port at the typical corner, with nominal wires.
 set typical_view {typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}}
 

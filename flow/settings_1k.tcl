@@ -11,4 +11,7 @@ set floorplan_outline long
 # macros keep release 1.3's lead of about 1.0 ns. The tree stage's estimate came out 0.32 ns short
 # of the extracted lead in release 1.3.
 set sram_clock_lead 0.7
-set sram_clock_groups {{^B_(BIST_)?CLK$} 1.4}
+set sram_clock_groups {{^B_(BIST_)?CLK$} 1.0}
+# The SRAM clock pins of the north rows hang from early tree nets up to 2 mm away. Fed over one wire,
+# five such stubs on the root net put every register 0.41 ns later (run 019).
+set schedule_repeater_reach 400.0
