@@ -5,9 +5,10 @@ import sys
 from pathlib import Path
 
 # The 1,024-word SRAM models are made from the testbench's 512-word models: twice the words, a
-# tenth address line, the BIST's longer sequence, and +fault_line=N, which sticks address line N
-# in the array's decoder. Every edit must find its text as often as given, so a changed 512-word
-# model stops here instead of giving a wrong model.
+# tenth address line, the BIST's longer sequence, +fault_line=N, which sticks address line N in
+# the array's decoder, and in the two-port model a check that port B's BIST run starts only after
+# port A's whole run. Every edit must find its text as often as given, so a changed 512-word model
+# stops here instead of giving a wrong model.
 
 FAULT_LINE_DECLARATION = """  // +fault_line=N sticks address line N at +fault_value instead, in the array's
   // decoder of every port, so two words share each cell row.
@@ -26,6 +27,18 @@ ROW_FUNCTION = """  function automatic [9:0] row(input [9:0] address);
       row[fault_line] = fault_value;
   endfunction
 
+"""
+
+# The BIST runs port A of every bank in its first group and port B in its second. The sequence
+# checks judge only the operations that come, so a port A that the BIST skips needs this one.
+PORT_ORDER_NOTE = """  // Port B of a bank belongs to the BIST's second group, so its first operation of a run must find
+  // port A's whole run taken.
+"""
+
+PORT_ORDER_CHECK = """      end else if (b_bist_index == 0 && a_bist_armed && !a_bist_wrong && a_bist_index != BIST_OPS) begin
+        $error("%m: port B takes its first BIST operation after %0d of the %0d of port A's run",
+               a_bist_index, BIST_OPS);
+        b_bist_wrong <= 1'b1;
 """
 
 
@@ -73,6 +86,11 @@ def convert(name, text, ports):
     model.edit(r"\[WIDTH\+9:0\]", "[WIDTH+10:0]", 1 + ports)
     model.edit(r"\b9'", "10'", 7)
     model.edit(r"1, 3, 14:", "1, 3, 15:", 1)
+
+    # PORT ORDER
+    if ports == 2:
+        model.edit(r"^(  always @\(posedge B_BIST_CLK\) begin)$", PORT_ORDER_NOTE + r"\1", 1)
+        model.edit(r"^(      end else if \(B_BIST_WEN !== )", PORT_ORDER_CHECK + r"\1", 1)
 
     if re.search(r"\b(512|511)\b", model.text):
         sys.exit(f"sram_models: {name}: a 512-word figure is left")
