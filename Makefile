@@ -167,17 +167,17 @@ gds: $(RUN)/final/$(TOP).gds
 # SIGNOFF_FLAGS passes further options to the command, --record or --release.
 SIGNOFF_FLAGS ?=
 # The release is signed off first, then the ECO made on its database (eco/eco.mk), then the
-# 133 MHz grade (grade133/grade133.mk), the low-power release (lp/lp.mk) and the compact release
-# (compact/compact.mk).
+# 133 MHz grade (grade133/grade133.mk), the low-power release (lp/lp.mk), the compact release
+# (compact/compact.mk) and the long-burst derivative (long/long.mk).
 # The releases run side by side, SIGNOFF_JOBS at a time, each part one step at a time. ECO 1 is made
 # on release 1.0's database, so those two go in turn, the ECO's layout first. The grade's and the
 # low-power release's frozen checks start from ECO 1's routed DEF, and the compact release's from the
-# low-power release's, so those parts lay out their own release and then wait for the layout they
-# start from, which its part marks as done or failed in build/ready.
+# low-power release's, and so does the derivative's, so those parts lay out their own release and then
+# wait for the layout they start from, which its part marks as done or failed in build/ready.
 SIGNOFF_JOBS ?= 4
 signoff:
 	@rm -rf build/ready && mkdir -p build/ready
-	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix signoff-part-,release-eco grade lp compact)
+	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix signoff-part-,release-eco grade lp compact long)
 
 # $(call mark_layout,NAME,TARGET) makes the layout and marks it; $(call wait_layout,NAME) waits for the mark
 mark_layout = if $(MAKE) -j1 $(2); then echo done > build/ready/$(1); else echo failed > build/ready/$(1); false; fi
@@ -195,6 +195,9 @@ signoff-part-lp:
 
 signoff-part-compact:
 	$(MAKE) -j1 compact && $(call wait_layout,lp) && $(MAKE) -j1 compact-signoff
+
+signoff-part-long:
+	$(MAKE) -j1 long && $(call wait_layout,lp) && $(MAKE) -j1 long-signoff
 
 signoff-release: $(RUN)/final/$(TOP).gds views
 	verdict=0; $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || verdict=1; \

@@ -2070,6 +2070,23 @@ from the root to the farthest and the nearest flop, and the count of buffers tha
 traced to the cluster that it balances, and fixed there, for example by moving that group's flops or clock gate copy
 or by a trunk buffer nearer to it, not by picking the placement seed that happens to avoid it.
 
+Run 019 judged the tree over three placements (the placer's seeds 1, 2 and 3) and changed two things at their
+cause. The edge SRAMs are 336 um high, and with the south row centred the ``clk`` pad stood under ``u_edge1``, so the
+root buffer sat at the macro's far corner and the trunk went round it. The passage between the edge SRAMs now stands
+over the ``clk`` pad (``flow/floorplan.py``). The SRAM groups that lead by more than the trunk gives near them were
+hung from the root net itself, up to 2.1 mm away, and those five stubs loaded the root so that every register came
+0.41 ns later (a bist mean of 2.98 ns in place of 2.57 ns). Scheduling cells fed from further than 400 um now get
+repeaters along the way (``schedule_repeater_reach``). With both, the mean ``clk`` arrival at the tree stage is 2.570,
+2.734 and 2.484 ns in func mode and 2.627, 2.823 and 2.590 ns in bist mode over the three placements, with 12 to 14
+cells from the pad to a register and 32 to 35 buffers that drive a single buffer. The flow keeps seed 1, as every
+release does. Seed 2 misses the bist mean's go or no-go item below by 0.023 ns.
+
+The remaining fanout-one buffers are the tree builder's own: it splits the sinks' area in halves, and where a half
+falls on the middle macro rows it holds no sinks, so that branch gets a single child. Two trials that gave the
+builder room at the core's centre were not kept: 40 um of rows between the middle rows spread the func means over
+2.395 to 3.285 ns, and clusters of 200 um instead of 100 um gave 2.625 to 2.956 ns. The effect is not fixed, and it is
+listed with the README's known weaknesses.
+
 The ``spi_miso`` flop must meet two limits in bist mode that depend on different things. Its tester budget of 20% of
 the period through the 16 mA pad into 5 pF depends on when the flop is clocked: in release 1.3 and the compact
 release the flop came at 2.395 and 2.444 ns at the tree stage and sign-off read +0.057 and +0.131 ns, so it must come

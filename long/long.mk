@@ -75,8 +75,9 @@ long-bench: long-source
 # CLOCK GATE PROOFS
 # Every gate of the derivative's RTL, proved as for release 1.3, and one narrowed enable that must
 # fail
+# The narrowed enable is release 1.3's, at the line where the derivative's register file has it.
 LONG_GATE_VARS = GATE_PROOF_RTL_F=$(LONG_SRC)/rtl.f GATE_PROOF_OUT=build/gate_proofs_1k \
-    GATE_PROOF_PATCHES="$(LONG_PATCHES)"
+    GATE_PROOF_PATCHES="$(LONG_PATCHES)" GATE_PROOF_BAD_PATCH=checks/gate_narrow_1k.patch
 
 long-gate-proofs: long-source
 	$(MAKE) --no-print-directory check-gate-proofs check-gate-proofs-bad $(LONG_GATE_VARS)
