@@ -216,7 +216,7 @@ proc hang_from_tree {iterms target name cell} {
         for {set index 1} {$index <= $repeaters} {incr index} {
             set share [expr {double($index) / ($repeaters + 1)}]
             set repeater [odb::dbInst_create $block $repeater_master ${name}_repeat$index]
-            set repeated [odb::dbNet_create $block ${name}_repeat$index]
+            set repeated [odb::dbNet_create $block ${name}_repeat${index}_clock]
             $repeated setSigType CLOCK
             [$repeater findITerm A] connect $feed
             [$repeater findITerm X] connect $repeated
