@@ -182,22 +182,30 @@ signoff:
 # $(call mark_layout,NAME,TARGET) makes the layout and marks it; $(call wait_layout,NAME) waits for the mark
 mark_layout = if $(MAKE) -j1 $(2); then echo done > build/ready/$(1); else echo failed > build/ready/$(1); false; fi
 wait_layout = while ! test -f build/ready/$(1); do sleep 20; done; grep -q done build/ready/$(1)
+# $(call drop_scratch,RUNS) removes what no later stage reads once a part is done: the ECO stage's
+# own extractions, about 220 MB a layout. Every file that make tracks stays.
+drop_scratch = rm -f $(foreach run,$(1),$(run)/eco_nominal.spef $(run)/eco_slow.spef $(run)/eco_typ.spef $(run)/eco_fast.spef)
 
 signoff-part-release-eco:
 	verdict=0; $(call mark_layout,eco1,eco) || verdict=1; \
-	$(MAKE) -j1 signoff-release || verdict=1; $(MAKE) -j1 eco-signoff || verdict=1; exit $$verdict
+	$(MAKE) -j1 signoff-release || verdict=1; $(MAKE) -j1 eco-signoff || verdict=1; \
+	$(call drop_scratch,$(RUN) build/$(TOP)_eco1); exit $$verdict
 
 signoff-part-grade:
-	$(MAKE) -j1 grade && $(call wait_layout,eco1) && $(MAKE) -j1 grade-signoff
+	verdict=0; { $(MAKE) -j1 grade && $(call wait_layout,eco1) && $(MAKE) -j1 grade-signoff; } || verdict=1; \
+	$(call drop_scratch,build/$(TOP)_133); exit $$verdict
 
 signoff-part-lp:
-	$(call mark_layout,lp,lp) && $(call wait_layout,eco1) && $(MAKE) -j1 lp-signoff
+	verdict=0; { $(call mark_layout,lp,lp) && $(call wait_layout,eco1) && $(MAKE) -j1 lp-signoff; } || verdict=1; \
+	$(call drop_scratch,$(LOWPOWER_RUN)); exit $$verdict
 
 signoff-part-compact:
-	$(MAKE) -j1 compact && $(call wait_layout,lp) && $(MAKE) -j1 compact-signoff
+	verdict=0; { $(MAKE) -j1 compact && $(call wait_layout,lp) && $(MAKE) -j1 compact-signoff; } || verdict=1; \
+	$(call drop_scratch,$(COMPACT_RUN)); exit $$verdict
 
 signoff-part-long:
-	$(MAKE) -j1 long && $(call wait_layout,lp) && $(MAKE) -j1 long-signoff
+	verdict=0; { $(MAKE) -j1 long && $(call wait_layout,lp) && $(MAKE) -j1 long-signoff; } || verdict=1; \
+	$(call drop_scratch,$(LONG_RUN)); exit $$verdict
 
 signoff-release: $(RUN)/final/$(TOP).gds views
 	verdict=0; $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || verdict=1; \
