@@ -156,8 +156,10 @@ $(RUN)/final/$(TOP).stream.gds: $(RUN)/final/$(TOP).def flow/gds_stream.py
 		> $(RUN)/logs/gds_stream.log 2>&1
 $(RUN)/final/sealring.gds: $(RUN)/final/$(TOP).def flow/seal_ring.py
 	python3 flow/seal_ring.py --def $< --out $@ > $(RUN)/logs/seal_ring.log 2>&1
+# FILL_FLAGS passes options of a release's own to the fill, see flow/fill.py.
+FILL_FLAGS ?=
 $(RUN)/final/$(TOP).gds: $(RUN)/final/$(TOP).stream.gds $(RUN)/final/sealring.gds flow/fill.py
-	python3 flow/fill.py --gds $< --seal $(RUN)/final/sealring.gds --out $@ > $(RUN)/logs/fill.log 2>&1
+	python3 flow/fill.py --gds $< --seal $(RUN)/final/sealring.gds --out $@ $(FILL_FLAGS) > $(RUN)/logs/fill.log 2>&1
 
 gds: $(RUN)/final/$(TOP).gds
 

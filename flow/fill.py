@@ -47,6 +47,9 @@ SEAL_CLEARANCE = 5.0
 SRAM_TOP_LAYER = 50
 PAD_CELL = re.compile(r"^(sg13g2_(IOPad|Filler\d|Corner)|bondpad_)")
 SRAM_CELL = re.compile(r"^RM_IHPSG13_")
+# The plain fill cells hold no metal but their Metal1 rails. Where rows are left empty, Metal1 fill
+# may stand inside them, between the rails, when --metal1-in-fill-cells asks for it.
+FILL_CELL = re.compile(r"^sg13g2_fill_\d+$")
 
 
 def fail(message):
@@ -104,6 +107,8 @@ def main():
     parser.add_argument("--seal", required=True, help="the seal ring's GDS")
     parser.add_argument("--out", required=True)
     parser.add_argument("--no-fill", action="store_true", help="add the seal ring only")
+    parser.add_argument("--metal1-in-fill-cells", action="store_true",
+                        help="let Metal1 fill stand inside the plain fill cells, clear of their rails")
     args = parser.parse_args()
     started = time.time()
 
@@ -137,6 +142,8 @@ def main():
     # CELL OUTLINES
     outlines = {"cells": db.Region(), "pads": db.Region(), "srams": db.Region()}
     masters = set()
+    fill_masters = set()
+    logic_cells = db.Region()
     for instance in top.each_inst():
         name = instance.cell.name
         if name.startswith("VIA_") or instance.cell_index == seal.cell_index():
@@ -144,6 +151,10 @@ def main():
         masters.add(instance.cell_index)
         kind = "pads" if PAD_CELL.match(name) else "srams" if SRAM_CELL.match(name) else "cells"
         outlines[kind].insert(instance.bbox())
+        if kind == "cells" and FILL_CELL.match(name):
+            fill_masters.add(instance.cell_index)
+        elif kind == "cells":
+            logic_cells.insert(instance.bbox())
     for kind, region in outlines.items():
         region.merge()
     if outlines["pads"].is_empty() or outlines["srams"].is_empty():
@@ -177,10 +188,15 @@ def main():
         blocked = outside_seal + outlines["pads"].sized(um(max(space, MACRO_CLEARANCE), dbu))
         if layer <= SRAM_TOP_LAYER:
             blocked += outlines["srams"].sized(um(MACRO_CLEARANCE, dbu))
-        if layer == 8:
+        # Every cell's metal lies inside its outline, so only the routing and vias are read here,
+        # and the fill cells' rails where Metal1 fill may stand inside them.
+        skipped = masters
+        if layer == 8 and args.metal1_in_fill_cells:
+            blocked += logic_cells.sized(um(space, dbu))
+            skipped = masters - fill_masters
+        elif layer == 8:
             blocked += outlines["cells"].sized(um(space, dbu))
-        # Every cell's metal lies inside its outline, so only the routing and vias are read here.
-        routing = flat(top, layout.layer(layer, 0), masters) + flat(top, layout.layer(layer, 2), masters)
+        routing = flat(top, layout.layer(layer, 0), skipped) + flat(top, layout.layer(layer, 2), skipped)
         blocked += routing.sized(um(space, dbu))
         drawn = (flat(top, layout.layer(layer, 0)) + flat(top, layout.layer(layer, 2))).merged().area()
         squares, used, density = fill_layer(frame, blocked, drawn, TOP_PATTERNS if is_top else METAL_PATTERNS,

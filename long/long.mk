@@ -30,8 +30,12 @@ $(LONG_SRC)/design.json: $(LONG_PATCHES) eco/source_copy.py long/sram_models.py 
 long-source: $(LONG_SRC)/design.json
 
 # LAYOUT
+# The macros take 41% of the core and the placer leaves rows empty in the south-west, where the
+# fill cells' rails alone gave 21.7% of Metal1 in an 800 um window against the kit's 25%, so
+# Metal1 fill also stands inside the fill cells.
 LONG_MAKE = $(MAKE) --no-print-directory RUN=$(LONG_RUN) DESIGN_FILE=$(LONG_SRC)/design.json \
-    FLOW_OVERRIDES=flow/settings_1k.tcl SETTINGS="$(LONG_SETTINGS)" SRAMS="$(LONG_SRAMS)"
+    FLOW_OVERRIDES=flow/settings_1k.tcl SETTINGS="$(LONG_SETTINGS)" SRAMS="$(LONG_SRAMS)" \
+    FILL_FLAGS=--metal1-in-fill-cells
 
 long-synth: long-source
 	$(LONG_MAKE) synth
