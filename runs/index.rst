@@ -7,7 +7,8 @@ One row for each run that decided something. Timing is at the slow corner (slow_
 the others are the sign-off command's figures on the extracted layout. Runs 008 to 011 are of the
 133 MHz grade (``pfp_chip_133``, 7.5 ns), or time a layout at its constraints, and runs 012 on
 measure release 1.1's power or are of the low-power release (``pfp_chip_lp``, 8.333 ns). Run 016 is of
-the compact release (``pfp_chip_compact``, 8.333 ns, a 2,340 um die).
+the compact release (``pfp_chip_compact``, 8.333 ns, a 2,340 um die), and run 019 of the long-burst
+derivative (``pfp_chip_1k``, 8.333 ns, a 2,861 um die).
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,14 @@ the compact release (``pfp_chip_compact``, 8.333 ns, a 2,340 um die).
      - 0 (lvs pass), all five
      - the routed DEFs of runs 007, 010, 014 and 016, byte for byte
      - ``018-release-1.4-one-run.rst``
+   * - 019
+     - 31d0d16 to 94e4c89
+     - the long-burst derivative: placement and tree trials over three seeds, routed layout, whole sign-off
+       with ``--record`` (frozen and drc failed, both mended before run 020)
+     - +0.076 (bist, ``spi_miso``), func +0.206; placed -0.042 with ideal clocks
+     - 0
+     - +0.133
+     - 0
+     - 1 (M1Fil.h density at one window, mended); lvs pass
+     - die 2861.46 um, core 2135.52 um, 54.6% placed, 56.5% final; 61.27 mW
+     - ``019-long-burst-layout.rst``
