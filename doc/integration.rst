@@ -483,6 +483,51 @@ together, so the package's bond diagram changes:
 The pad coordinates are in the release's LEF and DEF (``build/pfp_chip_compact/views``). The hand-off views, the
 test procedures and the memory BIST (10,289 cycles) are as for the low-power release.
 
+Long-burst derivative
+=====================
+
+Release 1.5 adds ``pfp_chip_1k``, a second part for counters that measure long bursts: 1,024 edges a pulse, 1,024 bins
+in each bank and 1,024 records in the ring, on the kit's 1,024-word SRAMs. It has release 1.3's pads, pad edges and
+pin order, clocks, port budgets, tester budgets and test procedures, so a board takes either part. Its die is larger,
+and the pads stand further apart, so the bond diagram is its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - low-power release
+     - long-burst derivative
+   * - die, square
+     - 2,468.34 um
+     - 2,861.46 um
+   * - pad pitch, west and south edges (18 pads)
+     - 101 um
+     - 122 um
+   * - pad pitch, east edge (14 pads)
+     - 128 um
+     - 154 um
+   * - pad pitch, north edge (13 pads)
+     - 137 um
+     - 165 um
+   * - peak power on the workload
+     - 53.8 mW
+     - 61.3 mW (run 019)
+   * - static drop at 1.25 times peak power
+     - 0.528% (VDD), 0.496% (VSS)
+     - 0.549% (VDD), 0.596% (VSS)
+   * - worst current density at 1.25 times peak power
+     - 0.256 of the allowed
+     - 0.248 of the allowed
+
+The pad coordinates are in the derivative's LEF and DEF (``build/pfp_chip_1k/views``). Software tells the parts apart
+by ``ID``, 0x5046504C for the derivative. Its register map differs only in the bank addresses (0x1000 + 0x400 b + n,
+up to 0x23FF), in ``RING``, which counts up to 1,024 in bits 10:0, and in a bank clear of 1,024 cycles at a run's
+start. The interface notes list the differences ("Rupert-PFP interface", section Long-burst derivative). The memory
+BIST takes 20,532 cycles (171.1 us, run 019) from the ``rst_n`` release to ``sts_done``, about twice release 1.3's, and a tester that
+waits for ``sts_done`` in bist mode must allow for it. The scan chains and shift procedure are as for the low-power
+release, with 627 to 628 flops a chain.
+
 Known weaknesses
 ================
 

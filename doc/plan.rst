@@ -1814,7 +1814,13 @@ the one-port macros' read slacks are read by name at placement and at the first 
 again from the first extraction.
 
 The edge SRAMs, the ring and the banks' port A read with +1.56, +1.81 and +1.68 ns in release 1.3, and keep +0.64 ns
-or more at the same lead. At the fast corner the read register's hold had +1.71
+or more at the same lead.
+
+Run 019 set the port B aim at 1.0 ns instead of 1.4 ns. Near the north banks the tree had no net early enough for
+1.4 ns, and the groups hung from tree nets 1.3 to 2.1 mm away. The derivative's read registers stand at their macros'
+``DOUT`` edge after placement, so the reads need far less lead than release 1.3's wiring suggested: sign-off reads
+the worst bank read at +0.378 ns (port B of ``u_bank_env_sq``), the worst bank
+update at +0.747 ns (``u_bank_env_sum``), and the edge SRAM and ring reads at +0.708 ns or more. At the fast corner the read register's hold had +1.71
 ns in release 1.3. Clock to ``DOUT`` there gains 0.33 ns and the added lead takes about 0.3 ns (an estimate), so about
 +1.7 ns remains. Hold into the SRAM pins (+0.167 ns at worst in release 1.3) gains what the lead gains, since the
 pins' hold constraints are unchanged.
