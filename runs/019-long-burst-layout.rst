@@ -15,7 +15,9 @@ The first placement routed globally without overflow, and the crossing check cou
 one cut of the east side region (69% of its 297 adjusted tracks). The side regions hold logic, so that count
 includes the nets of the cells placed there. Placed timing with ideal clocks was -0.042 ns on ``clk`` (the
 detector's first-bin registers) and -0.171 ns on ``rec_clk``, which the tree stage's schedule of the record port
-mends. The floorplan check read 56.0% by its measure (54.6% placed) against 56 +- 1%.
+mends. The SRAM reads into their registers read -0.042 ns at worst there (``u_bank_res_sum``'s
+``a_dout_q``), with ideal clocks and so without the SRAM clock lead that pays them. The floorplan check read 56.0% by
+its measure (54.6% placed) against 56 +- 1%.
 
 Clock tree
 ----------
