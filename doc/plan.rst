@@ -2064,8 +2064,8 @@ south pad to the north row is about 1.7 mm against 1.4 mm. Release 1.3's mean ``
 The SRAMs' clock pins are taken off the tree while it is built, and each group of pins (a bank's port B, a bank's
 port A, a one-port macro) is then hung from the tree net whose arrival, with a schedule buffer of about 0.15 ns, comes
 closest to the mean arrival of the registers within 150 um of the macro less the group's lead (SRAM read and write).
-Leads of 1.8 and 1.1 ns after extraction put those nets at about 0.8 to 1.6 ns, two or three levels below the root,
-where the trunk's branches run along the channels. The advance therefore comes from tapping the tree higher up, not
+Leads of 1.8 and 1.1 ns after extraction put those nets at about 0.8 to 1.6 ns, four or five levels below the root,
+where the trunk's branches run along the channels (run 019 then set the port B aim lower, SRAM read and write). The advance therefore comes from tapping the tree higher up, not
 from a tree of its own. The read slack and the bank update slack of every bank are read by name at placement and at
 the first routed layout, and the aims are set again from the first extraction.
 
