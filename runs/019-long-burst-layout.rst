@@ -170,4 +170,6 @@ Figures
 The macros draw 6.13 mW more than the 512-word ones (each access costs about a third more) and the larger tree 1.11
 mW more. By unit, the five banks rise from 3.42 to 3.69 mW each to 4.23 to 4.81 mW. The pictures are
 ``019-long-burst-layout/placed.png`` and ``019-long-burst-layout/routed.png``. Not run on this layout: the kit's extra
-DRC rules and scan test patterns. The stricter antenna deck is reported with run 020.
+DRC rules and scan test patterns. The stricter antenna deck (``make long-antenna-strict``, 88 minutes) passed on
+this layout's GDS with the first fill: worst ratio 196.4 at the input of a hold buffer, none above the kit's 200. The
+later fill adds only floating metal, which no antenna ratio counts.
