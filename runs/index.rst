@@ -216,3 +216,14 @@ derivative (``pfp_chip_1k``, 8.333 ns, a 2,861 um die).
      - 1 (M1Fil.h density at one window, mended); lvs pass
      - die 2861.46 um, core 2135.52 um, 54.6% placed, 56.5% final; 61.27 mW
      - ``019-long-burst-layout.rst``
+   * - 020
+     - 8eec3b8
+     - release 1.5: one make signoff on a clean checkout, four parts at a time of five, SIGNOFF PASS for all six,
+       and ``--release`` on the derivative
+     - +0.121 (1.0, 1.1), +0.214 (grade), +0.057 (low power), +0.131 (compact), +0.076 (derivative)
+     - 0
+     - +0.126 (1.0, 1.1), +0.117 (grade), +0.142 (low power), +0.136 (compact), +0.133 (derivative)
+     - 0
+     - 0 (lvs pass), all six
+     - the routed DEFs of runs 018 and 019, byte for byte
+     - ``020-release-1.5-one-run.rst``
