@@ -1,6 +1,6 @@
-==========================================
+============================================
 015: release 1.3, all four from one checkout
-==========================================
+============================================
 
 Commit ``91364dc``, cloned into an empty folder with an empty build folder and an empty home, and built and judged by
 one command, ``make signoff`` (136 minutes on 8 threads). It rebuilt release 1.0 from its RTL to the filled
