@@ -71,7 +71,7 @@ $(eval $(call stage,4_global_place,$(RUN)/3_pdn.odb,global_place,$(FLOW_SDCS)))
 $(eval $(call stage,5_scan_stitch,$(RUN)/4_global_place.odb,scan_stitch,))
 $(eval $(call stage,6_detail_place,$(RUN)/5_scan_stitch.odb,detail_place,$(FLOW_SDCS) flow/timing_report.tcl))
 $(eval $(call stage,6_congestion,$(RUN)/6_detail_place.odb,global_route,flow/column_crossings.py))
-$(eval $(call stage,7_cts,$(RUN)/6_detail_place.odb,cts,$(FLOW_SDCS) flow/timing_report.tcl))
+$(eval $(call stage,7_cts,$(RUN)/6_detail_place.odb,cts,$(FLOW_SDCS) flow/timing_report.tcl flow/clock_trunk.tcl))
 $(eval $(call stage,8_global_route,$(RUN)/7_cts.odb,route_global,$(FLOW_SDCS) flow/timing_report.tcl))
 $(eval $(call stage,9_detail_route,$(RUN)/8_global_route.odb,route_detail,flow/timing_report.tcl))
 $(eval $(call stage,10_eco,$(RUN)/9_detail_route.odb,eco,$(FLOW_SDCS) flow/timing_report.tcl))
@@ -228,7 +228,7 @@ bench:
 early: $(RUN)/6_detail_place.odb
 	$(SIGNOFF) --early $(RUN)/6_detail_place.def --out build/signoff/early
 
-# LANDING CHECK (README, Checks)
+# LANDING CHECK (Rupert-PFP releases, Checks)
 # The parts run side by side, CI_JOBS at a time, each tool at THREADS threads, and each part's wall
 # time is printed at the end.
 CI_JOBS  ?= 4

@@ -415,8 +415,8 @@ did not hold up against the constraints as written and are kept with the reason.
        flop.
      - lesser
      - The bench is locked for the grade, so ``check-spi-miso`` covers the gate outside it, on the RTL in CI and on
-       the final netlist. A survivor of the mutant draw there is listed in the README. The pad gets the flow's
-       ``buf_4`` at its ``c2p`` pin, as every pad behind logic does.
+       the final netlist. A survivor of the mutant draw there is listed with the known weaknesses (Rupert-PFP
+       releases). The pad gets the flow's ``buf_4`` at its ``c2p`` pin, as every pad behind logic does.
      - ``make grade-miso`` and ``grade-miso-bad`` in CI, mutants of the grade's sign-off
    * - G11
      - Run 008's failing classes had no stated route: the detector's ``first_bin`` (-0.112 ns) and the numerator
