@@ -88,8 +88,9 @@ long-gate-proofs: long-source
 
 # SIGN-OFF
 # The command with the derivative's configuration, the proof of the final netlist against its RTL,
-# every own check on its layout with its own bench and SRAM models, the hand-off items at 1.25 times
-# its peak power, and the final netlist with extracted delays at the slow and fast corners
+# the proofs of the mutants that its bench lets through, every own check on its layout with its own
+# bench and SRAM models, the hand-off items at 1.25 times its peak power, and the final netlist with
+# extracted delays at the slow and fast corners
 LONG_CHECK_VARS = SIGNOFF_OUT=$(LONG_SIGNOFF) SIGNOFF_CONFIG=$(LONG_CONFIG) CHECKS=$(LONG_CHECKS) \
     FINAL_DEF=$(LONG_RUN)/final/$(TOP).def FINAL_GDS=$(LONG_RUN)/final/$(TOP).gds \
     FINAL_NETLIST=$(LONG_RUN)/views/$(TOP).v SYNTH_NETLIST=$(LONG_RUN)/synth/$(TOP).v \
@@ -108,6 +109,7 @@ LONG_SDF_VARS = SDF_NETLIST=$(LONG_RUN)/views/$(TOP).v SDF_OUT=$(LONG_RUN)/sdf_s
 long-signoff: long
 	verdict=0; signoff run $(LONG_CONFIG) $(SIGNOFF_FLAGS) --out $(LONG_SIGNOFF) || verdict=1; \
 	$(MAKE) long-equiv-final || verdict=1; \
+	$(MAKE) long-mutant-proofs || verdict=1; \
 	$(MAKE) -k checks FINAL_GIVEN=1 $(LONG_CHECK_VARS) || verdict=1; \
 	$(MAKE) long-handover || verdict=1; \
 	$(MAKE) check-sdf-sim $(LONG_SDF_VARS) || verdict=1; \

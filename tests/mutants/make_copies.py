@@ -111,35 +111,93 @@ def read_sequencing(rtl, out):
 
 
 # PERIOD DIVIDER
-def period_divider(rtl, out):
-    path = rtl / "div_radix.sv"
-    lines = path.read_text().splitlines()
+def iterate_branch(path, lines, iterate_line):
     expect_line(path, lines, 2, "module div_radix #(")
-    expect_line(path, lines, ITERATE_LINE, "end else if (iterate) begin")
-    shutil.copy(path, out / "div_radix.sv")
-
-    # Only the logic of sum_q sees the stuck condition
+    expect_line(path, lines, iterate_line, "end else if (iterate) begin")
     branch = []
-    while lines[ITERATE_LINE + len(branch)].strip() != "end":
-        branch.append(ITERATE_LINE + len(branch))
+    while lines[iterate_line + len(branch)].strip() != "end":
+        branch.append(iterate_line + len(branch))
+    targets = [ASSIGNMENT.match(lines[index]) for index in branch]
+    if not all(targets) or [match.group(1) for match in targets].count("sum_q") != 1:
+        raise CopyError(f"{path}:{iterate_line}: expected one assignment a line and one of sum_q in the iterate branch")
+    return {index: match.group(1) for index, match in zip(branch, targets)}
+
+
+# The iterate condition stuck at a value in the logic of sum_q only, as module div_radix_mutant
+def iterate_stuck(path, lines, iterate_line, value):
     mutant = list(lines)
     mutant[1] = mutant[1].replace("div_radix", "div_radix_mutant")
-    mutant[ITERATE_LINE - 1] = mutant[ITERATE_LINE - 1].replace("(iterate)", "(1'b1)")
-    held = 0
-    for index in branch:
-        match = ASSIGNMENT.match(lines[index])
-        if not match:
-            raise CopyError(f"{path}:{index + 1}: expected one assignment per line in the iterate branch")
-        if match.group(1) != "sum_q":
+    for index, target in iterate_branch(path, lines, iterate_line).items():
+        if value == 1 and target != "sum_q":
             mutant[index] = re.sub(r"^(\s*)", r"\1if (iterate) ", lines[index])
-            held += 1
-    if held != len(branch) - 1:
-        raise CopyError(f"{path}:{ITERATE_LINE}: the iterate branch no longer writes sum_q")
-    (out / "div_radix_mutant.sv").write_text(
-        f"// Generated from {path} by tests/mutants/make_copies.py\n" + "\n".join(mutant) + "\n")
+        if value == 0 and target == "sum_q":
+            mutant[index] = re.sub(r"^(\s*)", r"\1if (1'b0) ", lines[index])
+    if value == 1:
+        mutant[iterate_line - 1] = mutant[iterate_line - 1].replace("(iterate)", "(1'b1)")
+    return "\n".join(mutant) + "\n"
+
+
+def period_divider(rtl, out):
+    path = rtl / "div_radix.sv"
+    mutant = iterate_stuck(path, path.read_text().splitlines(), ITERATE_LINE, 1)
+    shutil.copy(path, out / "div_radix.sv")
+    (out / "div_radix_mutant.sv").write_text(f"// Generated from {path} by tests/mutants/make_copies.py\n" + mutant)
 
 
 # SOLVER SCHEDULE
+# Parameters and port connections of u_div_period
+def period_instance(path, text):
+    instance = re.search(r"div_radix #\((.*?)\) u_div_period \((.*?)\);", text, re.S)
+    if not instance:
+        raise CopyError(f"{path}: no instance u_div_period")
+    ports = dict(re.findall(r"\.(\w+)\s*\((.*)\),?\s*$", instance.group(2), re.M))
+    if "load" not in ports or "iterate" not in ports:
+        raise CopyError(f"{path}: u_div_period has no load or iterate connection")
+    return instance.group(1), ports
+
+
+# Every read of the quotient, with the condition that guards it
+def quotient_reads(path, lines):
+    reads = []
+    for number, line in enumerate(lines, 1):
+        if not re.search(r"\bquotient_period\b", line) or DECLARATION.match(line) \
+                or re.match(r"\s*\.quotient\s*\(quotient_period\)", line):
+            continue
+        guard = re.fullmatch(r"\s*if \((.*)\) begin", lines[number - 2])
+        if not ASSIGNMENT.match(line) or not guard:
+            raise CopyError(f"{path}:{number}: quotient_period is read outside a guarded register write")
+        reads.append(guard.group(1))
+    if not reads:
+        raise CopyError(f"{path}: no read of quotient_period found")
+    return reads
+
+
+def schedule_checked(path, lines, ports):
+    reads = quotient_reads(path, lines)
+    end = max(index for index, line in enumerate(lines) if line.strip() == "endmodule")
+    check = ["  // MUTANT PROOF CHECK",
+             "  solver_schedule_check u_schedule_check (",
+             "    .clk     (clk),",
+             "    .rst_n   (rst_n),",
+             f"    .load    ({ports['load']}),",
+             f"    .iterate ({ports['iterate']}),",
+             f"    .read    ({' || '.join(f'({read})' for read in reads)})",
+             "  );", ""]
+    return "\n".join(lines[:end] + check + lines[end:]) + "\n"
+
+
+# Instrumented solver and its broken schedule
+def schedule_copies(path, lines, ports, out, header):
+    (out / "lsq_solver_schedule.sv").write_text(header + schedule_checked(path, lines, ports))
+
+    # Broken schedule: the reciprocal is also taken in the cycle its division is loaded
+    bad = [line.replace("(cycle_q == 6'(C_R_DONE))", "(cycle_q == 6'(C_R_DONE) || cycle_q == 6'(C_R_LOAD))")
+           if re.fullmatch(r"\s*if \(.*\) begin", line) else line for line in lines]
+    if bad == lines:
+        raise CopyError(f"{path}: no C_R_DONE read to widen for the broken schedule")
+    (out / "lsq_solver_schedule_bad.sv").write_text(header + schedule_checked(path, bad, ports))
+
+
 def solver_schedule(rtl, out):
     path = rtl / "lsq_solver.sv"
     lines = path.read_text().splitlines()
@@ -150,66 +208,25 @@ def solver_schedule(rtl, out):
         raise CopyError(f"{path}: QUOTIENT_BITS is no longer 4 by default")
     if not re.search(r"^\s*lsq_solver u_lsq_solver \(", (rtl / "pfp_core.sv").read_text(), re.M):
         raise CopyError(f"{rtl / 'pfp_core.sv'}: lsq_solver is instantiated with parameters")
-    instance = re.search(r"div_radix #\((.*?)\) u_div_period \((.*?)\);", text, re.S)
-    if not instance:
-        raise CopyError(f"{path}: no instance u_div_period")
-    sizes = re.sub(r"\s+", "", instance.group(1))
+    parameters, ports = period_instance(path, text)
+    sizes = re.sub(r"\s+", "", parameters)
     if sizes != ".QUOTIENT_BITS(QUOTIENT_BITS),.STEPS(DIV_STEPS),.RESULT_W(36)":
         raise CopyError(f"{path}: u_div_period has new parameters: {sizes}")
-    ports = dict(re.findall(r"\.(\w+)\s*\((.*)\),?\s*$", instance.group(2), re.M))
-    if "load" not in ports or "iterate" not in ports:
-        raise CopyError(f"{path}: u_div_period has no load or iterate connection")
 
-    # Every read of the quotient, with the condition that guards it
-    def quotient_reads(lines):
-        reads = []
-        for number, line in enumerate(lines, 1):
-            if not re.search(r"\bquotient_period\b", line) or DECLARATION.match(line) \
-                    or re.match(r"\s*\.quotient\s*\(quotient_period\)", line):
-                continue
-            guard = re.fullmatch(r"\s*if \((.*)\) begin", lines[number - 2])
-            if not ASSIGNMENT.match(line) or not guard:
-                raise CopyError(f"{path}:{number}: quotient_period is read outside a guarded register write")
-            reads.append(guard.group(1))
-        if not reads:
-            raise CopyError(f"{path}: no read of quotient_period found")
-        return reads
-
-    def instrumented(lines):
-        reads = quotient_reads(lines)
-        end = max(index for index, line in enumerate(lines) if line.strip() == "endmodule")
-        check = ["  // MUTANT PROOF CHECK",
-                 "  solver_schedule_check u_schedule_check (",
-                 "    .clk     (clk),",
-                 "    .rst_n   (rst_n),",
-                 f"    .load    ({ports['load']}),",
-                 f"    .iterate ({ports['iterate']}),",
-                 f"    .read    ({' || '.join(f'({read})' for read in reads)})",
-                 "  );", ""]
-        return f"// Instrumented from {path} by tests/mutants/make_copies.py\n" \
-            + "\n".join(lines[:end] + check + lines[end:]) + "\n"
-
-    (out / "lsq_solver_schedule.sv").write_text(instrumented(lines))
-
-    # Broken schedule: the reciprocal is also taken in the cycle its division is loaded
-    bad = [line.replace("(cycle_q == 6'(C_R_DONE))", "(cycle_q == 6'(C_R_DONE) || cycle_q == 6'(C_R_LOAD))")
-           if re.fullmatch(r"\s*if \(.*\) begin", line) else line for line in lines]
-    if bad == lines:
-        raise CopyError(f"{path}: no C_R_DONE read to widen for the broken schedule")
-    (out / "lsq_solver_schedule_bad.sv").write_text(instrumented(bad))
+    schedule_copies(path, lines, ports, out, f"// Instrumented from {path} by tests/mutants/make_copies.py\n")
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Mutated and instrumented RTL copies for the mutant proofs")
-    parser.add_argument("--rtl", type=Path, default=Path("rtl"))
+# COMMAND LINE
+def copy_main(description, steps, rtl=None):
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--rtl", type=Path, default=rtl, required=rtl is None)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
     try:
-        read_sequencing(args.rtl, args.out)
-        period_divider(args.rtl, args.out)
-        solver_schedule(args.rtl, args.out)
+        for step in steps:
+            step(args.rtl, args.out)
     except CopyError as error:
         print(f"MUTANT COPY FAIL: {error}", file=sys.stderr)
         return 1
@@ -217,4 +234,5 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    sys.exit(copy_main("Mutated and instrumented RTL copies for the mutant proofs",
+                       [read_sequencing, period_divider, solver_schedule], Path("rtl")))
