@@ -175,11 +175,13 @@ SIGNOFF_FLAGS ?=
 # on release 1.0's database, so those two go in turn, the ECO's layout first. The grade's and the
 # low-power release's frozen checks start from ECO 1's routed DEF, and the compact release's from the
 # low-power release's, and so does the derivative's, so those parts lay out their own release and then
-# wait for the layout they start from, which its part marks as done or failed in build/ready.
+# wait for the layout they start from, which its part marks as done or failed in build/ready. The
+# two longest parts, release 1.0 with ECO 1 and the derivative, start first, and the grade, the
+# shortest, takes the first slot that comes free.
 SIGNOFF_JOBS ?= 4
 signoff:
 	@rm -rf build/ready && mkdir -p build/ready
-	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix signoff-part-,release-eco grade lp compact long)
+	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix signoff-part-,release-eco long lp compact grade)
 
 # $(call mark_layout,NAME,TARGET) makes the layout and marks it; $(call wait_layout,NAME) waits for the mark
 mark_layout = if $(MAKE) -j1 $(2); then echo done > build/ready/$(1); else echo failed > build/ready/$(1); false; fi

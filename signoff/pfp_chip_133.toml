@@ -181,7 +181,6 @@ sources.VSS = [["TopMetal1", 2167.4, 2063.4], ["TopMetal1", 673.4, 2167.4], ["To
                ["TopMetal1", 1073.4, 300.4], ["TopMetal1", 2102.4, 300.4], ["TopMetal1", 300.4, 2089.4]]
 
 # DECKS
-# The kit's extra rules are left out, as at a release of over 10,000 cells. On this die they
-# would add over an hour to every run.
+# The kit's whole deck, its extra rules included. They run on one core each, beside the main rules.
 [decks]
-extra_rules = false
+extra_rules = true

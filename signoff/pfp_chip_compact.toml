@@ -169,7 +169,6 @@ sources.VSS = [["TopMetal1", 2039.4, 1937.4], ["TopMetal1", 655.4, 2039.4], ["To
                ["TopMetal1", 1023.4, 300.4], ["TopMetal1", 1963.4, 300.4], ["TopMetal1", 300.4, 1963.4]]
 
 # DECKS
-# The kit's extra rules are left out, as at a release of over 10,000 cells. On this die they
-# would add over an hour to every run.
+# The kit's whole deck, its extra rules included. They run on one core each, beside the main rules.
 [decks]
-extra_rules = false
+extra_rules = true
