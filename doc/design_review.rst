@@ -821,3 +821,61 @@ ring's lift and the macro rows' own side of 2,098.6 um; the channels (321.3 and 
 to 447 um from their pads; the Metal5 straps over each ``VDD!`` strip and a bank's 13.4 mA at 1.25 times; TopMetal2
 spacing, strap current (1.49 mA an end) and drop; the farthest SRAM clock pins reachable at 1.0 to 1.3 ns; the front
 end's capture, 0.06 to 0.08 ns worse than release 1.3's +0.23 ns.
+
+The clock tree drawn from the floorplan (Plan, Long-burst derivative, Clock tree) was given with the requirements and
+this table to a third reviewer, which gave D14 to D18. Trials of the tree stage on the three placements had run while
+the plan was written, so the review came after them and before the first routed layout of the new tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D14
+     - The regions are balanced on the tree stage's wire estimate. Priced at the flow's clock wire of 2.486 ohm and
+       0.145 fF a micron, the north taps come 0.61 to 0.80 ns after channel A's, and on routed Metal4 only 0.16 to
+       0.26 ns after, so the regions and every target set from them would move by up to 0.77 ns at extraction.
+     - serious
+     - Not shown to hold. The tree stage prices trunk wires by the layers they will be routed on, not by the
+       clock wire figure. On the first routed layout sign-off's extraction put the register mean at 2.195 ns against
+       2.201 ns at the tree stage, and the region means at 2.07 to 2.29 ns against 2.00 to 2.35 ns.
+     - the regions' means on sign-off's extraction (run 021)
+   * - D15
+     - The north groups' leads shrink at extraction, where their registers sit behind long tap wires: a lead of
+       0.6 ns at the tree stage extracts at 0.27 to 0.39 ns, under the read's floor.
+     - serious
+     - Shown in part. On the first routed layout the groups of ``u_bank_count`` and ``u_bank_env_sum`` extracted at
+       0.39 and 0.44 ns, and their reads had +0.102 and +0.153 ns, against +0.34 ns or more elsewhere. The ECO
+       stage now reads every group's lead on the extracted wires and moves a group that is off by more than
+       0.15 ns, with the extracted arrivals and the group's own measured hop.
+     - the ECO stage's lead of every group, the read slacks by name at sign-off (run 021, release record)
+   * - D16
+     - A group moved to another net gets no repeaters, and a stub on a trunk or tap wire delays every register below
+       it, after the regions' means were printed.
+     - lesser
+     - The regions' means are printed again once every group hangs, ahead of repair. Moves keep the distance cost
+       of 0.2 ns a millimetre, and the move that the ECO stage made for ``u_ring`` took a 934 um wire.
+     - the tree stage's second region report, the ECO stage's log
+   * - D17
+     - The ``spi_miso`` flop's lead of 0.33 ns leaves 0.033 ns of port skew spare, and the flop takes the nearest
+       net of the ``spi_sck`` tree, a buffer stage apart.
+     - lesser
+     - None in the flow. The flop landed 0.20 to 0.25 ns ahead of the bist mean at the tree stage over the three
+       placements, inside the window, and sign-off reads both the tester budget and the port skew.
+     - ``spi_miso`` setup in bist and its port skew at sign-off
+   * - D18
+     - At an aim of 0.6 ns the SRAM inputs' hold at the fast corner is not paid by the lead (DIN hold 0.40 ns,
+       about -0.10 ns before repair), where the plan said that hold gains what the lead gains.
+     - lesser
+     - The plan says that hold repair pays it from the bank update's setup slack. The first routed layout read
+       +0.17 ns or more into every SRAM input at the fast corner.
+     - hold at sign-off, the update slacks by name
+
+Cases worked without a fault in D14 to D18: the north tap wires' slew against every limit that the constraints and the
+Liberty set; the fanout of the trunk cells; registers on a region's edge, in the passage between the edge SRAMs and in
+the side regions; the bank read at 0.6 ns with no wire; ``spi_miso``'s limits at a bist mean of 2.4 to 2.5 ns; the
+front-end capture; the trunk's geometry; hold between regions at the fast corner.

@@ -1825,6 +1825,12 @@ ns in release 1.3. Clock to ``DOUT`` there gains 0.33 ns and the added lead take
 +1.7 ns remains. Hold into the SRAM pins (+0.167 ns at worst in release 1.3) gains what the lead gains, since the
 pins' hold constraints are unchanged.
 
+Release 1.6 draws the tree's top from the floorplan (Clock tree) and aims every group, port A and port B alike, at
+0.6 ns. The trunk reaches channel B at about 1.3 ns at best, where the registers' mean is about 2.3 ns, so the north
+half cannot give port B more. Run 019's worst bank read had +0.378 ns with its group 0.52 ns ahead at the tree stage,
+and a single lead keeps each bank's update further from its 1.64 ns bound. The read and update slacks of every bank
+are read again by name on the first routed layout of the new tree (run 021).
+
 Memory BIST
 -----------
 
@@ -2054,44 +2060,146 @@ round the north-east corner from ``vdd_n1`` to ``vdd_e0``, so the drop map is re
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` pad stands on the south edge, as before. The tree starts from a root buffer at the pad and reaches about
-5,100 flops and 27 clock gates (with their copies), in leaves of at most 8 loads (the kit's fanout limit), so about
-650 leaf buffers. Fanout alone would give four or five levels above them, but release 1.0's tree had eight on a
-smaller die, so the nets that the SRAMs tap lie four or five levels below the root. The die is 393 um larger on each side, so the trunk from the
-south pad to the north row is about 1.7 mm against 1.4 mm. Release 1.3's mean ``clk`` arrival at the tree stage was
-2.75 ns at the slow corner, and the derivative's is expected about 0.1 to 0.3 ns later.
+The tree reaches about 5,100 flops, 27 clock gates with their copies, the two test clock muxes and the SRAMs' 26
+clock pins. Its top is drawn from the floorplan, and the tree builder makes only the levels below it, in regions
+that no macro row splits.
 
-The SRAMs' clock pins are taken off the tree while it is built, and each group of pins (a bank's port B, a bank's
-port A, a one-port macro) is then hung from the tree net whose arrival, with a schedule buffer of about 0.15 ns, comes
-closest to the mean arrival of the registers within 150 um of the macro less the group's lead (SRAM read and write).
-Leads of 1.8 and 1.1 ns after extraction put those nets at about 0.8 to 1.6 ns, four or five levels below the root,
-where the trunk's branches run along the channels (run 019 then set the port B aim lower, SRAM read and write). The advance therefore comes from tapping the tree higher up, not
-from a tree of its own. The read slack and the bank update slack of every bank are read by name at placement and at
-the first routed layout, and the aims are set again from the first extraction.
+Run 019 let the builder make the whole tree from the ``clk`` pad. The builder halves the sinks' area at each level,
+and where a half falls on the middle macro rows it holds no sinks. That branch then gets a single child, so 32 to
+35 buffers drove a single buffer and the deepest registers sat 12 to 14 cells from the pad, with the mean arrival
+moving from 2.48 to 2.73 ns over three placements. The builder also balances each gate copy against its flops, and
+a copy whose flops lie on both sides of a macro row has a long gated wire, which it matched by delaying the rest
+of the tree.
 
-The compact tree showed chains of fanout-one buffers, with mean arrivals from 2.26 to 3.21 ns over three placements.
-The tree builder adds such chains to balance a far cluster against near ones within its skew bound. The derivative's
-tree is judged over three placements (three seeds of the placer) at the tree stage: the mean arrival, the levels
-from the root to the farthest and the nearest flop, and the count of buffers that drive a single buffer. A chain is
-traced to the cluster that it balances, and fixed there, for example by moving that group's flops or clock gate copy
-or by a trunk buffer nearer to it, not by picking the placement seed that happens to avoid it.
+Regions
+^^^^^^^
 
-Run 019 judged the tree over three placements (the placer's seeds 1, 2 and 3) and changed two things at their
-cause. The edge SRAMs are 336 um high, and with the south row centred the ``clk`` pad stood under ``u_edge1``, so the
-root buffer sat at the macro's far corner and the trunk went round it. The passage between the edge SRAMs now stands
-over the ``clk`` pad (``flow/floorplan.py``). The SRAM groups that lead by more than the trunk gives near them were
-hung from the root net itself, up to 2.1 mm away, and those five stubs loaded the root so that every register came
-0.41 ns later (a bist mean of 2.98 ns in place of 2.57 ns). Scheduling cells fed from further than 400 um now get
-repeaters along the way (``schedule_repeater_reach``). With both, the mean ``clk`` arrival at the tree stage is 2.570,
-2.734 and 2.484 ns in func mode and 2.627, 2.823 and 2.590 ns in bist mode over the three placements, with 12 to 14
-cells from the pad to a register and 32 to 35 buffers that drive a single buffer. The flow keeps seed 1, as every
-release does. Seed 2 misses the bist mean's go or no-go item below by 0.023 ns.
+The registers stand in rectangles bounded by the core's edges and the macros' edges, so a region holds no macro
+and the builder's halving of it cannot fall on one. ``flow/clock_trunk.tcl`` finds the rows by query (the south row
+touches the core's bottom edge, the north row its top edge, the rest are the middle rows) and names their edges.
 
-The remaining fanout-one buffers are the tree builder's own: it splits the sinks' area in halves, and where a half
-falls on the middle macro rows it holds no sinks, so that branch gets a single child. Two trials that gave the
-builder room at the core's centre were not kept: 40 um of rows between the middle rows spread the func means over
-2.395 to 3.285 ns, and clusters of 200 um instead of 100 um gave 2.625 to 2.956 ns. The effect is not fixed, and it is
-listed with the README's known weaknesses.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 16 24
+
+   * - region
+     - rectangle
+     - fed from
+     - registers (placer seeds 1, 2, 3)
+   * - ``south_west``
+     - core's west edge to the south row, core's bottom to the middle rows
+     - ``west``
+     - 995, 852, 899
+   * - ``south_middle``
+     - above the south row, between its ends, up to the middle rows (channel A)
+     - ``east``
+     - 848, 1,082, 1,149
+   * - ``south_east``
+     - south row's east end to the core's east edge, up to the middle rows
+     - ``east_side``
+     - 202, 231, 211
+   * - ``side_west``, ``side_east``
+     - beside the middle rows, between their bottom and top edges
+     - ``west``, ``east_side``
+     - 0, 1, 1 and 329, 227, 131
+   * - ``north_west``
+     - above the middle rows to the north row, west of its first macro's east edge
+     - ``west``
+     - 604, 772, 441
+   * - ``ring_west``, ``ring_east``
+     - above the middle rows to the ring's bottom, the ring's width split in halves
+     - ``west``, ``east``
+     - 563, 414, 703 and 709, 737, 521
+   * - ``north_east``
+     - east of the north row's east end, from the middle rows to the core's top (the SPI bay included)
+     - ``east``
+     - 476, 410, 670
+
+A sink outside every rectangle (a cell in the 7.75 um between the middle rows, or a gate copy placed at the middle of
+its flops before legalizing) goes to the nearest region. A region with fewer than 16 sinks hands them to the nearest
+other region, since a tree of one register would be a level early. A clock gate copy serves flops of one region
+only: the gate's flops are split by region before they are split by place.
+
+Trunk
+^^^^^
+
+Every trunk cell is an ``sg13g2_buf_16`` placed at a named point of the floorplan (``flow/settings_1k.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 16 30
+
+   * - cell
+     - place
+     - fed from
+     - serves
+   * - ``root``
+     - above the ``clk`` pad, in the passage between the edge SRAMs
+     - the pad
+     - the hub, 487 um up the passage
+   * - ``hub``
+     - the passage's mouth, on channel A's middle line
+     - ``root``
+     - ``west``, ``east`` and the two feeds
+   * - ``west``, ``east``
+     - the side regions' middle lines, on channel A's middle line
+     - ``hub``
+     - the region taps
+   * - ``east_side``
+     - the middle of the east side region
+     - ``east``
+     - the small regions at the east end
+   * - ``feed_west``, ``feed_east``
+     - the side regions' middle lines, on channel B's middle line
+     - ``hub``
+     - SRAM clock groups and test clock muxes of the north half
+
+A wire from a cell in a side region runs up or down that region first, and any other wire runs along its channel
+first, so no trunk wire crosses a macro row. Only a wire longer than 1,900 um gets a repeater, and only the path to
+``feed_west`` (2,280 um) has one. Each region's tap stands at the middle of its sinks. The builder then makes a tree
+under each tap with the release's settings (leaves of at most 8 loads within 100 um, a skew bound of 0.15 ns), and
+the trees behind the test clock muxes and the ``fe_clk`` and ``spi_sck`` pads are built first, so that they stand when
+the regions' trees are balanced.
+
+Where a region's halving leaves a buffer that drives a single buffer, and where a tap drives only the builder's
+root, the upper cell is taken out and its input net drives the lower one. That leaves no level that moves with the
+placement. The buffers that drive a single buffer on purpose are the ``root`` (the pad's buffer at the end of the
+passage), the repeater before ``feed_west``, a feed that serves one group, and the repeaters that the scheduled
+clock pins get every 400 um on their own wires.
+
+Balance
+^^^^^^^
+
+A region's tree takes 3 to 7 levels of the builder, 0.45 to 0.85 ns from its tap, with the small regions at the low
+end. The feeds are chosen so that each region's registers come out within about 0.2 ns of the others. The regions
+along channel A hang from ``west`` and ``east``, three cells from the pad. The north regions hang from the same two
+cells over wires of 1.4 to 1.8 mm up the side regions, which cost about as much as the larger trees below them
+save. The two small regions at the east end hang one cell further down, from ``east_side``. At the tree stage the
+region means came out at 1.99 to 2.38 ns over the three placements, and every register's arrival within 1.92 to
+2.48 ns (run 021).
+
+SRAM clock groups
+^^^^^^^^^^^^^^^^^
+
+Each macro's clock pins hang as one group from a scheduling buffer beside its pins, fed from the trunk or tree net
+whose arrival comes closest to the mean of the registers within 150 um less the lead. Every group aims at a lead of
+0.6 ns. The north half's groups tap ``feed_west`` and ``feed_east`` (out at about 1.3 to 1.5 ns), the others tap
+``hub``, ``west``, ``east`` or the region trees. Each group is then timed where it hangs and moved to another net until
+it lands within 0.1 ns of its aim, for at most eight trials, twice over, since groups share feeds. Feeds and
+repeater chains that no group kept are removed. The tree stage's estimate missed the extracted lead of two middle-row
+groups by about 0.2 ns on the first routed layout (Design review, D15), so the ECO stage reads every group's lead on
+the extracted wires and moves a group that is off by more than 0.15 ns. The plan's earlier aims of 1.8 ns on port B and 1.1 ns on port A cannot be reached in the north half. The
+trunk reaches channel B at about 1.3 ns at best, 2.3 mm round the middle rows, where the registers' mean is about
+2.3 ns. The read needs far less than planned because the read registers stand at the macros' ``DOUT`` edge.
+Run 019's worst bank read had +0.378 ns at sign-off with its group 0.52 ns ahead of its registers at the tree
+stage. The lead of 0.6 ns is checked on the first routed layout's path reports (run 021). It does not pay the SRAM
+inputs' hold at the fast corner (``DIN`` hold is 0.40 ns there), which hold repair pays from the bank update's setup
+slack (Design review, D18).
+
+The test clock muxes are hung as the 133 MHz grade's are. The registers behind each mux are timed in bist mode, and
+a mux whose registers come out later than the mean by more than 0.15 ns takes its ``clk`` input from the net that
+brings them to it. The ``spi_sck`` mux stands in the north-east corner beside its pads and taps ``feed_east``. The
+``spi_miso`` flop is then hung from the ``spi_sck`` tree as before.
 
 The ``spi_miso`` flop must meet two limits in bist mode that depend on different things. Its tester budget of 20% of
 the period through the 16 mA pad into 5 pF depends on when the flop is clocked: in release 1.3 and the compact

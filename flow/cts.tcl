@@ -12,6 +12,10 @@ set_max_fanout $max_fanout [current_design]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+if {[llength $clock_trunk] > 0} {
+    source [file join $flow_dir clock_trunk.tcl]
+}
+
 # SRAM CLOCK PINS
 # The SRAMs are taken off the clock while the tree is built, and are hung back on it further up
 # once the registers' arrivals are known. A macro's pins form one group, unless sram_clock_groups
@@ -62,6 +66,21 @@ proc split_by_place {sinks limit} {
                    [split_by_place [lrange $sorted $first end] $limit]]
 }
 
+# Halves of a group whose flops span more than so many dbu, along x and y together
+proc split_by_span {sinks span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] < 2 || $width + $height <= $span * $::dbu} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [split_by_span [lrange $sorted $half end] $span]]
+}
+
 if {$clock_gate_copies} {
     set copies 0
     set gates {}
@@ -85,8 +104,19 @@ if {$clock_gate_copies} {
         foreach sink $sinks {
             dict set gated_insts [[[lindex $sink 0] getInst] getName] 1
         }
+        # Under a trunk, no copy serves flops of two register regions, nor flops further apart than
+        # clock_gate_span, since the gate's one size drives its wire from the middle.
+        set groups [split_by_place $sinks $clock_gate_group]
+        if {[llength $clock_trunk] > 0} {
+            set groups {}
+            foreach part [split_by_region $sinks] {
+                foreach group [split_by_place $part $clock_gate_group] {
+                    lappend groups {*}[split_by_span $group $clock_gate_span]
+                }
+            }
+        }
         set index 0
-        foreach group [split_by_place $sinks $clock_gate_group] {
+        foreach group $groups {
             set x [expr {round([mean [lmap sink $group {lindex $sink 1}]])}]
             set y [expr {round([mean [lmap sink $group {lindex $sink 2}]])}]
             if {$index == 0} {
@@ -118,10 +148,18 @@ if {$clock_gate_copies} {
 
 # CLOCK TREES
 # The test clock muxes are not copied, so that fe_clk and spi_sck keep a root each behind them.
+# With a trunk of its own, the builder makes only the trees below its taps.
+set tree_nets {}
+if {[llength $clock_trunk] > 0} {
+    set tree_nets [list -clk_nets [build_clock_trunk]]
+}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew -no_gate_clones
+    -max_skew $clock_max_skew -no_gate_clones {*}$tree_nets
+if {[llength $clock_trunk] > 0} {
+    collapse_single_buffers
+}
 
 # PROPAGATED CONSTRAINTS
 # Port budgets that follow the tree are measured again from the built clocks.
@@ -129,6 +167,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
 
 # HAND SCHEDULED SINKS
 # A group of clock pins is taken off its leaf and hung from a cell of its own, a buffer or for
@@ -247,6 +286,9 @@ foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
 }
 set clock_mean [mean [lsearch -all -inline -not [lmap entry $register_pins {lindex $entry 2}] {}]]
 puts [format "clk registers: %d, mean arrival %.3f ns" [llength $register_pins] $clock_mean]
+if {[llength $clock_trunk] > 0} {
+    report_clock_regions
+}
 
 set reach [expr {round($sram_neighbourhood * $dbu)}]
 set sram_targets {}
@@ -268,10 +310,26 @@ dict for {group pins} $sram_clocks {
     }
     set target [expr {[mean $arrivals] - [dict get $sram_leads $group]}]
     dict set sram_targets $group $target
+    dict set sram_names $group sram_[llength $sram_targets]
     hang_from_tree [lmap pin $pins {$macro findITerm $pin}] $target sram_[llength $sram_targets] $schedule_buffer
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Under a trunk the first estimate misses by up to half a nanosecond, so each group is timed where
+# it hangs and moved, as the record port groups are below. Feeds left without loads go.
+if {[llength $clock_trunk] > 0} {
+    # Groups share feeds, so a later move can shift an earlier group, and a second pass mends that.
+    foreach pass {1 2} {
+        dict for {group name} $sram_names {
+            lassign [settle_schedule $name [dict get $sram_targets $group] $sram_clock_tolerance $sram_clock_trials] \
+                miss trials
+            puts [format "%s: %+.3f ns from the target after %d trials" $name $miss $trials]
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
 dict for {group target} $sram_targets {
     set name [lindex $group 0]
     set pin [lindex [dict get $sram_clocks $group] 0]
@@ -323,34 +381,10 @@ hang_from_tree [lrange $data_iterms 0 4] $port_target record_data_0 $schedule_in
 hang_from_tree [lrange $data_iterms 5 end] $port_target record_data_1 $schedule_inverter
 
 foreach name $record_groups {
-    lassign [schedule_edges $name] edge transition
-    set tried {}
-    set best {}
-    for {set trial 1} {1} {incr trial} {
-        estimate_parasitics -placement
-        set source [[[$block findInst ${name}_schedule] findITerm A] getNet]
-        set miss [expr {[schedule_arrival $name slow] - $port_target}]
-        puts [format "%s, trial %d: from %s, %+.3f ns from the target" $name $trial [$source getName] $miss]
-        lappend tried $source
-        if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
-            set best [list $source $miss]
-        }
-        if {abs($miss) <= $record_clock_tolerance || $trial == $record_clock_trials} {
-            break
-        }
-        set drivers [tree_drivers $edge $transition]
-        if {[move_schedule_source $name $port_target [schedule_hop $name $drivers] $drivers $tried] eq ""} {
-            break
-        }
-    }
-    set input [[$block findInst ${name}_schedule] findITerm A]
-    if {[$input getNet] ne [lindex $best 0]} {
-        $input disconnect
-        $input connect [lindex $best 0]
-    }
-    if {abs([lindex $best 1]) > $record_clock_tolerance} {
+    lassign [settle_schedule $name $port_target $record_clock_tolerance $record_clock_trials] miss
+    if {abs($miss) > $record_clock_tolerance} {
         puts [format "%s: best found %+.3f ns from the target, over the tolerance of %.2f ns" $name \
-            [lindex $best 1] $record_clock_tolerance]
+            $miss $record_clock_tolerance]
     }
 }
 detailed_placement
@@ -382,6 +416,60 @@ foreach object [list $forward $forward_net $divider_net] {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# TEST CLOCK MUXES
+# In test mode the fe_clk and spi_sck registers hang from clk behind their mux and a tree of their
+# own, which the tree builder does not count into the mux's clk input. Sign-off holds the port
+# registers among them within 0.5 ns of the mean clk arrival in bist mode, so a mux whose registers
+# come out later than that mean by more than test_clock_tolerance takes its clk input from the tree
+# net that brings them to it.
+foreach mux_name $test_clock_muxes {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set mux [get_cells -hierarchical *u_clock_reset.$mux_name.u_mux]
+    if {[llength $mux] != 1} {
+        error "test clock mux $mux_name: [llength $mux] cells found"
+    }
+    set mux_inst [sta::sta_to_db_inst $mux]
+    set test_input [$mux_inst findITerm A1]
+    set nets [list [[$mux_inst findITerm X] getNet]]
+    set sinks {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in $clock_buffers} {
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    set arrivals [lsearch -all -inline -not [lmap pin $sinks {clock_arrival [get_pins $pin] clk ^ slow}] {}]
+    if {[llength $arrivals] == 0} {
+        error "test clock mux $mux_name: no register behind it has a clk arrival"
+    }
+    set behind [mean $arrivals]
+    set clk_mean [register_clock_mean slow]
+    set late [expr {$behind - $clk_mean}]
+    set input_arrival [clock_arrival [get_pins [$mux_inst getName]/A1] clk ^ slow]
+    puts [format "test clock mux %s: %d registers at %.3f ns, %+.3f ns from the mean %.3f ns, clk input at %.3f ns" \
+        $mux_name [llength $arrivals] $behind $late $clk_mean $input_arrival]
+    if {$late > $test_clock_tolerance} {
+        set kept [$mux_inst isDoNotTouch]
+        $mux_inst setDoNotTouch 0
+        hang_from_tree [list $test_input] [expr {$input_arrival - $late}] $mux_name $schedule_buffer
+        $mux_inst setDoNotTouch $kept
+        detailed_placement
+        estimate_parasitics -placement
+        puts [format "test clock mux %s: registers now at %.3f ns" $mux_name \
+            [mean [lsearch -all -inline -not [lmap pin $sinks {clock_arrival [get_pins $pin] clk ^ slow}] {}]]]
+    }
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
+}
 
 # SPI OUTPUT FLOP
 # In bist mode spi_miso has the tester budget of 1.667 ns against clk, which reaches miso_q through
@@ -445,55 +533,25 @@ if {$spi_miso_lead ne ""} {
     unset_case_analysis [get_ports scan_en]
 }
 
-# TEST CLOCK MUXES
-# In test mode the fe_clk and spi_sck registers hang from clk behind their mux and a tree of their
-# own, which the tree builder does not count into the mux's clk input. Sign-off holds the port
-# registers among them within 0.5 ns of the mean clk arrival in bist mode, so a mux whose registers
-# come out later than that mean by more than test_clock_tolerance takes its clk input from the tree
-# net that brings them to it.
-foreach mux_name $test_clock_muxes {
-    set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 0 [get_ports scan_en]
-    set mux [get_cells -hierarchical *u_clock_reset.$mux_name.u_mux]
-    if {[llength $mux] != 1} {
-        error "test clock mux $mux_name: [llength $mux] cells found"
-    }
-    set mux_inst [sta::sta_to_db_inst $mux]
-    set test_input [$mux_inst findITerm A1]
-    set nets [list [[$mux_inst findITerm X] getNet]]
-    set sinks {}
-    for {set index 0} {$index < [llength $nets]} {incr index} {
-        foreach iterm [[lindex $nets $index] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] in $clock_buffers} {
-                lappend nets [[$inst findITerm X] getNet]
-            } else {
-                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+# Trunk feeds and repeater chains that no group took are removed.
+if {[llength $clock_trunk] > 0} {
+    foreach inst [$block getInsts] {
+        if {[string match clock_trunk_* [$inst getName]] || [string match *_repeat* [$inst getName]]} {
+            set output [[$inst findITerm X] getNet]
+            if {[llength [$output getITerms]] == 1} {
+                remove_empty_leaves $output
             }
         }
     }
-    set arrivals [lsearch -all -inline -not [lmap pin $sinks {clock_arrival [get_pins $pin] clk ^ slow}] {}]
-    if {[llength $arrivals] == 0} {
-        error "test clock mux $mux_name: no register behind it has a clk arrival"
-    }
-    set behind [mean $arrivals]
-    set clk_mean [register_clock_mean slow]
-    set late [expr {$behind - $clk_mean}]
-    set input_arrival [clock_arrival [get_pins [$mux_inst getName]/A1] clk ^ slow]
-    puts [format "test clock mux %s: %d registers at %.3f ns, %+.3f ns from the mean %.3f ns, clk input at %.3f ns" \
-        $mux_name [llength $arrivals] $behind $late $clk_mean $input_arrival]
-    if {$late > $test_clock_tolerance} {
-        hang_from_tree [list $test_input] [expr {$input_arrival - $late}] $mux_name $schedule_buffer
-        detailed_placement
-        estimate_parasitics -placement
-        puts [format "test clock mux %s: registers now at %.3f ns" $mux_name \
-            [mean [lsearch -all -inline -not [lmap pin $sinks {clock_arrival [get_pins $pin] clk ^ slow}] {}]]]
-    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# The regions once more, after every scheduled group has hung from the trunk
+if {[llength $clock_trunk] > 0} {
+    set_case_analysis 0 [get_ports test_mode]
+    report_clock_regions
     unset_case_analysis [get_ports test_mode]
-    unset_case_analysis [get_ports scan_en]
 }
 
 # TIMING REPAIR

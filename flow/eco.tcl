@@ -134,12 +134,72 @@ dict for {name miss} [record_clock_misses "before the ECO"] {
     }
 }
 
+# SRAM CLOCK GROUPS
+# Under a clock trunk the tree stage's wire estimate left some groups 0.2 ns short of their lead
+# once the wires were extracted (run 021). Each group's lead is read against the registers around
+# its macro at the slow corner, and a group off by more than sram_clock_move is moved with the
+# extracted arrivals.
+proc sram_clock_targets {label} {
+    global block sram_neighbourhood sram_clock_lead
+    set_case_analysis 0 [get_ports test_mode]
+    set reach [expr {round($sram_neighbourhood * [$block getDbUnitsPerMicron])}]
+    set arrivals {}
+    foreach pin [all_registers -clock clk -rise_clock clk -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![[$inst getMaster] isBlock]} {
+            set arrival [clock_arrival $pin clk ^ slow]
+            if {$arrival ne ""} {
+                lappend arrivals [list {*}[$inst getLocation] $arrival]
+            }
+        }
+    }
+    set targets {}
+    foreach inst [$block getInsts] {
+        if {![string match sram_*_schedule [$inst getName]]} {
+            continue
+        }
+        set name [string range [$inst getName] 0 end-9]
+        set macro ""
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set macro [[$iterm getInst] getBBox]
+            }
+        }
+        if {$macro eq ""} {
+            error "$name: its scheduling cell drives no macro"
+        }
+        set near {}
+        foreach entry $arrivals {
+            lassign $entry x y arrival
+            if {$x > [$macro xMin] - $reach && $x < [$macro xMax] + $reach
+                && $y > [$macro yMin] - $reach && $y < [$macro yMax] + $reach} {
+                lappend near $arrival
+            }
+        }
+        set target [expr {[mean $near] - $sram_clock_lead}]
+        set miss [expr {[schedule_arrival $name slow] - $target}]
+        puts [format "%s: %s lead %.3f ns, %+.3f ns from its aim" $label $name [expr {[mean $near] - [schedule_arrival $name slow]}] $miss]
+        dict set targets $name [list $target $miss]
+    }
+    unset_case_analysis [get_ports test_mode]
+    return $targets
+}
+set sram_moves {}
+if {[llength $clock_trunk] > 0} {
+    dict for {name entry} [sram_clock_targets "before the ECO"] {
+        lassign $entry target miss
+        if {abs($miss) > $sram_clock_move} {
+            dict set sram_moves $name $target
+        }
+    }
+}
+
 # REPAIR
 # Only when something fails or a record port group is off. Cells that stand are locked while the
 # new ones are placed, and the wires of every net whose pins changed or moved are routed again.
 set repaired 0
 set timing_fails [expr {$setup_before < $eco_setup_margin || $hold_before < 0 || $limits_before > 0}]
-if {$timing_fails || [llength $clock_moves] > 0} {
+if {$timing_fails || [llength $clock_moves] > 0 || [dict size $sram_moves] > 0} {
     set repaired 1
     remove_fillers
     set signatures {}
@@ -171,6 +231,16 @@ if {$timing_fails || [llength $clock_moves] > 0} {
             lassign [schedule_edges $name] edge transition
             set drivers [tree_drivers $edge $transition]
             if {[move_schedule_source $name $port_target [schedule_hop $name $drivers] $drivers] eq ""} {
+                error "$name: no tree net has room for it"
+            }
+        }
+        unset_case_analysis [get_ports test_mode]
+    }
+    if {[dict size $sram_moves] > 0} {
+        set_case_analysis 0 [get_ports test_mode]
+        dict for {name target} $sram_moves {
+            set drivers [tree_drivers ^ r]
+            if {[move_schedule_source $name $target [schedule_hop $name $drivers] $drivers] eq ""} {
                 error "$name: no tree net has room for it"
             }
         }
@@ -252,6 +322,9 @@ if {$repaired} {
     set final_misses [record_clock_misses "after the ECO"]
 } else {
     set final_misses [record_clock_misses "final"]
+}
+if {[llength $clock_trunk] > 0} {
+    sram_clock_targets [expr {$repaired ? "after the ECO" : "final"}]
 }
 dict for {name miss} $final_misses {
     if {$miss > $record_clock_limit} {

@@ -168,9 +168,24 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size $max_fanout
 set clock_cluster_diameter 100
 set clock_max_skew 0.15
+# A trunk of the clock tree drawn from the floorplan, as cells {name parent x y master} placed at
+# expressions of the floorplan's anchors, and the register regions {name box parent} that hang on
+# it (empty: the tree builder makes the whole tree)
+set clock_trunk {}
+set clock_regions {}
+set clock_trunk_reach 600.0
+set clock_tap_buffer sg13g2_buf_16
+set clock_region_min_sinks 16
+# Under a trunk, SRAM clock groups are timed and moved until within this, for so many trials, and
+# the ECO stage moves a group whose extracted lead is off by more than sram_clock_move.
+set sram_clock_tolerance 0.10
+set sram_clock_trials 8
+set sram_clock_move 0.15
 # Copies of the RTL's clock gates at the leaves of the tree, with up to this many flops each
 set clock_gate_copies 0
 set clock_gate_group 6
+# Under a clock trunk, a copy's flops lie within this many um, along x and y together
+set clock_gate_span 120.0
 # SRAM clock pins hang from the tree this much ahead of the registers around them, which pays
 # most of the SRAMs' input hold (0.85 to 1.03 ns at the slow corner) and lengthens the read path
 # into the output register by as much.

@@ -5,13 +5,41 @@ source [file join [file dirname [info script]] settings_lp.tcl]
 set floorplan_outline long
 
 # CLOCK TREE
-# The 1,024-word macros give DOUT about 0.9 ns later with OCV. On release 1.3's wiring a bank's read
-# on port B and its update through port A left a window of about 0.2 ns for one lead, so port B's
-# clock pins hang on their own. Port A and the one-port macros keep release 1.3's aim. The tree has
-# no net early enough near the north banks for a port B aim of 1.4 ns, and the read registers stand
-# at the macros' DOUT edge, so port B aims at 1.0 ns (run 019).
-set sram_clock_lead 0.7
-set sram_clock_groups {{^B_(BIST_)?CLK$} 1.0}
-# The SRAM clock pins of the north rows hang from early tree nets up to 2 mm away. Fed over one wire,
-# five such stubs on the root net put every register 0.41 ns later (run 019).
+# The tree's top is drawn from the floorplan. Every SRAM clock group aims at one lead, since the
+# trunk reaches channel B at about 1.3 ns at best, where the registers' mean is about 2.3 ns, and
+# the read registers stand at the macros' DOUT edge (run 021).
+set sram_clock_lead 0.6
+set sram_clock_groups {}
+# Fed over one wire, five far SRAM clock stubs on the root net put every register 0.41 ns later
+# (run 019), so scheduling cells get repeaters on their way.
 set schedule_repeater_reach 400.0
+
+# CLOCK TRUNK
+# Cells at points of the floorplan that flow/clock_trunk.tcl finds by query, and the register
+# regions that hang on them. The two small regions at the east end hang one cell further down and
+# the north regions hang from west and east over their long wires, which brings every region's
+# mean within about 0.2 ns of the others (run 021). The feeds serve the SRAM clock groups and test
+# clock muxes of the north half.
+set clock_trunk {
+    root       pad   pad_x                        {core_y0 + 10}                     sg13g2_buf_16
+    hub        root  pad_x                        {(south_top + middle_y0) / 2}      sg13g2_buf_16
+    west       hub   {(core_x0 + middle_x0) / 2}  {(south_top + middle_y0) / 2}      sg13g2_buf_16
+    east       hub   {(middle_x1 + core_x1) / 2}  {(south_top + middle_y0) / 2}      sg13g2_buf_16
+    east_side  east  {(middle_x1 + core_x1) / 2}  {(middle_y0 + middle_y1) / 2}      sg13g2_buf_16
+    feed_west  hub   {(core_x0 + middle_x0) / 2}  {(middle_y1 + north_bottom) / 2}   sg13g2_buf_16
+    feed_east  hub   {(middle_x1 + core_x1) / 2}  {(middle_y1 + north_bottom) / 2}   sg13g2_buf_16
+}
+set clock_regions {
+    south_west    {core_x0 core_y0 south_x0 middle_y0}                                          west
+    south_middle  {south_x0 south_top south_x1 middle_y0}                                       east
+    south_east    {south_x1 core_y0 core_x1 middle_y0}                                          east_side
+    side_west     {core_x0 middle_y0 middle_x0 middle_y1}                                       west
+    side_east     {middle_x1 middle_y0 core_x1 middle_y1}                                       east_side
+    north_west    {core_x0 middle_y1 north_west_x1 north_bottom}                                west
+    ring_west     {north_west_x1 middle_y1 {(north_west_x1 + north_x1) / 2} north_bottom_high}  west
+    ring_east     {{(north_west_x1 + north_x1) / 2} middle_y1 north_x1 north_bottom_high}       east
+    north_east    {north_x1 middle_y1 core_x1 core_y1}                                          east
+}
+# Only the way to feed_west, round the middle rows, is longer.
+set clock_trunk_reach 1900.0
+set test_clock_muxes {u_spi_sck_mux u_fe_clk_mux}

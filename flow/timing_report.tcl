@@ -253,6 +253,39 @@ proc move_schedule_source {name target hop drivers {passed {}}} {
     return $net
 }
 
+# Times a scheduled group where it hangs and moves its cell's input until the group lands within
+# the tolerance of its target, for at most so many trials, and keeps the best source found. Returns
+# the best miss and the trials taken.
+proc settle_schedule {name target tolerance trials} {
+    set block [ord::get_db_block]
+    lassign [schedule_edges $name] edge transition
+    set tried {}
+    set best {}
+    for {set trial 1} {1} {incr trial} {
+        estimate_parasitics -placement
+        set source [[[$block findInst ${name}_schedule] findITerm A] getNet]
+        set miss [expr {[schedule_arrival $name slow] - $target}]
+        puts [format "%s, trial %d: from %s, %+.3f ns from the target" $name $trial [$source getName] $miss]
+        lappend tried $source
+        if {$best eq "" || abs($miss) < abs([lindex $best 1])} {
+            set best [list $source $miss]
+        }
+        if {abs($miss) <= $tolerance || $trial == $trials} {
+            break
+        }
+        set drivers [tree_drivers $edge $transition]
+        if {[move_schedule_source $name $target [schedule_hop $name $drivers] $drivers $tried] eq ""} {
+            break
+        }
+    }
+    set input [[$block findInst ${name}_schedule] findITerm A]
+    if {[$input getNet] ne [lindex $best 0]} {
+        $input disconnect
+        $input connect [lindex $best 0]
+    }
+    return [list [lindex $best 1] $trial]
+}
+
 # ROUTER DRC
 # Violations of a drt::check_drc report as a list: those on supply nets alone, and the rest.
 proc drc_counts {path} {
