@@ -18,14 +18,16 @@ set schedule_repeater_reach 400.0
 # Cells at points of the floorplan that flow/clock_trunk.tcl finds by query, and the register
 # regions that hang on them. The two small regions at the east end hang one cell further down and
 # the north regions hang from west and east over their long wires, which brings every region's
-# mean within about 0.2 ns of the others (run 021). The feeds serve the SRAM clock groups and test
-# clock muxes of the north half.
+# mean within about 0.2 ns of the others (run 021). The SRAM clock groups, test clock muxes and
+# record port groups hang from the three feeds or from the regions' trees, never from a cell that
+# feeds regions.
 set clock_trunk {
     root       pad   pad_x                        {core_y0 + 10}                     sg13g2_buf_16
     hub        root  pad_x                        {(south_top + middle_y0) / 2}      sg13g2_buf_16
     west       hub   {(core_x0 + middle_x0) / 2}  {(south_top + middle_y0) / 2}      sg13g2_buf_16
     east       hub   {(middle_x1 + core_x1) / 2}  {(south_top + middle_y0) / 2}      sg13g2_buf_16
     east_side  east  {(middle_x1 + core_x1) / 2}  {(middle_y0 + middle_y1) / 2}      sg13g2_buf_16
+    feed_south hub   pad_x                        {middle_y0 - 40}                   sg13g2_buf_16
     feed_west  hub   {(core_x0 + middle_x0) / 2}  {(middle_y1 + north_bottom) / 2}   sg13g2_buf_16
     feed_east  hub   {(middle_x1 + core_x1) / 2}  {(middle_y1 + north_bottom) / 2}   sg13g2_buf_16
 }

@@ -139,13 +139,19 @@ proc gated_tree_cells {} {
 # Outputs of the tree's buffers outside the gated branches, with the arrival at each of one
 # transition of clk
 proc tree_drivers {edge transition {scene slow}} {
-    global clock_buffers
+    global clock_buffers clock_trunk
     set found {}
     set gated [gated_tree_cells]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
         if {$master ni $clock_buffers || [string match *_schedule [$inst getName]]
             || [dict exists $gated [$inst getName]]} {
+            continue
+        }
+        # Under a trunk, scheduled cells hang from its feeds, never from a cell that feeds regions,
+        # where a stub would delay every register below it.
+        if {[llength $clock_trunk] > 0 && [string match clock_trunk_* [$inst getName]]
+            && ![string match clock_trunk_feed_* [$inst getName]]} {
             continue
         }
         set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
