@@ -176,19 +176,6 @@ estimate_parasitics -placement
 # millimetre of input wire, with a millimetre away costing as much as a 0.1 ns miss. The SRAM
 # clocks keep that estimate, and the record port groups are timed and moved further below. Leaves
 # left without loads go with their nets.
-proc remove_empty_leaves {net} {
-    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
-        set leaf [[lindex [$net getITerms] 0] getInst]
-        set master [[$leaf getMaster] getName]
-        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
-            return
-        }
-        set input [[$leaf findITerm A] getNet]
-        odb::dbInst_destroy $leaf
-        odb::dbNet_destroy $net
-        set net $input
-    }
-}
 
 proc hang_from_tree {iterms target name cell} {
     global block dbu max_fanout

@@ -240,9 +240,11 @@ if {$timing_fails || [llength $clock_moves] > 0 || [dict size $sram_moves] > 0} 
         set_case_analysis 0 [get_ports test_mode]
         dict for {name target} $sram_moves {
             set drivers [tree_drivers ^ r]
+            set old [[[$block findInst ${name}_schedule] findITerm A] getNet]
             if {[move_schedule_source $name $target [schedule_hop $name $drivers] $drivers] eq ""} {
                 error "$name: no tree net has room for it"
             }
+            remove_empty_leaves $old
         }
         unset_case_analysis [get_ports test_mode]
     }

@@ -259,6 +259,21 @@ proc move_schedule_source {name target hop drivers {passed {}}} {
     return $net
 }
 
+# Removes a leaf buffer or inverter left without loads, and the chain above it that fed only it
+proc remove_empty_leaves {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set leaf [[lindex [$net getITerms] 0] getInst]
+        set master [[$leaf getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return
+        }
+        set input [[$leaf findITerm A] getNet]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
 # Times a scheduled group where it hangs and moves its cell's input until the group lands within
 # the tolerance of its target, for at most so many trials, and keeps the best source found. Returns
 # the best miss and the trials taken.
