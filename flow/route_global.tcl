@@ -25,16 +25,17 @@ global_route -verbose -allow_congestion -congestion_report_file $congestion_repo
 # TIMING REPAIR ON THE ROUTES
 # The whole design is routed again after the first repair, which takes seconds, and the second
 # repair reroutes only the nets that it touches.
+set route_margin [expr {$route_setup_margin > 0 ? [list -setup_margin $route_setup_margin] : {}}]
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup
+repair_timing -setup {*}$route_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -verbose -allow_congestion -congestion_report_file $congestion_report
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup {*}$route_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -227,6 +227,8 @@ set typical_view {typ {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}}
 
 # TIMING REPAIR
 set cts_setup_margin 0.05
+# Setup slack aimed for by repair on the global routes (0: none)
+set route_setup_margin 0
 # Limits kept in hand on global routes, for the extracted wires at the slow corner (12% more
 # capacitance than the nominal rules)
 set repair_slew_margin 10

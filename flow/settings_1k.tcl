@@ -45,3 +45,9 @@ set clock_regions {
 # Only the way to feed_west, round the middle rows, is longer.
 set clock_trunk_reach 1900.0
 set test_clock_muxes {u_spi_sck_mux u_fe_clk_mux}
+
+# TIMING REPAIR
+# The global routes' estimate read the derivative's worst path (the detector's bin arithmetic)
+# about 0.15 ns better than the extracted wires, and repair there at no margin left -0.04 ns after
+# the ECO stage, at 0.15 ns +0.03 ns (run 021).
+set route_setup_margin 0.15
