@@ -177,8 +177,10 @@ SIGNOFF_FLAGS ?=
 # low-power release's, and so does the derivative's, so those parts lay out their own release and then
 # wait for the layout they start from, which its part marks as done or failed in build/ready. The
 # two longest parts, release 1.0 with ECO 1 and the derivative, start first, and the grade, the
-# shortest, takes the first slot that comes free.
-SIGNOFF_JOBS ?= 4
+# shortest, takes the last slot that comes free. Three parts run at a time: four sign-off runs took
+# up to 37 GB of the machine's 47 GB with the main DRC rules alone (run 020), and the extra rules
+# add about 4 GB to each while they run (run 021).
+SIGNOFF_JOBS ?= 3
 signoff:
 	@rm -rf build/ready && mkdir -p build/ready
 	$(MAKE) -k -j$(SIGNOFF_JOBS) $(addprefix signoff-part-,release-eco long lp compact grade)
