@@ -449,6 +449,11 @@ foreach mux_name $test_clock_muxes {
         $mux_inst setDoNotTouch 0
         hang_from_tree [list $test_input] [expr {$input_arrival - $late}] $mux_name $schedule_buffer
         $mux_inst setDoNotTouch $kept
+        # Under a trunk the first estimate left the fe_clk registers 0.26 ns late, and sign-off's port
+        # skew 0.035 ns over its bound (run 021), so the mux's input is timed and moved as well.
+        if {[llength $clock_trunk] > 0} {
+            settle_schedule $mux_name [expr {$input_arrival - $late}] $sram_clock_tolerance $sram_clock_trials
+        }
         detailed_placement
         estimate_parasitics -placement
         puts [format "test clock mux %s: registers now at %.3f ns" $mux_name \

@@ -19,8 +19,10 @@ set schedule_repeater_reach 400.0
 # regions that hang on them. The two small regions at the east end hang one cell further down and
 # the north regions hang from west and east over their long wires, which brings every region's
 # mean within about 0.2 ns of the others (run 021). The SRAM clock groups, test clock muxes and
-# record port groups hang from the three feeds or from the regions' trees, never from a cell that
-# feeds regions.
+# record port groups hang from the feeds or from the regions' trees, never from a cell that feeds
+# regions. The fe_clk registers lie 1.0 ns behind their mux, so in bist mode its clk input must come
+# at about 0.9 ns, which only a feed straight from the root, at the west end of the edge SRAMs,
+# gives (run 021).
 set clock_trunk {
     root       pad   pad_x                        {core_y0 + 10}                     sg13g2_buf_16
     hub        root  pad_x                        {(south_top + middle_y0) / 2}      sg13g2_buf_16
@@ -28,6 +30,7 @@ set clock_trunk {
     east       hub   {(middle_x1 + core_x1) / 2}  {(south_top + middle_y0) / 2}      sg13g2_buf_16
     east_side  east  {(middle_x1 + core_x1) / 2}  {(middle_y0 + middle_y1) / 2}      sg13g2_buf_16
     feed_south hub   pad_x                        {middle_y0 - 40}                   sg13g2_buf_16
+    feed_front root  south_x0                     {(south_top + middle_y0) / 2}      sg13g2_buf_16
     feed_west  hub   {(core_x0 + middle_x0) / 2}  {(middle_y1 + north_bottom) / 2}   sg13g2_buf_16
     feed_east  hub   {(middle_x1 + core_x1) / 2}  {(middle_y1 + north_bottom) / 2}   sg13g2_buf_16
 }
