@@ -2136,11 +2136,11 @@ Every trunk cell is an ``sg13g2_buf_16`` placed at a named point of the floorpla
    * - ``root``
      - above the ``clk`` pad, in the passage between the edge SRAMs
      - the pad
-     - the hub, 487 um up the passage
+     - the hub, 487 um up the passage, and ``feed_front``
    * - ``hub``
      - the passage's mouth, on channel A's middle line
      - ``root``
-     - ``west``, ``east`` and the two feeds
+     - ``west``, ``east`` and three feeds
    * - ``west``, ``east``
      - the side regions' middle lines, on channel A's middle line
      - ``hub``
@@ -2149,10 +2149,18 @@ Every trunk cell is an ``sg13g2_buf_16`` placed at a named point of the floorpla
      - the middle of the east side region
      - ``east``
      - the small regions at the east end
+   * - ``feed_south``
+     - 40 um below the middle rows, above the ``clk`` pad
+     - ``hub``
+     - scheduled clock pins of the south half
+   * - ``feed_front``
+     - the west end of the edge SRAMs, on channel A's middle line
+     - ``root``
+     - the ``fe_clk`` test clock mux
    * - ``feed_west``, ``feed_east``
      - the side regions' middle lines, on channel B's middle line
      - ``hub``
-     - SRAM clock groups and test clock muxes of the north half
+     - scheduled clock pins of the north half
 
 A wire from a cell in a side region runs up or down that region first, and any other wire runs along its channel
 first, so no trunk wire crosses a macro row. Only a wire longer than 1,900 um gets a repeater, and only the path to
@@ -2163,9 +2171,11 @@ the regions' trees are balanced.
 
 Where a region's halving leaves a buffer that drives a single buffer, and where a tap drives only the builder's
 root, the upper cell is taken out and its input net drives the lower one. That leaves no level that moves with the
-placement. The buffers that drive a single buffer on purpose are the ``root`` (the pad's buffer at the end of the
-passage), the repeater before ``feed_west``, a feed that serves one group, and the repeaters that the scheduled
-clock pins get every 400 um on their own wires.
+placement. The buffers that may drive a single buffer on purpose are the repeater before ``feed_west``, a feed that
+serves one group, and the repeaters that the scheduled clock pins get every 400 um on their own wires. Scheduled clock pins (the SRAM groups, the test clock muxes and the
+record port) hang only from the feeds or from the regions' trees. A stub on a cell that feeds regions delays every
+register below it, and on one placement moved groups had left stubs of up to 1.6 mm that put 0.15 ns on every
+register.
 
 Balance
 ^^^^^^^
@@ -2175,7 +2185,7 @@ end. The feeds are chosen so that each region's registers come out within about 
 along channel A hang from ``west`` and ``east``, three cells from the pad. The north regions hang from the same two
 cells over wires of 1.4 to 1.8 mm up the side regions, which cost about as much as the larger trees below them
 save. The two small regions at the east end hang one cell further down, from ``east_side``. At the tree stage the
-region means came out at 1.99 to 2.38 ns over the three placements, and every register's arrival within 1.92 to
+region means came out at 2.07 to 2.43 ns over the three placements, and every register's arrival within 2.01 to
 2.48 ns (run 021).
 
 SRAM clock groups
@@ -2183,8 +2193,8 @@ SRAM clock groups
 
 Each macro's clock pins hang as one group from a scheduling buffer beside its pins, fed from the trunk or tree net
 whose arrival comes closest to the mean of the registers within 150 um less the lead. Every group aims at a lead of
-0.6 ns. The north half's groups tap ``feed_west`` and ``feed_east`` (out at about 1.3 to 1.5 ns), the others tap
-``hub``, ``west``, ``east`` or the region trees. Each group is then timed where it hangs and moved to another net until
+0.6 ns. The north half's groups tap ``feed_west`` and ``feed_east`` (out at about 1.3 to 1.5 ns) and the south
+half's ``feed_south``, through repeaters every 400 um, or a region's tree near the macro. Each group is then timed where it hangs and moved to another net until
 it lands within 0.1 ns of its aim, for at most eight trials, twice over, since groups share feeds. Feeds and
 repeater chains that no group kept are removed. The tree stage's estimate missed the extracted lead of two middle-row
 groups by about 0.2 ns on the first routed layout (Design review, D15), so the ECO stage reads every group's lead on
@@ -2198,7 +2208,9 @@ slack (Design review, D18).
 
 The test clock muxes are hung as the 133 MHz grade's are. The registers behind each mux are timed in bist mode, and
 a mux whose registers come out later than the mean by more than 0.15 ns takes its ``clk`` input from the net that
-brings them to it. The ``spi_sck`` mux stands in the north-east corner beside its pads and taps ``feed_east``. The
+brings them to it, and is then timed and moved like an SRAM group. The ``spi_sck`` mux stands in the north-east
+corner beside its pads and taps ``feed_east``. The ``fe_clk`` registers sit 1.0 ns behind their mux, so its ``clk``
+input must come at about 0.9 ns, which only ``feed_front``, straight from the root, gives. The
 ``spi_miso`` flop is then hung from the ``spi_sck`` tree as before.
 
 The ``spi_miso`` flop must meet two limits in bist mode that depend on different things. Its tester budget of 20% of
