@@ -42,20 +42,20 @@ pfp_chip_1k,bench_finish_margin_cycles,5
 pfp_chip_1k,bench_gate_latency_cycles,8
 pfp_chip_1k,bench_lost_pulses,0
 pfp_chip_1k,bench_queued_finish_margin_cycles,6
-pfp_chip_1k,cell_area_um2,713346
+pfp_chip_1k,cell_area_um2,688753
 pfp_chip_1k,core_area_um2,4.56083e+06
 pfp_chip_1k,die_area_um2,8.18795e+06
-pfp_chip_1k,excepted_endpoints,5706
+pfp_chip_1k,excepted_endpoints,5738
 pfp_chip_1k,exceptions,21
-pfp_chip_1k,hold_slack_ns,0.133275
+pfp_chip_1k,hold_slack_ns,0.124286
 pfp_chip_1k,max_delays_ns,8.333
 pfp_chip_1k,multicycles,3
 pfp_chip_1k,period_ns,8.333
-pfp_chip_1k,power_mw,61.2697
-pfp_chip_1k,setup_slack_ns,0.075592
+pfp_chip_1k,power_mw,60.4624
+pfp_chip_1k,setup_slack_ns,0.315423
 pfp_chip_1k,synth_cells,34908
-pfp_chip_1k,timed_endpoints,41578
-pfp_chip_1k,wire_length_um,2.50819e+06
+pfp_chip_1k,timed_endpoints,41670
+pfp_chip_1k,wire_length_um,2.48066e+06
 pfp_chip_compact,bench_finish_cycles,99
 pfp_chip_compact,bench_finish_margin_cycles,5
 pfp_chip_compact,bench_gate_latency_cycles,8
