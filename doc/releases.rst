@@ -761,7 +761,8 @@ antenna deck on a closed GDS (over half an hour each, so they are not part of ``
 ``make checks-bad`` and ``make handover-bad`` show each own check and item failing on a damaged input,
 and ``make grade-checks-bad`` the grade's own checks failing on release 1.0's and 1.1's RTL and
 release 1.1's netlist. ``make mutant-proofs`` proves that two mutants which the bench lets through
-change nothing observable.
+change nothing observable, and ``make long-mutant-proofs``, part of the derivative's sign-off, does the same for
+the three survivors of the derivative's draw (Known weaknesses and what was not run).
 
 Known weaknesses and what was not run
 =====================================
@@ -778,11 +779,16 @@ Known weaknesses and what was not run
   groups of the north banks came up to 0.8 ns later than aimed. Sign-off reads every SRAM read and
   bank update with +0.378 ns or more, so no target is missed, but the leads are what the tree
   gives, not the plan's 1.8 and 1.1 ns.
-* Three mutants of the derivative's draw survive and cannot be caught by a simulation of the RTL: the
-  ring read gate's test enable inverted (only scan shift on a netlist would see it), the BIST enable
-  register without reset (its synchronizer loads the same 0 before release) and the period divider's
-  ``iterate`` stuck at 1 in its sum register (the register is clocked only on load or iterate). The
-  reasons are read from the RTL and the coverage report, not proved.
+* Three mutants of the derivative's draw survive its bench, and ``make long-mutant-proofs`` (part of the
+  derivative's sign-off, about 4 minutes) proves each of them harmless within stated assumptions, every proof
+  failing on a broken variant. The ring read gate's test enable inverted leaves the ring's read register unchanged,
+  on the assumption that the macro's ``DOUT`` moves only on a clock edge that reads, as the bench's models do. The
+  BIST enable register without reset leaves every BIST output unchanged with ``scan_en`` at 0, as in every bench
+  run; in shift mode, where the reset synchronizer is bypassed, the mutant is visible and no proof covers it, and
+  its broken variant shows at the macros' BIST pins, not at a pad. The period divider's ``iterate`` stuck at 1
+  changes nothing with ``scan_en`` at 0, and with the gates held open release 1.0's two proofs carry over at the
+  derivative's widths. No proof covers ``scan_en`` changing during a solve. The proofs assume zero delays and a
+  reset held over two ``clk`` edges at the start, and model the clock gate cell from its function.
 * The derivative's RTL at 512 words is proved equal to release 1.3's (``make check-long-depth512``),
   but at 1,024 words it rests on its bench, the model's cases at the new limits and the sign-off
   command's checks. Its bench's BIST runs plant the stuck address line in ``u_bank_count`` only.
@@ -856,8 +862,9 @@ Known weaknesses and what was not run
   because their edge is counted and has no residual. A bin holding one edge of an eight-edge pulse at
   +0.10 of a period reads +0.05 once a one-edge pulse adds its edge there. The RTL is frozen, so the
   bias stays and is stated in the interface notes (Bank words).
-* The kit's extra DRC rules were not run (``[decks] extra_rules = false``, as the sign-off command
-  allows at a release of over 10,000 cells).
+* Since release 1.6 ``make signoff`` runs the kit's whole DRC deck, its extra rules included, on every layout
+  (``[decks] extra_rules = true``), and no extra rule fired on release 1.5's GDS (run 021). The ``--release`` run
+  leaves the extra rules out, as the sign-off command does at a release of over 10,000 cells.
 * The mutant figures move with the draw: 96.7% of all and 100% of control in run 006, 93.3% and 95%
   in a clean-checkout sign-off of ``b43e5e3``, 96.7% and 100% (release 1.0) and 93.3% and 100% (ECO 1)
   in run 007, 96.7% and 100% for the 133 MHz grade in runs 010 and 011, and 93.3% and 95% (release

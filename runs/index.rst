@@ -227,3 +227,14 @@ derivative (``pfp_chip_1k``, 8.333 ns, a 2,861 um die).
      - 0 (lvs pass), all six
      - the routed DEFs of runs 018 and 019, byte for byte
      - ``020-release-1.5-one-run.rst``
+   * - 021
+     - 9e9bad5 to 127631b
+     - the kit's whole DRC deck on release 1.5's GDS (four layouts, no rule fired); the derivative's tree drawn
+       from its floorplan, tree trials over three seeds, routed layouts, ``--record`` of eight checks
+     - +0.315 (derivative, on the kept layout)
+     - 0
+     - +0.124
+     - 0
+     - 0 on release 1.5's GDS with the extra rules
+     - derivative: cell area 688,753 um2; 60.46 mW
+     - ``021-whole-deck-and-tree.rst``
