@@ -767,18 +767,19 @@ the three survivors of the derivative's draw (Known weaknesses and what was not 
 Known weaknesses and what was not run
 =====================================
 
-* The derivative's clock tree moves with the placement. Over three placer seeds of the kept floorplan
-  the mean ``clk`` arrival at the tree stage in bist mode was 2.627, 2.823 and 2.590 ns, with 32 to
-  35 buffers that drive a single buffer (run 019). Seed 2 misses the plan's go or no-go item for
-  ``spi_miso`` (a bist mean of about 2.80 ns at most) by 0.023 ns, and its tree stage read the
-  ``spi_miso`` tester path at -0.312 ns against -0.104 ns for the kept seed 1, the flow's own seed as
-  in every release. The fanout-one buffers come from the tree builder's halving of the sinks' area
-  where a half lies on the middle macro rows, and that cause is not fixed. Two trials that gave the
-  builder rows at the core's centre or wider clusters were worse and were not kept.
-* The derivative's SRAM clock schedule reaches its targets only roughly: at the tree stage the port B
-  groups of the north banks came up to 0.8 ns later than aimed. Sign-off reads every SRAM read and
-  bank update with +0.378 ns or more, so no target is missed, but the leads are what the tree
-  gives, not the plan's 1.8 and 1.1 ns.
+* Release 1.5's derivative tree moved with the placement (a bist mean of 2.590 to 2.823 ns over three placer
+  seeds, 32 to 35 buffers that drove a single buffer, run 019). Release 1.6 draws the tree's top from the floorplan,
+  and over the same seeds the bist mean is 2.414 to 2.461 ns with only planned single-load cells (run 021). What
+  stays: the regions' means lie up to 0.35 ns apart at the tree stage (0.14 ns on the extracted wires), which setup
+  and hold repair pay; the flow keeps seed 1 as every release does; and the ``spi_miso`` flop takes the nearest net
+  of the ``spi_sck`` tree, so its lead lands 0.24 to 0.28 ns against the aim of 0.33 ns.
+* The derivative's SRAM clock groups all aim at one lead of 0.6 ns, not the plan's earlier 1.8 and 1.1 ns, since the
+  trunk reaches channel B at about 1.3 ns at best. The tree stage's estimate left the extracted leads up to 0.35 ns
+  short, which the ECO stage mends by moving those groups on the extracted wires (0.537 to 0.594 ns on sign-off's
+  extraction). The bank reads and updates have +0.307 and +0.498 ns at worst, 0.07 and 0.25 ns less than run 019's.
+* The tree's trials at the tree stage (run 021) ran while the tree's plan was written, so its reviewer saw the plan
+  after them and before the first routed layout of the new tree, not before the first tree run. Its findings D14 to
+  D18 are in the review table.
 * Three mutants of the derivative's draw survive its bench, and ``make long-mutant-proofs`` (part of the
   derivative's sign-off, about 4 minutes) proves each of them harmless within stated assumptions, every proof
   failing on a broken variant. The ring read gate's test enable inverted leaves the ring's read register unchanged,
