@@ -8,6 +8,24 @@ SG13G2 with a 120 MHz core clock, signed off in six configurations that share th
 Releases
 ========
 
+Release 1.6 checks every layout against the kit's whole DRC deck, its 292 extra rules included, in ``make signoff``,
+and no rule fired on any of the six layouts. It gives the long-burst derivative a clock tree whose top is drawn from
+its floorplan (``doc/plan.rst``, Long-burst derivative, Clock tree): a trunk from the ``clk`` pad through the edge
+SRAMs' passage, nine register regions bounded by the macros' edges, and the tree builder's trees only below the
+regions' taps. Over three placer seeds its bist mean arrival at the tree stage is 2.414 to 2.461 ns (2.590 to
+2.823 ns in release 1.5) with only planned single-load cells, and every SRAM clock group lands within 0.1 ns of one
+lead of 0.6 ns (run 021). The derivative's setup rises to +0.315 ns in func and bist and ``spi_miso``'s bist slack to
++0.357 ns, its bank reads and updates keep +0.307 and +0.498 ns, and it draws 60.46 mW. The derivative's three
+surviving mutants are proved harmless within stated assumptions (``make long-mutant-proofs``). No function, pad,
+target or limit changes, and the layouts of releases 1.0 to 1.4 are unchanged.
+
+Release 1.6 is commit ``127631b``. One ``make signoff`` on a clean checkout of it (run 022,
+``runs/022-release-1.6.rst``, 166 minutes on 8 threads a part, three parts at a time out of five) rebuilt all six
+layouts and gave **SIGNOFF PASS** for every configuration with the kit's whole DRC deck, every own check and
+hand-off item passing on each. The routed DEFs of releases 1.0 to 1.4 are byte for byte those of run 020.
+``signoff run signoff/pfp_chip_1k.toml --release`` on that build gave SIGNOFF PASS. ``signoff/pending`` is empty.
+Later commits change only documents and records.
+
 Release 1.5 adds the long-burst derivative ``pfp_chip_1k``: release 1.3's function, ECO 1 and the 27
 clock gates included, with every depth of 512 doubled, so a pulse takes up to 1,024 edges, each
 profile bank has 1,024 bins and the ring holds 1,024 records, on the kit's 1,024-word SRAMs. It keeps

@@ -238,3 +238,14 @@ derivative (``pfp_chip_1k``, 8.333 ns, a 2,861 um die).
      - 0 on release 1.5's GDS with the extra rules
      - derivative: cell area 688,753 um2; 60.46 mW
      - ``021-whole-deck-and-tree.rst``
+   * - 022
+     - 127631b
+     - release 1.6: one make signoff on a clean checkout with the kit's whole DRC deck, three parts at a time of
+       five, SIGNOFF PASS for all six, and ``--release`` on the derivative
+     - +0.121 (1.0, 1.1), +0.214 (grade), +0.057 (low power), +0.131 (compact), +0.315 (derivative)
+     - 0
+     - +0.126 (1.0, 1.1), +0.117 (grade), +0.142 (low power), +0.136 (compact), +0.124 (derivative)
+     - 0
+     - 0 with the extra rules (lvs pass), all six
+     - the routed DEFs of releases 1.0 to 1.4 as in run 020; the derivative's new
+     - ``022-release-1.6.rst``
