@@ -155,9 +155,9 @@ run 016 (run 020).
   testbench's 512-word ones (``long/sram_models.py``) and runs the layout stages in its own outline
   with ``flow/settings_1k.tcl`` (``long/long.mk``), signed off with ``signoff/pfp_chip_1k.toml``.
 
-``make signoff`` rebuilds all six from a clean checkout and signs them off, four parts side by side
-out of five: release 1.0 and ECO 1 in turn, and each other release once the layout that its frozen
-check starts from is done. ECO 1's frozen check starts from release 1.0's routed DEF, the grade's and
+``make signoff`` rebuilds all six from a clean checkout and signs them off, three parts side by side
+out of five since release 1.6 (four before): release 1.0 and ECO 1 in turn, and each other release once the layout
+that its frozen check starts from is done. ECO 1's frozen check starts from release 1.0's routed DEF, the grade's and
 the low-power release's from ECO 1's, and the compact release's and the derivative's from the
 low-power release's.
 
