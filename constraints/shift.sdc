@@ -1,5 +1,6 @@
 # MODE
-# Test mode: both test clock muxes select clk and every reset synchronizer but the BIST's is bypassed.
+# Test mode: both test clock muxes select clk. Every reset synchronizer is bypassed, the BIST's too,
+# since scan_en bypasses it while shifting.
 set_case_analysis 1 [get_ports test_mode]
 # Scan flops take their scan inputs.
 set_case_analysis 1 [get_ports scan_en]

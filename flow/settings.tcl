@@ -244,8 +244,8 @@ set eco_setup_margin 0.15
 set routing_layer_min Metal2
 set routing_layer_max Metal5
 # Capacity held back by the global router on each layer. Metal2 and Metal3 lose the most to
-# pin access and vias under the cells. Metal5 is kept at the value of Metal4, since it is the
-# only layer that crosses the macro strips and the crossing columns. At 0.50 on Metal3, three
+# pin access and vias under the cells. Metal5 keeps more than Metal4, since it carries the grid
+# over the macro strips and is the only layer that crosses them. At 0.50 on Metal3, three
 # gcell edges above u_edge1's pin edge were one track over, with free tracks beneath. At 0.15
 # on Metal4, two edges at u_bank_res_sq's pin edge were one track over once the core was sized
 # from the measured growth.
