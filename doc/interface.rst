@@ -182,11 +182,12 @@ Gate and status outputs
   BIST has finished. ``sts_err`` rises at the first mismatch and stays high, so the result is read once ``sts_done``
   is high.
 
-A pulse of ``N`` edges that is alone in the finish queue (every earlier pulse has raised ``sts_done`` by the time
-its gate closes) raises ``sts_done`` within ``N + 40`` cycles of the fall of ``gate_out``, at every detector setting.
-A pulse that closes while an earlier one is still waiting raises ``sts_done`` within ``N + 40`` cycles of the later of
-its own ``gate_out`` fall and the earlier pulse's ``sts_done`` rise, because pulses finish one at a time in
-gate-close order. Release 1.0 took up to 43 cycles for a pulse of 0 to 3 edges at W = 16, H = 15.
+A pulse of ``N`` accepted edges (at most 512, see the plan's Edges) that is alone in the finish queue (every earlier
+pulse has raised ``sts_done`` by the time its gate closes) raises ``sts_done`` within ``N + 40`` cycles of the fall of
+``gate_out``, at every detector setting. A pulse that closes while an earlier one is still waiting raises ``sts_done``
+within ``N + 40`` cycles of the later of its own ``gate_out`` fall and the earlier pulse's ``sts_done`` rise, because
+pulses finish one at a time in gate-close order. Release 1.0 took up to 43 cycles for a pulse of 0 to 3 edges at
+W = 16, H = 15.
 
 The worst-case delays that the testbench checks at these pins are in the plan's Budgets section.
 
@@ -206,10 +207,11 @@ bit first. A frame starts when ``spi_cs_n`` falls. It begins with a 16-bit heade
      - content
    * - write
      - 48
-     - header, then 32 data bits on ``spi_mosi``. The write takes effect after the 48th rising edge
+     - header, then 32 data bits on ``spi_mosi``. The write takes effect within 5 ``clk`` cycles after the 48th
+       rising edge
    * - read
      - 56
-     - header, 8 dummy bits (``spi_mosi`` ignored), then 32 data bits on ``spi_miso``
+     - header, 8 dummy bits (``spi_mosi`` ignored), then 32 data bits on ``spi_miso`` (``spi_mosi`` ignored)
 
 In a read, data bit ``k`` is launched on the rising edge on which the master samples bit ``k+1`` of the data word
 (the bit sent before it), and data bit 31 on the last rising edge of the dummy byte. ``spi_miso`` is 0 at all other
@@ -438,12 +440,13 @@ A start is taken when no run is active, no clear is running, and ``soft_reset`` 
 it. It latches ``RUN_PULSES``, clears ``run_done``, ``aborted`` and ``TAGGED``, sets ``run_active`` and starts the
 512-cycle bank clear. Pulses whose gate opens after the clear are tagged until the programmed number is reached. The
 run ends (``run_active`` falls and ``run_done`` is set) when that number is tagged and all tagged pulses have
-finished.
+finished. The run ends one cycle after ``TAGGED[28:16]`` counts its last tagged pulse.
 
 Record port
 ===========
 
-``rec_clk`` runs at ``clk`` / 2 whenever ``rst_n`` is high, during soft reset and with records disabled too.
+``rec_clk`` starts within four ``clk`` cycles after ``rst_n`` rises and then runs at ``clk`` / 2, during soft reset and
+with records disabled too.
 ``rec_data`` and ``rec_valid`` change only on the falling ``clk`` edge that follows a rising ``rec_clk``, a quarter
 ``rec_clk`` period after it. The receiver samples them on the rising ``rec_clk``.
 
@@ -473,7 +476,8 @@ A record is 8 bytes, sent most significant byte first (bits 63:56), one byte per
 
 Each non-dropped pulse writes one record into the ring when it finishes, in finish order. With ``rec_enable`` = 0 no
 record starts (one in progress completes) and records wait in the ring. A record stops counting in ``RING`` when the
-record port has read it from the ring.
+record port has read it from the ring. The port reads the next record while it sends one, so with ``rec_enable`` = 0
+one record can wait in the port, outside ``RING``. It is sent first when the port is enabled again.
 
 ``rec_valid`` is 0 whenever ``test_mode`` is 1. ``rec_data`` shows the scan outputs only while shifting
 (``test_mode`` = 1 and ``scan_en`` = 1). In bist mode it stays with the record port, which is idle there, so its
@@ -506,6 +510,8 @@ Requests that meet
      - Ignored
    * - bank clear against the streams
      - No conflict. The clear has sole use of port A and no pulse is tagged before it is done
+   * - candidate opening as a finish frees a set
+     - The set can be taken from the cycle after the finish. A candidate in the finish's own cycle finds it busy
    * - edge SRAM writes against replay
      - No conflict. Replay reads only the set of the pulse it serves, and that set is not given out again until the
        pulse has finished

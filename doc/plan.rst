@@ -312,8 +312,9 @@ The detector works on the sample number ``x``, a free-running 20-bit count of sa
   pulses can open gates less than four cycles apart.
 
 The live stream waits for the gate, so a discarded candidate never reaches a bank. It starts at the delay-line tap
-that holds ``s - H`` and sends samples ``max(s - H, e_prev)`` to ``e - 1``, where ``e_prev`` is the previous gated
-pulse's ``e`` (0 after reset). Stopping the pre-trigger at the previous pulse keeps the stream to one sample a cycle.
+that holds ``s - H`` and sends samples ``max(s - H, e_prev)`` to ``e - 1``, where ``e_prev`` is the ``e`` of the
+previous pulse that opened its gate, dropped or not (0 after reset). Stopping the pre-trigger at the previous pulse
+keeps the stream to one sample a cycle.
 
 The tap sits ``D`` samples behind the newest sample in the line. ``D`` is set to ``H + W - 1`` (30 at most) when a
 pulse's stream starts on an idle stream, and is kept when a pulse follows one that is still streaming. The line
