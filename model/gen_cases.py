@@ -263,6 +263,22 @@ def case_edges(depth=model.RELEASE_DEPTH):
     return config, stim
 
 
+def case_one_edge():
+    """An eight-edge pulse whose first edge is 500 fine LSB late, so bin 0
+    holds a residual, then a one-edge pulse with its edge in bin 0 too."""
+    stim = Stimulus(7)
+    stim.idle(LEAD_IN)
+    times = [2048 if k % 2 == 0 and k <= 14 else None for k in range(17)]
+    times[0] = 2548
+    stim.add([0xC0] * 17 + [0], times + [None])
+    stim.idle(200)
+    stim.add([0xC0, 0], [1000, None])
+    stim.idle(TAIL)
+    config = Config(thr_high=0x80, thr_low=0x40, min_width=1, pretrig=0, bin_width=1,
+                    run_pulses=2)
+    return config, stim
+
+
 FULL_PULSES = 4096
 FULL_WIDTH = 16
 FULL_PERIOD = 64
@@ -429,6 +445,7 @@ CASES = {
     "short3": lambda: case_short(3),
     "short4": lambda: case_short(4),
     "edges": case_edges,
+    "one_edge": case_one_edge,
     "full": case_full,
     "workload": case_workload,
 }
@@ -477,7 +494,7 @@ def drain_window(name, samples, config, nominal, low, high):
     return first, last
 
 
-def check_robust(name, samples, config, nominal):
+def check_robust(name, samples, config, nominal, release):
     problems = []
     low, high = SUSTAINED_DRAIN_RANGE if name in SUSTAINED else DRAIN_RANGE
     first, last = drain_window(name, samples, config, nominal, low, high)
@@ -488,9 +505,10 @@ def check_robust(name, samples, config, nominal):
     if drop_pattern(delayed) != drop_pattern(nominal):
         problems.append("drops change when a discard frees its set later")
 
-    unclipped = run_case_model(name, samples, config, clip_at_dropped=False)
-    if unclipped.banks.words() != nominal.banks.words():
-        problems.append("banks depend on whether a dropped pulse ends the next pre-trigger")
+    for count_unfitted, reference in ((False, nominal), (True, release)):
+        unclipped = run_case_model(name, samples, config, clip_at_dropped=False, count_unfitted=count_unfitted)
+        if unclipped.banks.words() != reference.banks.words():
+            problems.append("banks depend on whether a dropped pulse ends the next pre-trigger")
 
     if name in RING_HELD and nominal.dropped:
         problems.append("a held-ring case drops pulses for want of a set, which the bench can not tell apart")
@@ -502,23 +520,35 @@ def check_robust(name, samples, config, nominal):
 
 
 # FILES
+# NAME.bank.hex holds release 1.0's banks, in which a pulse with a single edge
+# still adds it to edge_count. Where the rule of release 1.1 gives other words,
+# they go into NAME.fitted.bank.hex, which the bench of release 1.1 and later
+# reads instead. A case whose banks agree under both rules has no fitted file.
 
-def case_files(config, samples, result):
+def bank_text(result):
+    return "".join(f"{word:08x}\n" for word in result.banks.words())
+
+
+def case_files(config, samples, result, release):
     records = result.records
+    assert records == release.records and len(result.tagged) == len(release.tagged)
     cfg = [config.thresh_word(), config.shape_word(), config.run_pulses_word(),
            len(samples), len(records), len(result.tagged)]
+    fitted = bank_text(result)
+    released = bank_text(release)
     return {
         "cfg.hex": "".join(f"{word:08x}\n" for word in cfg),
         "stim.hex": "".join(f"{model.sample_word(*sample):06x}\n" for sample in samples),
-        "bank.hex": "".join(f"{word:08x}\n" for word in result.banks.words()),
+        "bank.hex": released,
         "rec.hex": "".join(f"{record:016x}\n" for record in records),
+        "fitted.bank.hex": None if fitted == released else fitted,
     }
 
 
-def build(name):
+def build(name, count_unfitted=False):
     config, stim = ALL_CASES[name]()
     samples = stim.samples
-    result = run_case_model(name, samples, config)
+    result = run_case_model(name, samples, config, count_unfitted=count_unfitted)
     return config, samples, result
 
 
@@ -543,23 +573,32 @@ def main():
 
     failed = []
     print(f"{'case':13} {'depth':>5} {'samples':>8} {'gated':>6} {'dropped':>7} {'records':>7} "
-          f"{'ring drop':>9} {'tagged':>6} {'discarded':>9}  drain")
+          f"{'ring drop':>9} {'tagged':>6} {'discarded':>9} {'fitted':>6}  drain")
     for name in names:
         config, samples, result = build(name)
+        release = run_case_model(name, samples, config, count_unfitted=True)
+        files = case_files(config, samples, result, release)
         window = ("-", "-")
         if not args.quick:
-            window, problems = check_robust(name, samples, config, result)
+            window, problems = check_robust(name, samples, config, result, release)
             for problem in problems:
                 print(f"{name}: {problem}")
             if problems:
                 failed.append(name)
         print(f"{name:13} {case_depth(name):5} {len(samples):8} {len(result.pulses):6} "
               f"{len(result.dropped):7} {len(result.records):7} {len(result.ring_dropped):9} "
-              f"{len(result.tagged):6} {result.discarded:9}  {window[0]}..{window[1]}")
+              f"{len(result.tagged):6} {result.discarded:9} "
+              f"{'no' if files['fitted.bank.hex'] is None else 'yes':>6}  {window[0]}..{window[1]}")
 
-        files = case_files(config, samples, result)
         for suffix, text in files.items():
             path = args.out / f"{name}.{suffix}"
+            if text is None:
+                if path.exists() and args.check:
+                    print(f"{name}: {path.name} present, but both rules give the same banks")
+                    failed.append(name)
+                elif path.exists():
+                    path.unlink()
+                continue
             text = HEADER + text
             if args.check:
                 if not path.exists():

@@ -322,7 +322,7 @@ IDLE, CANDIDATE, PULSE = range(3)
 
 
 def run(samples, config, drain_cycles=FINISH_DRAIN_CYCLES, clip_at_dropped=True,
-        discard_delay_cycles=0, depth=RELEASE_DEPTH, ring_held=False):
+        discard_delay_cycles=0, depth=RELEASE_DEPTH, ring_held=False, count_unfitted=False):
     """Run the measurement on a list of (edge, time, env) samples.
 
     Samples before the list are taken as idle. The list must end idle so
@@ -333,6 +333,10 @@ def run(samples, config, drain_cycles=FINISH_DRAIN_CYCLES, clip_at_dropped=True,
     depth is the part's depth (edges a pulse, bins, ring records). With
     ring_held the record port stays disabled, so the ring keeps the first
     depth records and every later finish drops its record.
+    count_unfitted gives release 1.0's count bank, in which a tagged pulse with
+    a single edge also adds that edge to edge_count. From release 1.1 on only a
+    pulse with a fit adds its edges, so edge_count holds exactly the edges
+    whose residuals are in res_sum and res_sq.
     """
     assert depth in DEPTHS
     banks = Banks(depth)
@@ -365,7 +369,7 @@ def run(samples, config, drain_cycles=FINISH_DRAIN_CYCLES, clip_at_dropped=True,
                 pulse.end = x
                 pulses.append(pulse)
                 queue_tick = close_pulse(pulse, samples, config, banks, pool,
-                                         previous_end, queue_tick, drain_cycles)
+                                         previous_end, queue_tick, drain_cycles, count_unfitted)
                 if ring_held and not pulse.dropped:
                     pulse.ring_dropped = ring_count == depth
                     ring_count += not pulse.ring_dropped
@@ -392,7 +396,8 @@ def run(samples, config, drain_cycles=FINISH_DRAIN_CYCLES, clip_at_dropped=True,
     return Result(pulses, banks, discarded)
 
 
-def close_pulse(pulse, samples, config, banks, pool, previous_end, queue_tick, drain_cycles):
+def close_pulse(pulse, samples, config, banks, pool, previous_end, queue_tick, drain_cycles,
+                count_unfitted):
     if pulse.dropped:
         pulse.edge_samples = []
         pulse.edge_times = []
@@ -408,16 +413,17 @@ def close_pulse(pulse, samples, config, banks, pool, previous_end, queue_tick, d
     pool.release(pulse.set_index, queue_tick)
 
     if pulse.tagged:
-        stream_live(pulse, samples, config, banks, previous_end)
+        stream_live(pulse, samples, config, banks, previous_end, count_unfitted)
         stream_residuals(pulse, config, banks)
     return queue_tick
 
 
-def stream_live(pulse, samples, config, banks, previous_end):
+def stream_live(pulse, samples, config, banks, previous_end, count_unfitted=False):
     # e_prev is 0 after reset, so the pre-trigger never reaches before sample 0
     origin = pulse.start - config.pretrig
     first = max(origin, 0 if previous_end is None else previous_end)
-    accepted = set(pulse.edge_samples)
+    counted = pulse.fit is not None or count_unfitted
+    accepted = set(pulse.edge_samples) if counted else set()
     for x in range(first, pulse.end):
         _, _, env = samples[x]
         edge = 1 if x in accepted else 0

@@ -122,7 +122,8 @@ class DetectorTest(unittest.TestCase):
         # positions 0 and 1 out of the live stream
         config = Config(min_width=1, pretrig=4, bin_width=1, run_pulses=1)
         samples = idle(2) + pulse([200, 150, 0], [None, 77, None]) + idle(1)
-        result = model.run(samples, config)
+        # release 1.0's rule, so that the lone edge shows in edge_count where it lands
+        result = model.run(samples, config, count_unfitted=True)
         only = result.pulses[0]
         self.assertEqual((only.start, only.end), (2, 4))
         self.assertEqual(only.edge_times, [5 * 4096 + 77])
@@ -150,11 +151,13 @@ class DetectorTest(unittest.TestCase):
 
     def test_one_edge_keeps_residual_banks(self):
         config = Config(min_width=1, run_pulses=1)
-        result = model.run(idle(2) + pulse([200, 200, 0], [None, 9, None]), config)
-        self.assertIsNone(result.pulses[0].fit)
-        self.assertEqual(result.records[0] >> 8 & 0xFFFFFF, 0)
-        self.assertEqual(sum(result.banks.edge_count), 1)
-        self.assertEqual(result.banks.res_sq, [0] * model.BINS)
+        samples = idle(2) + pulse([200, 200, 0], [None, 9, None])
+        for count_unfitted in (False, True):
+            result = model.run(samples, config, count_unfitted=count_unfitted)
+            self.assertIsNone(result.pulses[0].fit)
+            self.assertEqual(result.records[0] >> 8 & 0xFFFFFF, 0)
+            self.assertEqual(result.banks.res_sum, [0] * model.BINS)
+            self.assertEqual(result.banks.res_sq, [0] * model.BINS)
 
     def test_untagged_pulse_has_record_only(self):
         config = Config(min_width=1, run_pulses=1)
@@ -183,6 +186,83 @@ class DetectorTest(unittest.TestCase):
         self.assertEqual(words[512], 65536 * 255 * 255)
         self.assertEqual(words[1024], 0)
         self.assertEqual(banks.sample_count[1:], [0] * 511)
+
+
+# EDGES OF PULSES WITHOUT A FIT
+
+def residual_counts(result, config):
+    """Residuals added to each bin, counted from the pulses."""
+    counts = [0] * result.banks.depth
+    for p in result.tagged:
+        if p.fit is None:
+            continue
+        for t in p.edge_times:
+            bin_index = (t >> 12) // config.bin_width
+            if bin_index < result.banks.depth:
+                counts[bin_index] += 1
+    return counts
+
+
+def lone_edge_counts(result, config):
+    """Edges of tagged one-edge pulses in each bin."""
+    counts = [0] * result.banks.depth
+    for p in result.tagged:
+        if p.edge_total == 1:
+            bin_index = (p.edge_times[0] >> 12) // config.bin_width
+            if bin_index < result.banks.depth:
+                counts[bin_index] += 1
+    return counts
+
+
+class UnfittedEdgeTest(unittest.TestCase):
+    def test_rules_on_one_and_two_edges(self):
+        config = Config(min_width=1, run_pulses=3)
+        samples = (idle(2) + pulse([200, 200, 0], [None, 9, None]) + idle(100)
+                   + pulse([200, 200, 0], [30, 40, None]) + idle(100)
+                   + pulse([200, 200, 0]) + idle(2))
+        fitted = model.run(samples, config)
+        release = model.run(samples, config, count_unfitted=True)
+        self.assertEqual([p.edge_total for p in fitted.tagged], [1, 2, 0])
+        self.assertEqual(fitted.banks.edge_count[:3], [1, 1, 0])
+        self.assertEqual(release.banks.edge_count[:3], [1, 2, 0])
+        self.assertEqual(fitted.banks.sample_count[:3], [3, 3, 0])
+        self.assertEqual(release.banks.sample_count, fitted.banks.sample_count)
+        self.assertEqual(release.banks.env_sum, fitted.banks.env_sum)
+        self.assertEqual(release.banks.env_sq, fitted.banks.env_sq)
+        self.assertEqual(release.banks.res_sum, fitted.banks.res_sum)
+        self.assertEqual(release.banks.res_sq, fitted.banks.res_sq)
+        self.assertEqual(release.records, fitted.records)
+
+    def test_untagged_one_edge_pulse(self):
+        config = Config(min_width=1, run_pulses=1)
+        samples = idle(2) + pulse([200, 200, 0], [5, 6, None]) + idle(100) + pulse([200, 0], [7, None]) + idle(2)
+        for count_unfitted in (False, True):
+            banks = model.run(samples, config, count_unfitted=count_unfitted).banks
+            self.assertEqual(banks.edge_count[:2], [1, 1])
+
+    def test_one_edge_case_bin_zero(self):
+        words = {}
+        for count_unfitted in (False, True):
+            _, _, result = gen_cases.build("one_edge", count_unfitted)
+            bank_words = result.banks.words()
+            words[count_unfitted] = [bank_words[bank * 512] for bank in (2, 3, 4)]
+        self.assertEqual(words[True], [0x00020002, 0x00000012, 0x00000144])
+        self.assertEqual(words[False], [0x00010002, 0x00000012, 0x00000144])
+
+    def test_edge_count_holds_the_residuals(self):
+        for name in gen_cases.ALL_CASES:
+            config, samples, fitted = gen_cases.build(name)
+            release = gen_cases.run_case_model(name, samples, config, count_unfitted=True)
+            residuals = residual_counts(fitted, config)
+            lone = lone_edge_counts(fitted, config)
+            self.assertEqual(fitted.banks.edge_count, residuals, name)
+            self.assertEqual(release.banks.edge_count, [a + b for a, b in zip(residuals, lone)], name)
+
+            # a fitted file is written exactly where a lone edge reaches a bin
+            differs = fitted.banks.words() != release.banks.words()
+            self.assertEqual(differs, any(lone), name)
+            fitted_file = gen_cases.CASE_DIR / f"{name}.fitted.bank.hex"
+            self.assertEqual(fitted_file.exists(), differs, name)
 
 
 # LONG-BURST DERIVATIVE
@@ -317,6 +397,32 @@ class CaseFileTest(unittest.TestCase):
             bank.write_text("".join(lines))
             self.assertEqual(self.run_generator("long_clear", "--quick", "--check", "--out", folder), 1)
             self.assertEqual(self.run_generator("long_clear", "--depth", "512", "--quick", "--out", folder), 2)
+
+    def test_checker_rejects_fitted_file_faults(self):
+        with tempfile.TemporaryDirectory() as folder:
+            self.assertEqual(self.run_generator("one_edge", "basic", "--quick", "--out", folder), 0)
+            self.assertEqual(self.run_generator("one_edge", "basic", "--quick", "--check", "--out", folder), 0)
+            fitted = Path(folder) / "one_edge.fitted.bank.hex"
+            release = Path(folder) / "one_edge.bank.hex"
+            self.assertNotEqual(fitted.read_text(), release.read_text())
+
+            # missing
+            text = fitted.read_text()
+            fitted.unlink()
+            self.assertEqual(self.run_generator("one_edge", "--quick", "--check", "--out", folder), 1)
+
+            # release 1.0's words in its place
+            fitted.write_text(release.read_text())
+            self.assertEqual(self.run_generator("one_edge", "--quick", "--check", "--out", folder), 1)
+            fitted.write_text(text)
+            self.assertEqual(self.run_generator("one_edge", "--quick", "--check", "--out", folder), 0)
+
+            # a case whose banks agree under both rules, and the writer removes the file
+            stray = Path(folder) / "basic.fitted.bank.hex"
+            shutil.copy(Path(folder) / "basic.bank.hex", stray)
+            self.assertEqual(self.run_generator("basic", "--quick", "--check", "--out", folder), 1)
+            self.assertEqual(self.run_generator("basic", "--quick", "--out", folder), 0)
+            self.assertFalse(stray.exists())
 
     def test_committed_cases_match_model(self):
         folder = gen_cases.CASE_DIR
