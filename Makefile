@@ -236,7 +236,7 @@ early: $(RUN)/6_detail_place.odb
 # The parts run side by side, CI_JOBS at a time, each tool at THREADS threads, and each part's wall
 # time is printed at the end.
 CI_JOBS  ?= 4
-CI_PARTS := model-check bench eco-bench release-ci grade-ci lp-ci compact-ci long-ci
+CI_PARTS := model-check bench eco-bench one-edge-bad release-ci grade-ci lp-ci compact-ci long-ci
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
 	@start=$$(date +%s); status=0; \
@@ -257,10 +257,13 @@ FORCE:
 clean:
 	rm -rf $(RUN) build/$(TOP)_eco1 build/signoff
 
-# ECO 1, release 1.1. Its own rules stay out of the runs that make its GDS and views.
+# ECO 1 and ECO 2, release 1.1. Every later configuration starts from their patches. The ECO's own
+# rules stay out of the runs that make its GDS and views.
+ECO_PATCHES := eco/eco1.patch eco/eco2_rtl.patch eco/eco2_bench.patch
 ifeq ($(FINAL_GIVEN),)
 include eco/eco.mk
 endif
+include eco/one_edge.mk
 
 # The 133 MHz grade, laid out anew from the release 1.1 function
 include grade133/grade133.mk

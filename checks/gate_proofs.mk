@@ -8,7 +8,7 @@
 # expected to fail so are listed in GATE_PROOF_NORESET_FAILS.
 GATE_PROOF_RTL_F           ?= build/pfp_chip_lp/src/rtl.f
 GATE_PROOF_OUT             ?= build/gate_proofs
-GATE_PROOF_PATCHES         ?= $(or $(LOWPOWER_PATCHES),eco/eco1.patch lp/rtl.patch)
+GATE_PROOF_PATCHES         ?= $(or $(LOWPOWER_PATCHES),$(ECO_PATCHES) lp/rtl.patch)
 GATE_PROOF_NORESET_FAILS   ?= checks/gate_noreset_fails.txt
 GATE_PROOF_BAD_PATCH       ?= checks/gate_narrow.patch
 GATE_PROOF_BAD_GATE        ?= u_core.u_reg_file.u_read_gate

@@ -7,8 +7,8 @@
 # release's own gate cell stands in for the gate model. Every width that the derivative widens
 # is derived from its depth, so at 512 nothing may be left unpaired.
 LONG_DEPTH512_OUT     ?= build/long_depth512
-LONG_DEPTH512_BASE    := eco/eco1.patch lp/rtl.patch
-LONG_DEPTH512_PATCHES := eco/eco1.patch lp/rtl.patch long/rtl.patch long/depth512.patch
+LONG_DEPTH512_BASE    := $(ECO_PATCHES) lp/rtl.patch
+LONG_DEPTH512_PATCHES := $(ECO_PATCHES) lp/rtl.patch long/rtl.patch long/depth512.patch
 LONG_DEPTH512_BAD     ?= checks/long_ring_drop.patch
 LONG_DEPTH512_BAD_REGISTER ?= u_core.u_record_ring.ring_drop_reg
 

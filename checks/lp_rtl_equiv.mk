@@ -7,8 +7,8 @@
 # exactly those listed below.
 LP_RTL_EQUIV_OUT          ?= build/lp_rtl_equiv
 LP_RTL_EQUIV_RELEASE_F    ?= build/pfp_chip_lp/src/rtl.f
-LP_RTL_EQUIV_BASE_PATCHES ?= eco/eco1.patch
-LP_RTL_EQUIV_PATCHES      ?= $(or $(LOWPOWER_PATCHES),eco/eco1.patch lp/rtl.patch)
+LP_RTL_EQUIV_BASE_PATCHES ?= $(ECO_PATCHES)
+LP_RTL_EQUIV_PATCHES      ?= $(or $(LOWPOWER_PATCHES),$(ECO_PATCHES) lp/rtl.patch)
 LP_RTL_EQUIV_GATE_MODEL   ?= checks/clk_gate_wire.sv
 LP_RTL_EQUIV_BAD_PATCH    ?= checks/lp_load_change.patch
 LP_RTL_EQUIV_BAD_REGISTER ?= u_core.u_reg_file.op_addr_q_reg

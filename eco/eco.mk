@@ -1,5 +1,5 @@
-# ECO 1 (release 1.1) on the released routed database
-# The released RTL and flow stay as they are. The patch goes into a copy of the RTL, testbench and
+# ECO 1 and ECO 2 (release 1.1) on the released routed database
+# The released RTL and flow stay as they are. The patches go into a copy of the RTL, testbench and
 # design.json, the copy is synthesized, and the changed registers' cones come into the routed
 # database of build/$(TOP) by a scripted stage. GDS and views are then made as for the release.
 
@@ -7,20 +7,20 @@ RELEASE_RUN   := build/$(TOP)
 ECO_NAME      := $(TOP)_eco1
 ECO_RUN       := build/$(ECO_NAME)
 ECO_SRC       := $(ECO_RUN)/src
-ECO_PATCH     := eco/eco1.patch
 ECO_CONFIG    := signoff/$(ECO_NAME).toml
 ECO_SIGNOFF   := build/signoff/$(ECO_NAME)
 ECO_CHECKS    := build/checks_eco1
 
-# The patch changes env_detect alone, and every output of env_detect that another unit reads
-# through logic is either registered or unchanged, so only its registers take new cones.
-ECO_REGISTERS := u_core.u_env_detect.*
+# The patches change env_detect and the count bank's increment. Every output of env_detect that
+# another unit reads through logic is registered, and the increment goes straight into the count
+# bank's request register, so only these registers take new cones.
+ECO_REGISTERS := u_core.u_env_detect.* u_core.u_profile_count.req_inc*
 
 .PHONY: eco eco-source eco-synth eco-route eco-gds eco-views eco-bench eco-equiv eco-equiv-bad eco-signoff eco-handover
 
 # PATCHED COPY
-$(ECO_SRC)/design.json: $(ECO_PATCH) eco/source_copy.py design.json $(RTL_FILES) $(wildcard tb/*.sv) FORCE
-	python3 eco/source_copy.py --patch $(ECO_PATCH) --out $(ECO_SRC) \
+$(ECO_SRC)/design.json: $(ECO_PATCHES) eco/source_copy.py design.json $(RTL_FILES) $(wildcard tb/*.sv) FORCE
+	python3 eco/source_copy.py $(addprefix --patch ,$(ECO_PATCHES)) --out $(ECO_SRC) \
 	    --stamp $(ECO_RUN)/source.sha --inputs $(filter-out FORCE,$^)
 
 eco-source: $(ECO_SRC)/design.json

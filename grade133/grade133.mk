@@ -6,7 +6,7 @@
 GRADE          := $(TOP)_133
 GRADE_RUN      := build/$(GRADE)
 GRADE_SRC      := $(GRADE_RUN)/src
-GRADE_PATCHES  := eco/eco1.patch grade133/rtl.patch
+GRADE_PATCHES  := $(ECO_PATCHES) grade133/rtl.patch
 GRADE_CONFIG   := signoff/$(GRADE).toml
 GRADE_SIGNOFF  := build/signoff/$(GRADE)
 GRADE_CHECKS   := build/checks_133

@@ -7,7 +7,7 @@
 LONG          := $(TOP)_1k
 LONG_RUN      := build/$(LONG)
 LONG_SRC      := $(LONG_RUN)/src
-LONG_PATCHES  := eco/eco1.patch lp/rtl.patch long/rtl.patch long/tb.patch long/design.patch
+LONG_PATCHES  := $(ECO_PATCHES) lp/rtl.patch long/rtl.patch long/tb.patch long/design.patch
 LONG_CONFIG   := signoff/$(LONG).toml
 LONG_SIGNOFF  := build/signoff/$(LONG)
 LONG_CHECKS   := build/checks_1k

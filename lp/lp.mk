@@ -6,7 +6,7 @@
 LOWPOWER          := $(TOP)_lp
 LOWPOWER_RUN      := build/$(LOWPOWER)
 LOWPOWER_SRC      := $(LOWPOWER_RUN)/src
-LOWPOWER_PATCHES  := eco/eco1.patch lp/rtl.patch
+LOWPOWER_PATCHES  := $(ECO_PATCHES) lp/rtl.patch
 LOWPOWER_CONFIG   := signoff/$(LOWPOWER).toml
 LOWPOWER_SIGNOFF  := build/signoff/$(LOWPOWER)
 LOWPOWER_CHECKS   := build/checks_lp
