@@ -22,7 +22,7 @@ sends the correction once the pulse's stream is done and reports the stream done
 +  // A tagged pulse that closes with a single accepted edge has no fit and no residuals, so
 +  // its edge must leave the count bank. The stream passes that edge before the pulse's
 +  // edge count is known, so once the job is done it sends one correction of -1 edge to
-+  // the edge's bin, in the first cycle in which the tap sends no sample, and only then
++  // the edge's bin, in the first cycle without a sample for a waiting job, and only then
 +  // reports the stream done. A bin that holds such an edge has at most 65,521 edges, so
 +  // the correction never borrows from the 17th bit in env_sum.
    logic [1:0]       job_valid;
@@ -51,7 +51,7 @@ sends the correction once the pulse's stream is done and reports the stream done
  
    assign head_valid = job_valid[head];
 -  assign drain = !sample_valid & head_valid & (tap_delay != 5'd0);
-+  assign fix_go = (fix_wait != 2'b00) & !(sample_valid & (streaming | at_first));
++  assign fix_go = (fix_wait != 2'b00) & !(sample_valid & head_valid);
 +  assign fix_set = !fix_wait[0];
 +  assign drain = !sample_valid & head_valid & (tap_delay != 5'd0) & !fix_go;
    assign tap_step = sample_valid | drain;
