@@ -120,7 +120,7 @@ VIEWS        := $(RUN)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES   := func shift bist
 VIEW_DB      := $(RUN)/final/$(TOP).odb
-VIEW_SDCS    ?= $(addprefix constraints/,common.sdc functional.sdc outputs.sdc func.sdc shift.sdc bist.sdc)
+VIEW_SDCS    ?= $(addprefix constraints/,common.sdc functional.sdc gate_latency.sdc outputs.sdc func.sdc shift.sdc bist.sdc)
 VIEW_INPUTS  := $(VIEW_DB) flow/views_setup.tcl $(SETTINGS) $(VIEW_SDCS)
 VIEW_FILES   := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \

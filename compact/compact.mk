@@ -16,7 +16,8 @@ COMPACT_SETTINGS := flow/settings.tcl flow/settings_lp.tcl flow/settings_compact
 
 # LAYOUT
 COMPACT_MAKE = $(MAKE) --no-print-directory RUN=$(COMPACT_RUN) DESIGN_FILE=$(LOWPOWER_SRC)/design.json \
-    FLOW_OVERRIDES=flow/settings_compact.tcl SETTINGS="$(COMPACT_SETTINGS)"
+    FLOW_OVERRIDES=flow/settings_compact.tcl SETTINGS="$(COMPACT_SETTINGS)" FLOW_SDC=constraints/flow_latency.sdc \
+    FLOW_SDCS="$(LATENCY_FLOW_SDCS)"
 
 compact-synth: lp-source
 	$(COMPACT_MAKE) synth

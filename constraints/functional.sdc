@@ -34,13 +34,6 @@ set_max_delay -ignore_clock_latency 8.333 -from [get_clocks fe_clk] -to [get_clo
 # fe_clk and clk are unrelated
 set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks clk]
 
-# The gate latency budget gives the Gray write pointer 2 ns from its fe_clk pin to the first
-# synchronizer stage, counting any lead of the clk tree over the fe_clk tree, so the bound keeps
-# the clock latencies.
-set gray_pointer [get_cells {u_core.u_fe_capture.wr_ptr_gray*}]
-set gray_sync [get_cells {u_core.u_sample_fifo_rd.u_sync_wr_ptr.stage1_q*}]
-set_max_delay 2.0 -from $gray_pointer -to $gray_sync
-
 # Soft reset into the front end: the datapath reset is asserted asynchronously and released
 # by the reset synchronizer on fe_clk.
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks fe_clk]

@@ -84,7 +84,7 @@ set rail_via_columns 2
 set sdc_file [file join [file dirname $flow_dir] constraints flow.sdc]
 # The constraint files of each sign-off mode, for the hand-off views
 set view_modes {
-    func  {common.sdc functional.sdc outputs.sdc func.sdc}
+    func  {common.sdc functional.sdc gate_latency.sdc outputs.sdc func.sdc}
     shift {common.sdc shift.sdc}
     bist  {common.sdc bist.sdc outputs.sdc}
 }

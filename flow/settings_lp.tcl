@@ -1,3 +1,7 @@
+# CONSTRAINTS
+# Layouts made from release 1.3 on carry the gate latency bound of the sample FIFO's pointer.
+set sdc_file [file join [file dirname $flow_dir] constraints flow_latency.sdc]
+
 # CLOCK TREE
 # Each clock gate of the RTL is copied beside every group of up to four of its flops, so that a copy
 # drives its flops directly, as a leaf buffer does, and the tree builder balances the copies with

@@ -35,6 +35,7 @@ long-source: $(LONG_SRC)/design.json
 # Metal1 fill also stands inside the fill cells.
 LONG_MAKE = $(MAKE) --no-print-directory RUN=$(LONG_RUN) DESIGN_FILE=$(LONG_SRC)/design.json \
     FLOW_OVERRIDES=flow/settings_1k.tcl SETTINGS="$(LONG_SETTINGS)" SRAMS="$(LONG_SRAMS)" \
+    FLOW_SDC=constraints/flow_latency.sdc FLOW_SDCS="$(LATENCY_FLOW_SDCS)" \
     FILL_FLAGS=--metal1-in-fill-cells
 
 long-synth: long-source

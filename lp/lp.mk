@@ -24,8 +24,10 @@ $(LOWPOWER_SRC)/design.json: $(LOWPOWER_PATCHES) eco/source_copy.py design.json 
 lp-source: $(LOWPOWER_SRC)/design.json
 
 # LAYOUT
+# The layouts made from release 1.3 on read the flow's constraints with the gate latency bound.
+LATENCY_FLOW_SDCS := constraints/flow_latency.sdc constraints/gate_latency.sdc $(FLOW_SDCS)
 LOWPOWER_MAKE = $(MAKE) --no-print-directory RUN=$(LOWPOWER_RUN) DESIGN_FILE=$(LOWPOWER_SRC)/design.json \
-    FLOW_OVERRIDES=flow/settings_lp.tcl
+    FLOW_OVERRIDES=flow/settings_lp.tcl FLOW_SDC=constraints/flow_latency.sdc FLOW_SDCS="$(LATENCY_FLOW_SDCS)"
 
 lp-synth: lp-source
 	$(LOWPOWER_MAKE) synth

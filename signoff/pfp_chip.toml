@@ -37,7 +37,8 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/common.sdc", "constraints/functional.sdc", "constraints/outputs.sdc", "constraints/func.sdc"]
+sdc = ["constraints/common.sdc", "constraints/functional.sdc", "constraints/gate_latency.sdc", "constraints/outputs.sdc",
+       "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
