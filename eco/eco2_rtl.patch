@@ -14,7 +14,7 @@ sends the correction once the pulse's stream is done and reports the stream done
  );
  
    typedef enum logic [1:0] {
-@@ -286,6 +287,13 @@
+@@ -286,6 +287,15 @@
    // pulse is not held up by D samples after its gate closes. D never falls below 0, which
    // keeps the tap behind the closing sample until job_last is written. A later job starts
    // at or after the end of the earlier one, so its samples are still ahead of the tap.
@@ -22,13 +22,15 @@ sends the correction once the pulse's stream is done and reports the stream done
 +  // A tagged pulse that closes with a single accepted edge has no fit and no residuals, so
 +  // its edge must leave the count bank. The stream passes that edge before the pulse's
 +  // edge count is known, so once the job is done it sends one correction of -1 edge to
-+  // the edge's bin, in the first cycle without a sample for a waiting job, and only then
-+  // reports the stream done. A bin that holds such an edge has at most 65,521 edges, so
-+  // the correction never borrows from the 17th bit in env_sum.
++  // the edge's bin in the next cycle, and only then reports the stream done. If the next
++  // job's tap would take a sample in that cycle, the tap keeps its place and D rises by
++  // one. At D = 30 the correction waits for a cycle without a sample, so D never passes
++  // 30. A bin that holds such an edge has at most 65,521 edges, so the correction never
++  // borrows from the 17th bit in env_sum.
    logic [1:0]       job_valid;
    logic [1:0]       job_tag;
    logic [1:0]       job_closed;
-@@ -294,6 +302,10 @@
+@@ -294,6 +304,10 @@
    logic [19:0]      job_last [2];
    logic [7:0]       job_bin0 [2];
    logic [3:0]       job_binw_m1 [2];
@@ -39,7 +41,7 @@ sends the correction once the pulse's stream is done and reports the stream done
    logic             head;
    logic [4:0]       tap_delay;
    logic             streaming;
-@@ -310,21 +322,34 @@
+@@ -310,21 +324,36 @@
    logic             head_done;
    logic             drain;
    logic             tap_step;
@@ -48,13 +50,16 @@ sends the correction once the pulse's stream is done and reports the stream done
 +  logic             fix_needed;
 +  logic             fix_go;
 +  logic             fix_set;
++  logic             fix_hold;
  
    assign head_valid = job_valid[head];
 -  assign drain = !sample_valid & head_valid & (tap_delay != 5'd0);
-+  assign fix_go = (fix_wait != 2'b00) & !(sample_valid & head_valid);
+-  assign tap_step = sample_valid | drain;
++  assign fix_go = (fix_wait != 2'b00) & !(sample_valid & head_valid & (tap_delay == 5'd30));
 +  assign fix_set = !fix_wait[0];
++  assign fix_hold = fix_go & sample_valid & head_valid;
 +  assign drain = !sample_valid & head_valid & (tap_delay != 5'd0) & !fix_go;
-   assign tap_step = sample_valid | drain;
++  assign tap_step = (sample_valid & !fix_hold) | drain;
    assign at_first = head_valid & !streaming & (tap_number == job_first[head]);
    assign active = tap_step & (streaming | at_first);
    assign bin_now = at_first ? {6'd0, job_bin0[head][7:4]} : bin;
@@ -75,7 +80,7 @@ sends the correction once the pulse's stream is done and reports the stream done
        head <= 1'b0;
        tap_delay <= 5'd0;
        tap_number <= 20'hffffe;
-@@ -336,11 +361,13 @@
+@@ -336,11 +365,13 @@
        stream_done_set <= 1'b0;
        live_valid <= 1'b0;
        live_edge <= 1'b0;
@@ -93,7 +98,7 @@ sends the correction once the pulse's stream is done and reports the stream done
  
        if (active) begin
          streaming <= !head_done;
-@@ -359,10 +386,21 @@
+@@ -359,10 +390,21 @@
          head <= !head;
        end
  
@@ -115,7 +120,16 @@ sends the correction once the pulse's stream is done and reports the stream done
          if (job_valid == 2'b00) begin
            head <= cur_set;
          end
-@@ -382,6 +420,7 @@
+@@ -372,6 +414,8 @@
+         tap_delay <= {1'b0, width_m1} + {1'b0, pretrig};
+       end else if (drain) begin
+         tap_delay <= tap_delay - 5'd1;
++      end else if (fix_hold) begin
++        tap_delay <= tap_delay + 5'd1;
+       end
+ 
+       if (job_create && job_valid == 2'b00) begin
+@@ -382,6 +426,7 @@
  
        if (closing && !dropped) begin
          job_closed[cur_set] <= 1'b1;
@@ -123,7 +137,7 @@ sends the correction once the pulse's stream is done and reports the stream done
        end
      end
    end
-@@ -396,8 +435,11 @@
+@@ -396,8 +441,11 @@
      if (closing && !dropped) begin
        job_last[cur_set] <= sample_number - 20'd1;
      end
