@@ -1,8 +1,12 @@
 ECO 2 bench, release 1.1: a tagged pulse adds its edges to edge_count only when it has a fit, so the
 bench's own pulses expect no edge from a pulse with a single edge, and a case reads its banks from
 NAME.fitted.bank.hex where the model writes one. The one_edge run checks bin 0 of a one-edge pulse
-behind an eight-edge pulse, on its own (+test=one_edge) and after the short cases with +one_edge,
-which keeps the bench at twelve runs.
+behind an eight-edge pulse, on its own (+test=one_edge) and after the short cases with +one_edge.
+The one_edge_tail run puts one-edge pulses at W = 16, H = 15 alone in the finish queue, each with a
+second pulse on the sample after its close, so the second job waits while the count correction is
+due. Both pulses of each pair are judged against N + 40 at every sample phase against clk. It runs
+on its own (+test=one_edge_tail) and after the finish cases with +one_edge_tail, which keeps the
+bench at twelve runs.
 
 --- a/tb/pfp_tb.sv
 +++ b/tb/pfp_tb.sv
@@ -73,7 +77,7 @@ which keeps the bench at twelve runs.
      if (case_stim[case_cfg[3] - 1] === 21'h1F_FFFF || $isunknown(case_stim[case_cfg[3] - 1]))
        fail($sformatf("case %s: %s.stim.hex missing or short", name, base));
    endtask
-@@ -2715,6 +2727,22 @@
+@@ -2715,6 +2727,75 @@
    endtask
  
    // ==========================================================================
@@ -93,10 +97,72 @@ which keeps the bench at twelve runs.
 +  endtask
 +
 +  // ==========================================================================
++  // TEST: ONE-EDGE TAIL
++  // ==========================================================================
++  // A one-edge pulse at W = 16, H = 15 and bin width 1, alone in the finish
++  // queue, is followed by a two-edge pulse whose candidate opens on the
++  // sample after its close. The second gate opens while the first pulse's
++  // live tail is still streaming, so the second job is waiting when the
++  // count correction is due. The one-edge pulse is judged against N + 40
++  // from its own gate_out fall, the second from the sts_done rise ahead.
++  task automatic test_one_edge_tail();
++    longint start;
++    int     first;
++    int     judged_before;
++    int     queued_before;
++
++    finish_verbose = 1'b1;
++    judged_before  = finish_judged;
++    queued_before  = queued_judged;
++    expect_clear();
++    first = records.size();
++    set_config(32'h0000_4080, 32'h0000_00FF);
++    start_run(32'd30);
++    $display("finish: W 16 H 15 bin width 1, 16 samples with 1 edge, then 16 samples with 2 edges");
++
++    // A pair takes its gap plus 34 samples. Gaps of 42, 57 and 72 make that
++    // one more than a multiple of 15, so successive pairs step through every
++    // sample phase against clk, which repeats every 5 samples at 8.333 ns and
++    // every 3 at 7.5 ns. The single edge is on the first sample or the last.
++    for (int pair = 0; pair < 15; pair++) begin
++      build_pulse(16, 8'hC0, 8'hC8 + 8'(pair), 0, 0, 300 + 2 * pair);
++      pulse_edge[(pair % 2 == 0) ? 0 : 15] = 1'b1;
++      send_pulse(1'b1, 42 + 15 * (pair % 3), start);
++      queued_pulse(16, 2, 0, 1, 301 + 2 * pair, start);
++    end
++    push_idle(100);
++    wait_fed();
++
++    wait_run_end(20.0, "one-edge tail run");
++    wait_records(first, 30, 20.0, "one-edge tail run");
++    expect_reg(REG_TAGGED, 32'h001E_001E, "one-edge tail run TAGGED");
++    expect_compose();
++    compare_records("one-edge tail run", first);
++    compare_banks("one-edge tail run");
++    gate_check_drain("one-edge tail run");
++    track_check_done("one-edge tail run");
++
++    if (finish_judged - judged_before != 15)
++      fail($sformatf("%0d of the 15 one-edge pulses judged against N + 40", finish_judged - judged_before));
++    if (queued_judged - queued_before != 15)
++      fail($sformatf("%0d of the 15 pulses behind them judged against N + 40 from the sts_done rise ahead",
++                     queued_judged - queued_before));
++  endtask
++
++  // ==========================================================================
    // TEST: MEMORY BIST
    // ==========================================================================
    // In test mode the front end runs on clk and fe_clk is parked, so samples
-@@ -2930,11 +2958,17 @@
+@@ -2915,6 +2996,8 @@
+         run_case("pretrig");
+         if ($test$plusargs("finish"))
+           test_finish();
++        if ($test$plusargs("one_edge_tail"))
++          test_one_edge_tail();
+       end
+       "binw": begin
+         chip_start();
+@@ -2930,11 +3013,21 @@
          run_case("short3");
          run_case("short4");
          run_case("edges");
@@ -111,6 +177,10 @@ which keeps the bench at twelve runs.
 +        chip_start();
 +        test_one_edge();
 +      end
++      "one_edge_tail": begin
++        chip_start();
++        test_one_edge_tail();
++      end
        "resets": begin
          chip_start();
          test_resets();
@@ -121,7 +191,7 @@ which keeps the bench at twelve runs.
      "data": ["tests/cases"],
      "seconds": 30,
 -    "plusargs": ["+test=workload", "+test=detect +finish", "+test=binw", "+test=short", "+test=full", "+test=resets", "+test=spi", "+test=runctl", "+test=recport", "+test=status", "+test=bist", "+test=bist_fault +fault=u_ring"]
-+    "plusargs": ["+test=workload", "+test=detect +finish", "+test=binw", "+test=short +one_edge", "+test=full", "+test=resets", "+test=spi", "+test=runctl", "+test=recport", "+test=status", "+test=bist", "+test=bist_fault +fault=u_ring"]
++    "plusargs": ["+test=workload", "+test=detect +finish +one_edge_tail", "+test=binw", "+test=short +one_edge", "+test=full", "+test=resets", "+test=spi", "+test=runctl", "+test=recport", "+test=status", "+test=bist", "+test=bist_fault +fault=u_ring"]
    },
    "spec": "doc/plan.rst",
    "model": "model/pfp_model.py",

@@ -73,23 +73,24 @@ grade-bench: grade-source
 
 # FINISH AT EVERY SAMPLE PHASE
 # At 7.5 ns the samples fall at three phases of clk, and the bench picks one fe_clk phase for each
-# run. Its finish corners (+test=detect +finish) are run again with fe_clk shifted across one clk
-# period, each run judged by the bench's own verdict. Release 1.0's RTL, which misses N + 40, must
-# fail the same run.
+# run. Its finish corners (+test=detect +finish, with the one-edge pulses followed at once) are run
+# again on the grade's bench with fe_clk shifted across one clk period, each run judged by the
+# bench's own verdict. Release 1.0's RTL, which misses N + 40, must fail the same corners on its own
+# bench.
 GRADE_PHASES := 0.0 0.6 1.2 1.9 2.5 3.1 3.7 4.4 5.0 5.6 6.2 6.9
 grade_phase_run = mkdir -p $(GRADE_CHECKS)/finish_phases && \
-    printf '%s\n' $(CELL_MODELS) $(FAULT_SRAM_MODELS) $(1) tb/pfp_tb.sv > $(GRADE_CHECKS)/finish_phases/$(2).f && \
-    $(call sim_run,$(GRADE_CHECKS)/finish_phases/$(2).f,pfp_tb,+test=detect +finish +period_ns=$(GRADE_PERIOD) \
+    printf '%s\n' $(CELL_MODELS) $(FAULT_SRAM_MODELS) $(1) $(4) > $(GRADE_CHECKS)/finish_phases/$(2).f && \
+    $(call sim_run,$(GRADE_CHECKS)/finish_phases/$(2).f,pfp_tb,+test=detect +finish $(5) +period_ns=$(GRADE_PERIOD) \
     +fe_phase_ns=$(3),$(GRADE_CHECKS)/finish_phases/$(2).log); \
     python3 checks/sim_verdict.py $(GRADE_CHECKS)/finish_phases/$(2).log "BENCH PASS"
 
 grade-finish-phases: grade-source
-	@status=0; $(foreach phase,$(GRADE_PHASES),$(call grade_phase_run,$$(cat $(GRADE_SRC)/rtl.f),phase_$(phase),$(phase)) \
+	@status=0; $(foreach phase,$(GRADE_PHASES),$(call grade_phase_run,$$(cat $(GRADE_SRC)/rtl.f),phase_$(phase),$(phase),$(GRADE_SRC)/tb/pfp_tb.sv,+one_edge_tail) \
 	    || status=1;) grep -h "FIGURE finish_margin_cycles" $(GRADE_CHECKS)/finish_phases/phase_*.log | sort -k3 -n | head -1; \
 	exit $$status
 
 grade-finish-phases-bad: rtl
-	@$(call expect_fail,$(call grade_phase_run,$$(cat $(RUN)/rtl.f),release_1_0,2.5),release 1.0 RTL at 7.5 ns)
+	@$(call expect_fail,$(call grade_phase_run,$$(cat $(RUN)/rtl.f),release_1_0,2.5,tb/pfp_tb.sv,),release 1.0 RTL at 7.5 ns)
 	@grep "finish" $(GRADE_CHECKS)/finish_phases/release_1_0.log | grep -m1 -i "fail\|miss\|error"
 
 # SPI_MISO IN TEST MODE
