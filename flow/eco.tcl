@@ -237,13 +237,20 @@ if {$timing_fails || [llength $clock_moves] > 0 || [dict size $sram_moves] > 0} 
         unset_case_analysis [get_ports test_mode]
     }
     if {[dict size $sram_moves] > 0} {
+        # Each net takes one moved group at most, since a move predicts from the net's arrival before
+        # it. With four groups moved onto one repeater's net, over 600 um of wire each, the moved
+        # groups gained no lead, the group on the net that feeds the repeater lost 0.32 ns, and the
+        # hold repair then filled a bank's write data with delay cells.
         set_case_analysis 0 [get_ports test_mode]
+        set taken {}
         dict for {name target} $sram_moves {
             set drivers [tree_drivers ^ r]
             set old [[[$block findInst ${name}_schedule] findITerm A] getNet]
-            if {[move_schedule_source $name $target [schedule_hop $name $drivers] $drivers] eq ""} {
+            set net [move_schedule_source $name $target [schedule_hop $name $drivers] $drivers $taken]
+            if {$net eq ""} {
                 error "$name: no tree net has room for it"
             }
+            lappend taken $net
             remove_empty_leaves $old
         }
         unset_case_analysis [get_ports test_mode]
