@@ -34,6 +34,8 @@ $(RUN)/rtl.f: $(DESIGN_FILE) FORCE
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 FLOW_SDC ?= constraints/flow.sdc
 FLOW_SDCS ?= $(FLOW_SDC) constraints/common.sdc constraints/functional.sdc constraints/outputs.sdc
+# Every layout but release 1.0's reads the flow's constraints with the gate latency bound.
+LATENCY_FLOW_SDCS := constraints/flow_latency.sdc constraints/gate_latency.sdc $(FLOW_SDCS)
 
 # SYNTHESIS
 $(RUN)/synth/inputs.sha: $(RUN)/rtl.f $(RTL_FILES) $(FLOW_SDCS) tools/synth.tcl FORCE
@@ -85,6 +87,34 @@ else
 $(RUN)/final/$(TOP).odb $(RUN)/final/$(TOP).def:
 	@test -f $@
 endif
+
+# LAYOUT TARGETS OF A CONFIGURATION
+# $(call layout_targets,NAME,SOURCE,MAKE,CONFIG,RUN,EARLY) gives a configuration that runs the
+# release's rules in its own folder (RUN, through the command MAKE) the targets NAME-synth, -place,
+# -equiv, -early, -route, -gds and -views. SOURCE makes its patched copy, CONFIG is its sign-off
+# configuration and EARLY the folder of its early sign-off.
+define layout_targets
+$(1)-synth: $(2)
+	$(3) synth
+
+$(1)-place: $(2)
+	$(3) place picture
+
+$(1)-equiv: $(1)-place
+	$(3) equiv
+
+$(1)-early: $(1)-place
+	signoff run $(4) --early $(5)/6_detail_place.def --out build/signoff/$(6)
+
+$(1)-route: $(2)
+	$(3) route
+
+$(1)-gds: $(1)-route
+	$(3) gds
+
+$(1)-views: $(1)-route
+	$(3) views
+endef
 
 # The placed netlist too, so that the checks that read it can run side by side.
 place: $(RUN)/6_congestion.odb $(RUN)/6_detail_place.v
@@ -236,7 +266,7 @@ early: $(RUN)/6_detail_place.odb
 # The parts run side by side, CI_JOBS at a time, each tool at THREADS threads, and each part's wall
 # time is printed at the end.
 CI_JOBS  ?= 4
-CI_PARTS := model-check bench eco-bench one-edge-bad release-ci grade-ci lp-ci compact-ci long-ci
+CI_PARTS := model-check bench eco-ci one-edge-bad release-ci grade-ci lp-ci compact-ci long-ci
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
 	@start=$$(date +%s); status=0; \

@@ -19,11 +19,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory RUN=$(COMPACT_RUN) DESIGN_FILE=$(LOW
     FLOW_OVERRIDES=flow/settings_compact.tcl SETTINGS="$(COMPACT_SETTINGS)" FLOW_SDC=constraints/flow_latency.sdc \
     FLOW_SDCS="$(LATENCY_FLOW_SDCS)"
 
-compact-synth: lp-source
-	$(COMPACT_MAKE) synth
-
-compact-place: lp-source
-	$(COMPACT_MAKE) place picture
+$(eval $(call layout_targets,compact,lp-source,$$(COMPACT_MAKE),$(COMPACT_CONFIG),$(COMPACT_RUN),early_compact))
 
 # The placed design against the compact outline and its band, and against the band of the release
 # outline, which it must fail
@@ -31,21 +27,6 @@ compact-check-place: compact-place
 	$(COMPACT_MAKE) check-place
 	python3 flow/check_floorplan.py --def $(COMPACT_RUN)/6_detail_place.def --json $(COMPACT_RUN)/floorplan.json \
 	    --chains $(COMPACT_RUN)/scan_chains.txt --settings flow/settings.tcl --negative-band release
-
-compact-equiv: compact-place
-	$(COMPACT_MAKE) equiv
-
-compact-early: compact-place
-	signoff run $(COMPACT_CONFIG) --early $(COMPACT_RUN)/6_detail_place.def --out build/signoff/early_compact
-
-compact-route: lp-source
-	$(COMPACT_MAKE) route
-
-compact-gds: compact-route
-	$(COMPACT_MAKE) gds
-
-compact-views: compact-route
-	$(COMPACT_MAKE) views
 
 $(COMPACT_RUN)/routed.png: $(COMPACT_RUN)/final/$(TOP).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen RUN_DIR=$(COMPACT_RUN) FLOW_OVERRIDES=flow/settings_compact.tcl \

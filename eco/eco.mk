@@ -1,7 +1,10 @@
-# ECO 1 and ECO 2 (release 1.1) on the released routed database
-# The released RTL and flow stay as they are. The patches go into a copy of the RTL, testbench and
-# design.json, the copy is synthesized, and the changed registers' cones come into the routed
-# database of build/$(TOP) by a scripted stage. GDS and views are then made as for the release.
+# RELEASE 1.1: ECO 1 AND ECO 2
+# The released RTL and flow stay as they are. The ECO patches go into a copy of the RTL, testbench
+# and design.json, and the copy is laid out anew with release 1.0's flow and settings, in its
+# outline, pad ring and pin order, with the gate latency bound. ECO 2 adds registers, which a
+# functional ECO on the routed database cannot place and stitch, so the ECO stage that made
+# release 1.1 on release 1.0's database up to release 1.6 (eco_netlist.py, scan_form.py,
+# flow/functional_eco.tcl) is out of the build.
 
 RELEASE_RUN   := build/$(TOP)
 ECO_NAME      := $(TOP)_eco1
@@ -10,13 +13,10 @@ ECO_SRC       := $(ECO_RUN)/src
 ECO_CONFIG    := signoff/$(ECO_NAME).toml
 ECO_SIGNOFF   := build/signoff/$(ECO_NAME)
 ECO_CHECKS    := build/checks_eco1
+ECO_SETTINGS  := flow/settings.tcl flow/settings_eco1.tcl flow/settings_trunk.tcl
 
-# The patches change env_detect and the count bank's increment. Every output of env_detect that
-# another unit reads through logic is registered, and the increment goes straight into the count
-# bank's request register, so only these registers take new cones.
-ECO_REGISTERS := u_core.u_env_detect.* u_core.u_profile_count.req_inc*
-
-.PHONY: eco eco-source eco-synth eco-route eco-gds eco-views eco-bench eco-equiv eco-equiv-bad eco-signoff eco-handover
+.PHONY: eco eco-source eco-synth eco-place eco-check-place eco-equiv eco-early eco-route eco-gds eco-views \
+    eco-bench eco-equiv-final eco-equiv-bad eco-signoff eco-handover eco-ci
 
 # PATCHED COPY
 $(ECO_SRC)/design.json: $(ECO_PATCHES) eco/source_copy.py design.json $(RTL_FILES) $(wildcard tb/*.sv) FORCE
@@ -25,74 +25,37 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) eco/source_copy.py design.json $(RTL_FILE
 
 eco-source: $(ECO_SRC)/design.json
 
-# SYNTHESIS OF THE PATCHED RTL
-# The same script and constraints as the release
-$(ECO_RUN)/synth/patched.sha: $(ECO_SRC)/design.json $(FLOW_SDC) tools/synth.tcl FORCE
-	@mkdir -p $(@D)
-	@new=$@.new.$$$$; sha256sum $(ECO_SRC)/rtl.f $$(cat $(ECO_SRC)/rtl.f) $(FLOW_SDC) tools/synth.tcl > $$new; \
-	cmp -s $$new $@ || mv $$new $@; rm -f $$new
+# LAYOUT
+# The release's stages, views and GDS rules on the release's folder, with the gate latency bound
+ECO_MAKE = $(MAKE) --no-print-directory RUN=$(ECO_RUN) DESIGN_FILE=$(ECO_SRC)/design.json \
+    FLOW_OVERRIDES=flow/settings_eco1.tcl SETTINGS="$(ECO_SETTINGS)" FLOW_SDC=constraints/flow_latency.sdc \
+    FLOW_SDCS="$(LATENCY_FLOW_SDCS)"
 
-$(ECO_RUN)/synth/$(TOP).v: $(ECO_RUN)/synth/patched.sha
-	$(call synth_run,$(TOP),$(ECO_SRC)/rtl.f,$(FLOW_SDC),$(ECO_RUN)/synth)
+$(eval $(call layout_targets,eco,eco-source,$$(ECO_MAKE),$(ECO_CONFIG),$(ECO_RUN),early_eco1))
 
-eco-synth: $(ECO_RUN)/synth/$(TOP).v
-
-# ECO NETLIST
-# The released synthesis in the scan form of the routed database, with the patched cones of the
-# changed registers
-$(ECO_RUN)/released_scan_form.v: $(RELEASE_RUN)/synth/$(TOP).v $(RELEASE_RUN)/views/$(TOP).v eco/scan_form.py eco/netlist.py
-	@mkdir -p $(@D)
-	python3 eco/scan_form.py --routed $(RELEASE_RUN)/views/$(TOP).v --synth $(RELEASE_RUN)/synth/$(TOP).v --out $@
-
-$(ECO_RUN)/eco_netlist.v: $(ECO_RUN)/released_scan_form.v $(ECO_RUN)/synth/$(TOP).v eco/eco_netlist.py eco/netlist.py
-	python3 eco/eco_netlist.py --released $(ECO_RUN)/released_scan_form.v --patched $(ECO_RUN)/synth/$(TOP).v \
-	    --registers '$(ECO_REGISTERS)' --out $@
-
-# ECO STAGE
-# On the released routed database, by content of its inputs
-$(ECO_RUN)/eco.sha: $(RELEASE_RUN)/final/$(TOP).odb $(ECO_RUN)/eco_netlist.v flow/functional_eco.tcl $(SETTINGS) \
-		flow/timing_report.tcl $(ECO_HOOKS) $(FLOW_SDCS) FORCE
-	$(digest)
-
-$(ECO_RUN)/final/$(TOP).odb: $(ECO_RUN)/eco.sha
-	@mkdir -p $(ECO_RUN)/logs
-	RUN_DIR=$(ECO_RUN) ECO_START_DB=$(RELEASE_RUN)/final/$(TOP).odb ECO_NETLIST=$(ECO_RUN)/eco_netlist.v ECO_HOOKS=$(ECO_HOOKS) \
-	    $(call pnr_run,flow/functional_eco.tcl,$(ECO_RUN)/logs/functional_eco.log)
-
-$(ECO_RUN)/final/$(TOP).def: $(ECO_RUN)/final/$(TOP).odb
-	@test -f $@
-
-eco-route: $(ECO_RUN)/final/$(TOP).def
+eco-check-place: eco-place
+	$(ECO_MAKE) check-place
 
 # GDS, VIEWS AND PICTURE
-# The release's own rules, run on the ECO's folder, where the final database is the one made here
-ECO_MAKE = $(MAKE) --no-print-directory RUN=$(ECO_RUN) FINAL_GIVEN=1
-
-eco-gds: eco-route
-	$(ECO_MAKE) gds
-
-eco-views: eco-route
-	$(ECO_MAKE) views
-
 # The picture script names its output placed.png, whatever stage it draws.
 $(ECO_RUN)/routed.png: $(ECO_RUN)/final/$(TOP).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen RUN_DIR=$(ECO_RUN) PICTURE_STAGE=final/$(TOP) \
-	    openroad -no_splash -exit flow/picture.tcl > $(ECO_RUN)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen RUN_DIR=$(ECO_RUN) FLOW_OVERRIDES=flow/settings_eco1.tcl PICTURE_STAGE=final/$(TOP) \
+	    openroad -no_splash -exit flow/picture.tcl > $(ECO_RUN)/logs/picture_routed.log 2>&1
 	mv $(ECO_RUN)/placed.png $@
 
 eco: eco-gds eco-views $(ECO_RUN)/routed.png
 
 # EQUIVALENCE
-# The project's own proof of the ECO's final netlist against the patched RTL
-eco-equiv: eco-views
-	$(call equiv_run,$(TOP),$(ECO_SRC)/rtl.f,$(ECO_RUN)/views/$(TOP).v,$(ECO_RUN)/synth/stages,$(ECO_RUN)/equiv)
+# The project's own proof of the final netlist against the patched RTL
+eco-equiv-final: eco-views
+	$(call equiv_run,$(TOP),$(ECO_SRC)/rtl.f,$(ECO_RUN)/views/$(TOP).v,$(ECO_RUN)/synth/stages,$(ECO_RUN)/equiv_final)
 
 # The same netlist against the release's RTL must fail
 eco-equiv-bad: eco-views $(RELEASE_RUN)/rtl.f
-	@$(call expect_fail,$(call equiv_run,$(TOP),$(RELEASE_RUN)/rtl.f,$(ECO_RUN)/views/$(TOP).v,$(RELEASE_RUN)/synth/stages,$(ECO_RUN)/equiv_bad),the ECO netlist against the release RTL)
+	@$(call expect_fail,$(call equiv_run,$(TOP),$(RELEASE_RUN)/rtl.f,$(ECO_RUN)/views/$(TOP).v,$(RELEASE_RUN)/synth/stages,$(ECO_RUN)/equiv_bad),release 1.1's final netlist against release 1.0's RTL)
 
 # SIGN-OFF
-# The command with the ECO's configuration, then every own check on the ECO's layout, with the
+# The command with the release's configuration, then every own check on its layout, with the
 # IR and EM items at 1.25 times peak power
 ECO_CHECK_VARS = SIGNOFF_OUT=$(ECO_SIGNOFF) SIGNOFF_CONFIG=$(ECO_CONFIG) CHECKS=$(ECO_CHECKS) \
     FINAL_DEF=$(ECO_RUN)/final/$(TOP).def FINAL_GDS=$(ECO_RUN)/final/$(TOP).gds \
@@ -101,7 +64,7 @@ ECO_CHECK_VARS = SIGNOFF_OUT=$(ECO_SIGNOFF) SIGNOFF_CONFIG=$(ECO_CONFIG) CHECKS=
 
 eco-signoff: eco
 	verdict=0; signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || verdict=1; \
-	$(MAKE) eco-equiv || verdict=1; \
+	$(MAKE) eco-equiv-final || verdict=1; \
 	$(MAKE) -k checks FINAL_GIVEN=1 $(ECO_CHECK_VARS) || verdict=1; \
 	$(MAKE) eco-handover || verdict=1; \
 	exit $$verdict
@@ -109,6 +72,10 @@ eco-signoff: eco
 eco-handover:
 	$(MAKE) handover RUN=$(ECO_RUN) FINAL_GIVEN=1 $(ECO_CHECK_VARS)
 
-# BENCH OF THE PATCHED RTL, for the landing check
+# LANDING CHECK
+# The bench of the patched RTL, and the flow to a placed and globally routed database with the
+# placed checks, the equivalence proof and the early sign-off
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1-bench
+
+eco-ci: eco-bench eco-check-place eco-equiv eco-early

@@ -1,5 +1,5 @@
 # CONSTRAINTS
-# Layouts made from release 1.3 on carry the gate latency bound of the sample FIFO's pointer.
+# The gate latency bound of the sample FIFO's pointer, as in release 1.1
 set sdc_file [file join [file dirname $flow_dir] constraints flow_latency.sdc]
 
 # CLOCK TREE

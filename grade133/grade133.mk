@@ -35,29 +35,10 @@ GRADE_MAKE = $(MAKE) --no-print-directory RUN=$(GRADE_RUN) DESIGN_FILE=$(GRADE_S
     FLOW_SDC=constraints/flow_133.sdc FLOW_SDCS="$(GRADE_SDCS)" FLOW_OVERRIDES=flow/settings_133.tcl \
     VIEW_SDCS="$(GRADE_VIEW_SDCS)"
 
-grade-synth: grade-source
-	$(GRADE_MAKE) synth
-
-grade-place: grade-source
-	$(GRADE_MAKE) place picture
+$(eval $(call layout_targets,grade,grade-source,$$(GRADE_MAKE),$(GRADE_CONFIG),$(GRADE_RUN),early133))
 
 grade-check-place: grade-place
 	$(GRADE_MAKE) check-place
-
-grade-equiv: grade-place
-	$(GRADE_MAKE) equiv
-
-grade-early: grade-place
-	signoff run $(GRADE_CONFIG) --early $(GRADE_RUN)/6_detail_place.def --out build/signoff/early133
-
-grade-route: grade-source
-	$(GRADE_MAKE) route
-
-grade-gds: grade-route
-	$(GRADE_MAKE) gds
-
-grade-views: grade-route
-	$(GRADE_MAKE) views
 
 # The picture script names its output placed.png, whatever stage it draws.
 $(GRADE_RUN)/routed.png: $(GRADE_RUN)/final/$(TOP).def flow/picture.tcl

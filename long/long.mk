@@ -11,7 +11,7 @@ LONG_PATCHES  := $(ECO_PATCHES) lp/rtl.patch long/rtl.patch long/tb.patch long/d
 LONG_CONFIG   := signoff/$(LONG).toml
 LONG_SIGNOFF  := build/signoff/$(LONG)
 LONG_CHECKS   := build/checks_1k
-LONG_SETTINGS := flow/settings.tcl flow/settings_lp.tcl flow/settings_1k.tcl
+LONG_SETTINGS := flow/settings.tcl flow/settings_lp.tcl flow/settings_1k.tcl flow/settings_trunk.tcl
 LONG_SRAMS    := RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist
 
 .PHONY: long long-source long-synth long-place long-check-place long-equiv long-early long-route long-gds \
@@ -38,11 +38,7 @@ LONG_MAKE = $(MAKE) --no-print-directory RUN=$(LONG_RUN) DESIGN_FILE=$(LONG_SRC)
     FLOW_SDC=constraints/flow_latency.sdc FLOW_SDCS="$(LATENCY_FLOW_SDCS)" \
     FILL_FLAGS=--metal1-in-fill-cells
 
-long-synth: long-source
-	$(LONG_MAKE) synth
-
-long-place: long-source
-	$(LONG_MAKE) place picture
+$(eval $(call layout_targets,long,long-source,$$(LONG_MAKE),$(LONG_CONFIG),$(LONG_RUN),early_1k))
 
 # The placed design against its own outline and band, and against the band of the release
 # outline, which it must fail
@@ -50,21 +46,6 @@ long-check-place: long-place
 	$(LONG_MAKE) check-place
 	python3 flow/check_floorplan.py --def $(LONG_RUN)/6_detail_place.def --json $(LONG_RUN)/floorplan.json \
 	    --chains $(LONG_RUN)/scan_chains.txt --settings flow/settings.tcl --negative-band compact
-
-long-equiv: long-place
-	$(LONG_MAKE) equiv
-
-long-early: long-place
-	signoff run $(LONG_CONFIG) --early $(LONG_RUN)/6_detail_place.def --out build/signoff/early_1k
-
-long-route: long-source
-	$(LONG_MAKE) route
-
-long-gds: long-route
-	$(LONG_MAKE) gds
-
-long-views: long-route
-	$(LONG_MAKE) views
 
 $(LONG_RUN)/routed.png: $(LONG_RUN)/final/$(TOP).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen RUN_DIR=$(LONG_RUN) FLOW_OVERRIDES=flow/settings_1k.tcl SRAM_MASTERS="$(LONG_SRAMS)" \

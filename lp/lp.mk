@@ -24,34 +24,13 @@ $(LOWPOWER_SRC)/design.json: $(LOWPOWER_PATCHES) eco/source_copy.py design.json 
 lp-source: $(LOWPOWER_SRC)/design.json
 
 # LAYOUT
-# The layouts made from release 1.3 on read the flow's constraints with the gate latency bound.
-LATENCY_FLOW_SDCS := constraints/flow_latency.sdc constraints/gate_latency.sdc $(FLOW_SDCS)
 LOWPOWER_MAKE = $(MAKE) --no-print-directory RUN=$(LOWPOWER_RUN) DESIGN_FILE=$(LOWPOWER_SRC)/design.json \
     FLOW_OVERRIDES=flow/settings_lp.tcl FLOW_SDC=constraints/flow_latency.sdc FLOW_SDCS="$(LATENCY_FLOW_SDCS)"
 
-lp-synth: lp-source
-	$(LOWPOWER_MAKE) synth
-
-lp-place: lp-source
-	$(LOWPOWER_MAKE) place picture
+$(eval $(call layout_targets,lp,lp-source,$$(LOWPOWER_MAKE),$(LOWPOWER_CONFIG),$(LOWPOWER_RUN),early_lp))
 
 lp-check-place: lp-place
 	$(LOWPOWER_MAKE) check-place
-
-lp-equiv: lp-place
-	$(LOWPOWER_MAKE) equiv
-
-lp-early: lp-place
-	signoff run $(LOWPOWER_CONFIG) --early $(LOWPOWER_RUN)/6_detail_place.def --out build/signoff/early_lp
-
-lp-route: lp-source
-	$(LOWPOWER_MAKE) route
-
-lp-gds: lp-route
-	$(LOWPOWER_MAKE) gds
-
-lp-views: lp-route
-	$(LOWPOWER_MAKE) views
 
 # The picture script names its output placed.png, whatever stage it draws.
 $(LOWPOWER_RUN)/routed.png: $(LOWPOWER_RUN)/final/$(TOP).def flow/picture.tcl

@@ -2,23 +2,22 @@ include = "signoff/pfp_chip.limits.toml"
 design = "build/pfp_chip_eco1/src/design.json"
 patience = 4
 
-# ECO 1 on the released database: the patched RTL's synthesis and the ECO's layout
+# Release 1.1: release 1.0's RTL with ECO 1 and ECO 2, laid out anew in release 1.0's floorplan
 [files]
 synth = "build/pfp_chip_eco1/synth/pfp_chip.v"
 def = "build/pfp_chip_eco1/final/pfp_chip.def"
 gds = "build/pfp_chip_eco1/final/pfp_chip.gds"
 
 # FROZEN
-# The released layout, rebuilt by make from the release's own RTL and scripts
+# The die, pad ring and pin order of release 1.0, rebuilt by make from the release's own RTL and
+# scripts, so that the release fits the same package and board
 [frozen]
 start = "build/pfp_chip/final/pfp_chip.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_53573_", "_53580_", "_53587_"]
-reason = "The three gates that drove tap_delay[2:0] in the released layout are replaced by the patched cones, and nothing else reads them, so they are removed"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "ECO 2 adds registers, so release 1.1 is a new layout inside the outline, pad ring and pin order of release 1.0"
 
-# ECO GOALS
-# The finish margins over every judged pulse of every bench run, alone in the queue and queued, and
-# the size of the change
+# GOALS
+# The finish margins over every judged pulse of every bench run, alone in the queue and queued
 [[goal]]
 figure = "bench_min_finish_margin_cycles"
 min = 0
@@ -26,19 +25,6 @@ min = 0
 [[goal]]
 figure = "bench_min_queued_finish_margin_cycles"
 min = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-
-[[goal]]
-figure = "cells_removed"
-
-[[goal]]
-figure = "nets_rerouted"
 
 # LAYOUT VIEWS
 # The layout is drawn with the kit's own technology, cell, pad and SRAM LEFs. The ORFS platform's
