@@ -23,5 +23,5 @@ sim_run = $(SIM_TOOL) sim -f $(1) --top $(2) $(3) > $(4) 2>&1
 pnr_checks = $(PNR_TOOL) -threads $(THREADS) -no_splash --run-record $(2).json --no-guess \
 	--allow STA-3438,STA-3582 -exit $(1) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
-# Commands of the functional ECO stage, sourced by flow/functional_eco.tcl
+# Commands of the functional ECO stage, sourced by flow/functional_eco.tcl, which the build no longer runs
 ECO_HOOKS := tools/eco_hooks.tcl
