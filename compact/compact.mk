@@ -8,7 +8,7 @@ COMPACT_RUN      := build/$(COMPACT)
 COMPACT_CONFIG   := signoff/$(COMPACT).toml
 COMPACT_SIGNOFF  := build/signoff/$(COMPACT)
 COMPACT_CHECKS   := build/checks_compact
-COMPACT_SETTINGS := flow/settings.tcl flow/settings_lp.tcl flow/settings_compact.tcl
+COMPACT_SETTINGS := flow/settings.tcl flow/settings_lp.tcl flow/settings_compact.tcl flow/settings_trunk.tcl
 
 .PHONY: compact compact-synth compact-place compact-check-place compact-equiv compact-early compact-route \
     compact-gds compact-views compact-bench compact-equiv-final compact-signoff compact-handover \

@@ -11,6 +11,12 @@ set floorplan_outline compact
 set spi_bay_width 120.0
 set spi_bay_height 230.0
 
+# CLOCK TREE
+# Laid out again with ECO 2, the builder's own tree came out 16 levels deep, at a mean clk arrival
+# of 2.97 ns after routing, and spi_miso missed its bist budget by 0.375 ns. The trunk that release
+# 1.1 and the derivative use finds the same rows of macros by query.
+source [file join [file dirname [info script]] settings_trunk.tcl]
+
 # PLACEMENT
 # The floorplan check's band is centred on this outline's own figure, so repair at placement keeps
 # the margin of releases 1.0 to 1.2.
