@@ -91,8 +91,8 @@ endif
 # LAYOUT TARGETS OF A CONFIGURATION
 # $(call layout_targets,NAME,SOURCE,MAKE,CONFIG,RUN,EARLY) gives a configuration that runs the
 # release's rules in its own folder (RUN, through the command MAKE) the targets NAME-synth, -place,
-# -equiv, -early, -route, -gds and -views. SOURCE makes its patched copy, CONFIG is its sign-off
-# configuration and EARLY the folder of its early sign-off.
+# -equiv, -early, -route, -gds, -views and -pointer-slack. SOURCE makes its patched copy, CONFIG is
+# its sign-off configuration and EARLY the folder of its early sign-off.
 define layout_targets
 $(1)-synth: $(2)
 	$(3) synth
@@ -114,6 +114,9 @@ $(1)-gds: $(1)-route
 
 $(1)-views: $(1)-route
 	$(3) views
+
+$(1)-pointer-slack: $(1)-route
+	$(3) pointer-slack
 endef
 
 # The placed netlist too, so that the checks that read it can run side by side.
@@ -176,6 +179,12 @@ views: $(VIEW_FILES) flow/views_check.tcl flow/views_check_lef.tcl
 	$(PNR_ENV) openroad -no_splash -exit flow/views_check_lef.tcl > $(RUN)/logs/views_check_lef.log 2>&1 \
 		|| { tail -20 $(RUN)/logs/views_check_lef.log; exit 1; }
 	@grep -h "^PASS" $(RUN)/logs/views_check.log $(RUN)/logs/views_check_lef.log
+
+# The Gray pointer's slack against the gate latency bound, on the views
+pointer-slack: $(VIEW_FILES) flow/pointer_slack.tcl
+	$(PNR_ENV) sta -no_init -no_splash -exit flow/pointer_slack.tcl > $(RUN)/logs/pointer_slack.log 2>&1 \
+		|| { tail -20 $(RUN)/logs/pointer_slack.log; exit 1; }
+	@grep -h "^pointer flight" $(RUN)/logs/pointer_slack.log
 
 # GDS
 # Streamed from the final DEF with the kit's cell, pad, SRAM and bond-pad layouts, then the seal
