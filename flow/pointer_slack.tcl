@@ -20,5 +20,8 @@ set paths [find_timing_paths -from $pointer -to $first_stage -path_delay max -gr
 if {[llength $paths] == 0} {
     error "pointer: no timed path from the Gray pointer to the first synchronizer stage"
 }
+# The path objects are read before the report, which may free them.
+set count [llength $paths]
+set worst [expr {[[lindex $paths 0] slack] * 1e9}]
 report_checks -from $pointer -to $first_stage -path_delay max -format full_clock_expanded
-puts [format "pointer flight: %d paths, worst slack %.3f ns" [llength $paths] [expr {[[lindex $paths 0] slack] * 1e9}]]
+puts [format "pointer flight: %d paths, worst slack %.3f ns" $count $worst]
