@@ -134,7 +134,8 @@ picture: $(RUN)/placed.png
 # The placed design against the floorplan and scan targets, and the tool's own checks of
 # placement, supplies, clocks and constraints.
 check-place: $(RUN)/6_congestion.odb $(RUN)/6_detail_place.v
-	python3 flow/check_floorplan.py --def $(RUN)/6_detail_place.def --json $(RUN)/floorplan.json --chains $(RUN)/scan_chains.txt
+	python3 flow/check_floorplan.py --def $(RUN)/6_detail_place.def --json $(RUN)/floorplan.json --chains $(RUN)/scan_chains.txt \
+	    --pending signoff/pending --configuration $(notdir $(RUN))
 	python3 flow/check_floorplan.py --def $(RUN)/6_detail_place.def --json $(RUN)/floorplan.json --chains $(RUN)/scan_chains.txt --negative
 	$(PNR_ENV) STAGE=6_detail_place $(call pnr_checks,flow/placed_checks.tcl,$(RUN)/logs/placed_checks)
 	$(PNR_ENV) STAGE=6_detail_place $(call pnr_checks,flow/netlist_checks.tcl,$(RUN)/logs/netlist_checks)

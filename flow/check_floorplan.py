@@ -572,6 +572,8 @@ def main():
                         help="take the utilization band of another outline")
     parser.add_argument("--negative-band", metavar="OUTLINE", choices=sorted(floorplan.OUTLINES),
                         help="check against the utilization band of another outline, which must fail")
+    parser.add_argument("--pending", help="the project's list of open misses (signoff/pending)")
+    parser.add_argument("--configuration", help="the configuration's name, which its rows in --pending carry")
     args = parser.parse_args()
 
     for path in (args.def_path, args.json, args.settings):
@@ -603,7 +605,40 @@ def main():
 
     failures = run(args.def_path, args)
     print(f"floorplan: {8 - len(failures)} passed, {len(failures)} failed")
-    return 1 if failures else 0
+    if not args.pending:
+        return 1 if failures else 0
+    return judge_pending(failures, args.pending, args.configuration)
+
+
+def pending_key(check, configuration):
+    return f"floorplan_{check.replace(' ', '_')}_{configuration}"
+
+
+def judge_pending(failures, pending_path, configuration):
+    """A miss listed open in the pending file stands as open. A miss not listed fails, and so does a
+    listed row of this configuration whose check passed, since it must then be removed."""
+    if not configuration:
+        print("FAIL inputs: --pending needs --configuration")
+        return 1
+    if not os.path.exists(pending_path):
+        print(f"FAIL inputs: {pending_path} is missing")
+        return 1
+    listed = set()
+    with open(pending_path) as rows:
+        for row in rows:
+            fields = row.split()
+            if fields and fields[0].startswith("floorplan_") and fields[0].endswith("_" + configuration):
+                listed.add(fields[0])
+    status = 0
+    for check in failures:
+        if pending_key(check, configuration) in listed:
+            print(f"OPEN {check}: listed in {pending_path} as {pending_key(check, configuration)}")
+        else:
+            status = 1
+    for key in sorted(listed - {pending_key(check, configuration) for check in failures}):
+        print(f"FAIL pending: {key} is listed in {pending_path}, but its check passed")
+        status = 1
+    return status
 
 
 if __name__ == "__main__":
