@@ -1,6 +1,7 @@
 include = "signoff/pfp_chip_1k.limits.toml"
 design = "build/pfp_chip_1k/src/design.json"
-patience = 4
+# The detect run at gate level took over 20 minutes under the load of four sign-off runs (run 023).
+patience = 6
 
 # The long-burst derivative: release 1.3's function with every depth of 512 doubled, on the 1,024-word
 # SRAMs, in a die of its own
