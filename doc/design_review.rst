@@ -79,8 +79,8 @@ says so.
      - The first latency table stopped at the output register, which put the pad at 78.3 ns against 75 ns. With
        minimum width 1 and one-sample gaps, a four-cycle stretch of the gate pushed later rises to 11 cycles or more.
      - serious
-     - Compare, width count and gate register in one cycle, latency counted at the pad (70 ns worst). ``gate_out``
-       is never stretched.
+     - Compare, width count and gate register in one cycle, latency counted at the pad (72 ns worst, with the
+       pointer's flight bounded at 2 ns). ``gate_out`` is never stretched.
      - bench ``+test=workload`` (``gate_latency_cycles``), ``+test=short`` (``short1`` to ``short4``: pairs with
        one-sample gaps at widths 1 to 4). The bench checks the latency and order of every ``gate_out`` change in
        every functional run
@@ -216,12 +216,12 @@ says so.
      - A tagged pulse with one edge has no solve or replay, but its edge enters ``edge_count`` through the live
        stream. ``res_sum`` gets no residual for it, so the bin's mean residual is pulled towards 0.
      - minor
-     - None in the frozen RTL. The bias is stated in the interface notes (Bank words) and listed as a known
-       weakness. A bin holding one edge of an eight-edge pulse at +0.10 of a period reads +0.05 once a one-edge
-       pulse adds its edge there.
-     - bench ``+test=short`` (``edges``: the one-edge pulse and the first echo put their edges in bins that also
-       hold replayed edges), every bin against the model. Partial, since the model has the same rule and no test
-       measures the bias itself
+     - ECO 2, from release 1.1 on: once a one-edge pulse's live stream is done, the stream takes its edge back out
+       of the count bank (plan, Edges). Release 1.0 keeps the fault. The model counts only edges of pulses with two
+       or more.
+     - bench ``+test=one_edge`` (a one-edge pulse in a bin that holds a replayed edge, every bank word against the
+       model and bin 0 by name), which fails on release 1.1's RTL without ECO 2 (``make one-edge-bad``), and
+       ``+test=short`` (``edges``, ``short1`` and ``short2``) against the model's words for the new rule
    * - S5
      - A pulse finishes while 512 records wait in the ring.
      - minor
@@ -725,7 +725,7 @@ applied, which gave D4 to D8. The floorplan was given to another such reviewer b
      - The plan lists the derivative's own cases and the runs that carry them: a 1,025-edge pulse whose last edge
        would change the record, bin 1,023 non-zero in every bank at bin width 16 with nothing from bin 1,024, a read
        of 0x23FF and of 0x2400, the widest sums, ``N + 40`` at ``N`` up to 1,024 and a full ring.
-     - ``+test=short +long_limits``, ``+test=detect +finish +long_finish``, ``+test=recport +long_ring``
+     - ``+test=short +one_edge +long_limits``, ``+test=detect +finish +one_edge_tail +long_finish``, ``+test=recport +long_ring``
    * - D6
      - Raising the lead costs its amount of setup on every path into a pin whose clock moves, and the plan
        budgeted only the bank update. It left open which pins take the lead and what happens to the edge writes,
@@ -879,3 +879,61 @@ Cases worked without a fault in D14 to D18: the north tap wires' slew against ev
 Liberty set; the fanout of the trunk cells; registers on a region's edge, in the passage between the edge SRAMs and in
 the side regions; the bank read at 0.6 ns with no wire; ``spi_miso``'s limits at a bist mean of 2.4 to 2.5 ns; the
 front-end capture; the trunk's geometry; hold between regions at the fast corner.
+
+ECO 2
+=====
+
+Two faults of release 1.6 were shown by reading the plan against the requirements after its sign-off: a one-edge
+pulse's edge in the count bank (row S4, now mended by ECO 2) and the pointer's flight in the gate latency (row P2).
+The fix of S4 changes the live stream, so the plan and the patched RTL were reviewed before the layouts were made, by
+working cases through them and running the doubtful ones in a probe bench at six ``fe_clk`` phases. That gave rows
+E6 to E8. The cases that showed no fault are listed below the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P2
+     - Gate latency at 120 MHz. The budget put the Gray write pointer at the first synchronizer stage 0 ns after the
+       capture edge, but only the crossing bound of one period held it, with clock latencies ignored. A layout with
+       a flight of 8.333 ns passed sign-off and gave 78.3 ns (9.4 cycles) against 75 ns, and a lead of the
+       ``fe_clk`` tree over the ``clk`` tree added to it without limit.
+     - serious
+     - A bound of 2.0 ns with the clock latencies counted (``constraints/gate_latency.sdc``) in the sign-off of every
+       120 MHz configuration and in the flow of the layouts made from release 1.3 on. The budget gains the row, and
+       the worst case is 72.0 ns.
+     - the sign-off's setup in func mode of every 120 MHz configuration, with the pointer's slack in each run
+       record
+   * - E6
+     - W = 16, H = 15, bin width 1. A tagged one-edge pulse alone in the queue, followed by a pulse whose candidate
+       opens on the sample after its close. The second pulse's job waits at the tap when the first pulse's stream is
+       done, and the correction waited for a cycle without a sample: 38 to 43 cycles against 41 over six phases,
+       and 43 in the derivative.
+     - serious
+     - The correction goes in the cycle after the stream is done. If the next pulse's tap would take a sample then,
+       the tap keeps its place and ``D`` rises by one, up to 30. The probe then reads 38 cycles at every phase.
+     - the probe bench at six phases, and bench ``+test=detect +finish +one_edge_tail`` (15 pairs at every sample phase)
+   * - E7
+     - The 133 MHz grade's constraint table gave no pointer bound for the 120 MHz configurations.
+     - minor
+     - 2.0 ns in both columns.
+     - none needed
+   * - E8
+     - Row R8 still gave 70 ns as the worst gate latency.
+     - minor
+     - 72 ns, with the pointer's flight.
+     - none needed
+
+Cases worked without a fault: back-to-back one-edge pulses with both sets waiting for a correction at once (each
+clears its own flag, and the finish queue keeps the stream's end per set); the edge as the first or the last sample of
+the pulse, at bin widths 1 and 16, where the correction follows the pulse's last update into the same bin through the
+forwarding registers; an edge in bin 511, which is corrected, and edges in bins 512 and 550, which are neither counted
+nor corrected; an edge past position 65,535; untagged and dropped one-edge pulses, which get no correction; a
+one-edge pulse that ends a run, whose correction is written before the run ends; soft reset and ``rst_n`` while a
+correction waits; the 17-bit edge count, where the correction cannot borrow; the gate latency arithmetic; the
+derivative's widened bins.

@@ -425,13 +425,11 @@ A bank read returns the bin's word if no run is active, no clear is running and 
 returns 0 and sets ``STATUS.read_conflict``. A start clears all five banks to 0. The widths and the update rules are
 in the plan's Number formats section.
 
-The mean residual of a bin is ``res_sum`` divided by ``edge_count``, and pulses with one edge pull it towards 0. A
-tagged pulse with one edge adds that edge to ``edge_count`` through the live stream, but it has no fit, so it adds
-nothing to ``res_sum`` or ``res_sq``. At bin width 1, a bin that holds one edge of an eight-edge pulse with a
-residual of +0.10 of a period reads a mean of +0.10. When a one-edge pulse puts its edge in the same bin,
-``edge_count`` becomes 2 and ``res_sum`` is unchanged, so the mean reads +0.05. The mean square from ``res_sq`` is
-lowered in the same way. The bias cannot be removed from the records, because a one-edge pulse and a pulse without
-edges both give a period of 0.
+The mean residual of a bin is ``res_sum`` divided by ``edge_count``. ``edge_count`` holds exactly the edges whose
+residuals are added, the accepted edges of tagged pulses with two or more of them. A tagged pulse with fewer edges
+adds its samples to ``sample_count``, ``env_sum`` and ``env_sq``, and nothing to ``edge_count``, ``res_sum`` or
+``res_sq``. Release 1.0 adds the single edge of a one-edge pulse to ``edge_count``, which pulls the bin's mean
+towards 0.
 
 Runs
 ----

@@ -121,6 +121,12 @@ Four groups of clock pins are taken off the tree and hung back on it at set arri
 * The ``fe_clk`` and ``spi_sck`` trees, behind their test clock muxes, are built as trees of their own, and the
   muxes' ``clk`` inputs are balanced by the tree builder against the rest of the ``clk`` tree.
 
+This is release 1.0's tree. Release 1.1 is laid out anew since ECO 2, and the builder's own tree for it came out
+three levels deeper, at a mean of 2.62 ns at the tree stage, where ``spi_miso`` has no room in bist mode between its
+pad path and its port skew. Release 1.1 therefore takes the trunk of the long-burst derivative (Long-burst derivative,
+Clock tree), whose anchors are found by query on the same rows of macros, with release 1.0's SRAM lead of 0.7 ns. Its
+mean at the tree stage is 2.41 ns, and 2.06 ns on the routed layout's extracted wires.
+
 Resets
 ======
 
@@ -335,8 +341,14 @@ Edges
 An edge is accepted when ``fe_edge`` is 1 in samples ``s`` to ``e - 1``, while fewer than 512 edges have been taken
 and the position ``p = x - (s - H)`` is at most 65,535. The edge index ``i`` counts accepted edges from 0. The live
 stream carries an edge flag that is 1 only for accepted edges, so pre-trigger edges, edges past the 512th and edges
-beyond position 65,535 are masked, and the count bank holds exactly the edges that are replayed. Samples whose bin
-``p / bin_width`` is 512 or more are dropped by both streams.
+beyond position 65,535 are masked. A tagged pulse that closes with a single accepted edge is not replayed, but the
+stream has already counted that edge. In the cycle after the pulse's stream is done, the stream sends one more update
+to that edge's bin, with an edge count of -1, no sample and an envelope of 0, and only then reports the stream done.
+If the next pulse's tap would take a sample in that cycle, the tap keeps its place and ``D`` rises by one. At ``D`` =
+30 the correction waits for a cycle without a sample instead, so ``D`` stays within the line. The count bank
+therefore holds exactly the edges that are replayed.
+Samples whose bin ``p / bin_width`` is 512 or more are dropped by both streams. Release 1.0 has no correction and
+counts the single edge.
 
 Sets and pulse order
 --------------------
@@ -348,8 +360,8 @@ gate it increments ``DROPS[15:0]`` and raises the error flag. A set is freed whe
 pulse has finished.
 
 Pulses finish strictly in gate-close order through one queue. A pulse with two or more edges is solved and replayed.
-A pulse with fewer edges skips both but still waits its turn. A single edge adds to the count bank with a residual of
-0 (``res_sum`` and ``res_sq`` are unchanged). Records of pulses with fewer than two edges carry a period of 0. A
+A pulse with fewer edges skips both but still waits its turn. Records of pulses with fewer than two edges carry a
+period of 0. A
 pulse finishes when its live stream's last bank write, its last residual write (if tagged) and its record write
 are done. Each finish raises
 ``sts_done`` and increments ``PULSES``.
@@ -518,20 +530,26 @@ completing the minimum width. The testbench measures it at the port and adds the
      - worst time after capture
    * - FIFO entry and Gray pointer written on the capture edge
      - 0
+   * - pointer at the first synchronizer stage, with the ``fe_clk`` to ``clk`` insertion difference
+     - 2.0 ns
    * - first synchronizer stage, with one cycle for metastability
-     - 16.7 ns
+     - 18.7 ns
    * - second synchronizer stage
-     - 25.0 ns
+     - 27.0 ns
    * - FIFO read register
-     - 33.3 ns
+     - 35.3 ns
    * - compare, width count and gate register
-     - 41.7 ns
+     - 43.7 ns
    * - ``gate_out_q``
-     - 50.0 ns
+     - 52.0 ns
    * - valid at the pad, 20 ns after the ``clk`` pad edge
-     - 70.0 ns
+     - 72.0 ns
 
-This leaves 5 ns below the limit. The testbench measured 8 cycles in run 001.
+This leaves 3 ns below the limit. The pointer's flight is bounded at 2.0 ns from its ``fe_clk`` flop to the first
+synchronizer flop, with the clock latencies of both trees counted (``set_max_delay`` without
+``-ignore_clock_latency``), so a lead of the ``fe_clk`` tree over the ``clk`` tree counts against it. The general
+crossing bound of one ``clk`` period ignores latencies and would allow 78.3 ns. The bench runs without delays and reads
+8 cycles, so the pointer's row rests on the constraints and the sign-off timing report.
 
 Finish
 ------
@@ -592,7 +610,11 @@ The live path holds for every pulse. Its tail is set by ``D`` at the close, whic
      - 37
 
 The live tail does not depend on ``N``, so the worst case is a pulse with no edges at ``W = 16`` and ``H = 15``: 37
-cycles against 40. Pulses with two or more edges have the replay path's 4 cycles of margin or more. The floor of the
+cycles against 40. A tagged pulse with a single edge sends its count correction (see Edges) in the cycle after its
+last live sample and takes 38 cycles against its 41. The tail drains ``D`` in every cycle without a sample, and at
+most five cycles in six carry one, so ``D`` is below 30 when the stream is done and the correction never waits. A
+pulse that follows at once is held back by that one cycle. Pulses with two or more edges have the replay path's 4
+cycles of margin or more. The floor of the
 live tail is ``H + W`` samples, which the stream can take no faster than one a cycle because each bank has one
 update per cycle.
 
@@ -912,13 +934,15 @@ queued pulse to its own bound (Finish), and prints the worst margins as ``finish
      - ``basic``, ``spikes`` and ``pretrig``: thresholds, minimum width, discarded candidates, pre-trigger clipped at
        the previous pulse, edges ahead of the opening sample. With ``+finish`` (release 1.1 and later) it also sends
        isolated pulses over the corners of W (1, 16), H (0, 15), bin width (1, 16), N (0 to 3, 64) and tagging, a
-       512-edge pulse, and the queued pairs of the ECO 1 review
+       512-edge pulse, and the queued pairs of the ECO 1 review. With ``+one_edge_tail`` (release 1.1 and later) it
+       sends 15 one-edge pulses at W = 16, H = 15, each followed at once by a pulse, at every sample phase
    * - ``+test=binw``
      - ``binw2``, ``binw4``, ``binw8`` and ``binw16``: long pulses with an edge in every sample, so the bank
        forwarding sees the stream at its full rate
    * - ``+test=short``
      - ``short1`` to ``short4`` and ``edges``: minimum widths 1 to 4 with one-sample gaps, pulses with 0, 1, 2, 512
-       and 600 edges, pulses dropped behind a long pulse
+       and 600 edges, pulses dropped behind a long pulse. With ``+one_edge`` (release 1.1 and later) also
+       ``one_edge``: a one-edge pulse whose edge lands in the bin of a replayed edge, bin 0 read by name
    * - ``+test=full``
      - ``full``: a 4,096-pulse run at bin width 16 that fills bin 0 to its largest count
    * - ``+test=resets``
@@ -1020,7 +1044,7 @@ Clocks and constraints
      - 8.333 ns
      - 7.5 ns
    * - Gray write pointer to its first synchronizer stage, clock latencies counted
-     - none
+     - 2.0 ns
      - 2.0 ns
    * - ``rst_n`` to every flop, from the pin
      - 8.333 ns
@@ -1869,12 +1893,12 @@ own, so the bench keeps twelve runs:
 
    * - run
      - cases at the new limits
-   * - ``+test=short +long_limits``
+   * - ``+test=short +one_edge +long_limits``
      - ``long_edges`` in place of ``edges``: 1,024 edges and a pulse of 1,025 whose last edge would change the
        record's period if it were kept. ``long_sums``: 1,024 edges just below position 65,536, with ``S0`` at 38
        bits. ``long_bins``: bin width 16 with bin 1,023 non-zero in every bank and nothing from bin 1,024, read at
        0x23FF, and 0x2400 read as unmapped. ``long_clear``: a run right after it, with the 1,024-cycle clear timed
-   * - ``+test=detect +finish +long_finish``
+   * - ``+test=detect +finish +one_edge_tail +long_finish``
      - ``long_finish`` and ``long_finish16``: ``N`` = 2, 64, 512, 513 and 1,024 alone in the queue at ``W`` = 16 and
        ``H`` = 15, at bin widths 1 and 16, each held to ``N + 40``
    * - ``+test=recport +long_ring``

@@ -8,6 +8,30 @@ SG13G2 with a 120 MHz core clock, signed off in six configurations that share th
 Releases
 ========
 
+Release 1.7 mends two faults of release 1.6 in every configuration after release 1.0. ECO 2 takes the edge of a
+tagged pulse with a single accepted edge back out of the count bank once its live stream is done, so each bin's
+``edge_count`` holds exactly the edges whose residuals are in ``res_sum`` and ``res_sq`` (``doc/plan.rst``, Edges).
+A lone one-edge pulse finishes one cycle later than before, in 38 cycles against its 41, and the peak load's figures
+are unchanged. The bench gains the one-edge case (``+test=one_edge``, run with the short cases) and one-edge pulses
+followed at once by another pulse (``+one_edge_tail``, run with the finish corners), and ``make one-edge-bad`` shows
+the first failing on release 1.1's RTL without ECO 2. The reference model follows the same rule, and release 1.0's
+expected files keep its own. The second fault was the gate latency: every 120 MHz configuration is now timed against
+a bound of 2.0 ns on the sample FIFO's Gray pointer with the clock latencies counted (``constraints/gate_latency.sdc``),
+which gives 72.0 ns against the 75 ns limit. ECO 2 adds registers, so release 1.1 is laid out anew in release 1.0's
+floorplan instead of being made by a functional ECO on release 1.0's database, and all five configurations after
+release 1.0 are laid out again. Release 1.1 and the compact release take the derivative's clock trunk, since the tree
+builder alone gave them trees of 14 and 16 levels (release 1.0's has 11), which left ``spi_miso`` no room in bist
+mode. Release 1.0's
+layout is unchanged, byte for byte, and it keeps the count fault, since its RTL is frozen.
+
+Release 1.7 is not signed off as a whole. Run 023 (``runs/023-release-1.7.rst``) made the five new layouts and
+signed off in a working build, not a clean checkout, with the parts started partly by ``make signoff`` and partly by
+hand. Release 1.0 and the low-power release gave **SIGNOFF PASS** with every own check and hand-off item passing. The
+derivative's run failed only its gate-level runs, which passed their 20-minute limit under the load of the other runs,
+and the runs of release 1.1, the grade and the compact release had passed every check that had ended when this was
+written. ``signoff/pending`` lists the compact release's power goal and the low-power release's utilization band as
+open.
+
 Release 1.6 checks every layout against the kit's whole DRC deck, its 292 extra rules included, in ``make signoff``,
 and no rule fired on any of the six layouts. It gives the long-burst derivative a clock tree whose top is drawn from
 its floorplan (``doc/plan.rst``, Long-burst derivative, Clock tree): a trunk from the ``clk`` pad through the edge
@@ -128,37 +152,40 @@ N + 40 (see Known weaknesses). Its RTL is frozen at ``da6bf0d``.
 How each is built
 -----------------
 
-All six are built from one checkout, and the earlier ones are unchanged by the later ones: the
-routed DEFs of release 1.0 and ECO 1 that ``make`` builds now are byte for byte those of run 007, the
-grade's that of run 010, the low-power release's that of run 014 and the compact release's that of
-run 016 (run 020).
+All six are built from one checkout. Release 1.0's routed DEF, which ``make`` builds from its frozen RTL and
+scripts, is byte for byte that of run 007. Since release 1.7 every other configuration carries ECO 2 and is laid
+out anew. ECO 1 and ECO 2 are the patches ``eco/eco1.patch``, ``eco/eco2_rtl.patch`` and ``eco/eco2_bench.patch``,
+which every configuration after release 1.0 applies first.
 
 * Release 1.0: ``make route gds views`` from ``rtl/`` and ``design.json`` into ``build/pfp_chip``,
   signed off with ``signoff/pfp_chip.toml``.
-* Release 1.1: ``make eco``, which applies ``eco/eco1.patch`` to a copy of the RTL in
-  ``build/pfp_chip_eco1`` and makes the ECO on release 1.0's routed database, signed off with
-  ``signoff/pfp_chip_eco1.toml``.
-* Release 1.2, the 133 MHz grade: ``make grade``, which applies ``eco/eco1.patch`` and
+* Release 1.1: ``make eco``, which applies the ECO patches to a copy of the RTL in
+  ``build/pfp_chip_eco1`` and runs release 1.0's layout stages with the gate latency bound and the
+  clock trunk (``flow/settings_eco1.tcl``), signed off with ``signoff/pfp_chip_eco1.toml``. Up to
+  release 1.6 it was a functional ECO on release 1.0's routed database (``eco/eco_netlist.py``,
+  ``eco/scan_form.py``, ``flow/functional_eco.tcl``, ``make eco`` at commit ``127631b``). ECO 2 adds
+  registers, which that stage cannot place, clock and stitch, so the build no longer runs it.
+* Release 1.2, the 133 MHz grade: ``make grade``, which applies the ECO patches and
   ``grade133/rtl.patch`` to a copy of the RTL in ``build/pfp_chip_133`` and runs the same layout
   stages with the grade's constraints and settings (``grade133/grade133.mk``), signed off with
   ``signoff/pfp_chip_133.toml``.
-* Release 1.3, the low-power release: ``make lp``, which applies ``eco/eco1.patch`` and
+* Release 1.3, the low-power release: ``make lp``, which applies the ECO patches and
   ``lp/rtl.patch`` to a copy of the RTL in ``build/pfp_chip_lp`` and runs the same layout stages
   with the release's settings (``lp/lp.mk``), signed off with ``signoff/pfp_chip_lp.toml``.
 * Release 1.4, the compact release: ``make compact``, which synthesizes the same copy of the RTL into
   ``build/pfp_chip_compact`` (the same netlist, byte for byte) and runs the layout stages in the
   compact outline with ``flow/settings_compact.tcl`` (``compact/compact.mk``), signed off with
   ``signoff/pfp_chip_compact.toml``.
-* Release 1.5, the long-burst derivative: ``make long``, which applies ``eco/eco1.patch``,
+* Release 1.5, the long-burst derivative: ``make long``, which applies the ECO patches,
   ``lp/rtl.patch`` and the derivative's own ``long/rtl.patch``, ``long/tb.patch`` and
   ``long/design.patch`` to a copy in ``build/pfp_chip_1k``, makes its 1,024-word SRAM models from the
   testbench's 512-word ones (``long/sram_models.py``) and runs the layout stages in its own outline
   with ``flow/settings_1k.tcl`` (``long/long.mk``), signed off with ``signoff/pfp_chip_1k.toml``.
 
 ``make signoff`` rebuilds all six from a clean checkout and signs them off, three parts side by side
-out of five since release 1.6 (four before): release 1.0 and ECO 1 in turn, and each other release once the layout
-that its frozen check starts from is done. ECO 1's frozen check starts from release 1.0's routed DEF, the grade's and
-the low-power release's from ECO 1's, and the compact release's and the derivative's from the
+out of five since release 1.6 (four before): release 1.0 and release 1.1 in turn, and each other release once the
+layout that its frozen check starts from is done. Release 1.1's frozen check starts from release 1.0's routed DEF, the
+grade's and the low-power release's from release 1.1's, and the compact release's and the derivative's from the
 low-power release's.
 
 Targets and results
@@ -766,7 +793,7 @@ release and the derivative, the whole sign-off command, the project's own checks
 (``checks/checks.mk``) and the hand-off items (static drop and current density at 1.25 times peak
 power, BIST on the final netlist at the grade's own period, the views with their digests). For ECO 1,
 the grade, the low-power and compact releases and the derivative it also proves the final netlist
-equal to their RTL (``make eco-equiv``, ``make grade-equiv-final``, ``make lp-equiv-final``, ``make
+equal to their RTL (``make eco-equiv-final``, ``make grade-equiv-final``, ``make lp-equiv-final``, ``make
 compact-equiv-final``, ``make long-equiv-final``), for the grade it runs the ``spi_miso`` test-mode
 check on the final netlist, and for the low-power and compact releases and the derivative the final
 netlist with the SDF delays of its extracted parasitics at the slow and fast corners (``make
@@ -853,9 +880,13 @@ Known weaknesses and what was not run
   carry none; the macros are timed at their pins) and the scan data checks, and run one ``fe_clk``
   phase. They use the locked testbench's reference cases through a bench of their own, since the
   locked bench's checks assume zero delay.
-* The low-power release places its core at 54.98% (56.98% with the planned growth), 0.02 points
-  inside the floorplan check's 56 +- 1%, and its final layout fills 57.5% with the gate copies and
-  the tree. Its placement repair aims at 0 ns of setup slack instead of 0.10 ns to stay inside.
+* The low-power release misses the floorplan check's utilization band since release 1.7: its core is
+  55.2% placed, 57.2% with the planned growth, against 56 +- 1%, and its final layout fills 57.5%
+  with the gate copies and the tree, as in release 1.3. ECO 2's registers add 0.06 points and the new
+  layout's repair 0.16 in release 1.1's frozen outline, where release 1.3 stood 0.02 points inside.
+  Placement repair at -0.10 ns, and with the slack beyond it spent on area, gave 57.1% at best. The
+  miss stands open in ``signoff/pending``, which the floorplan check reads, so the landing check
+  passes with it listed. The outline is the specification's die goal for this release and is met.
 * The sample FIFO, the detector, the regression sums, the bank pipelines and the replay unit stay
   ungated; they load in most cycles of the busy stretch.
 * The low-power release meets its power goal by 0.23 mW (53.77 against 54.0 mW), and the
@@ -877,10 +908,37 @@ Known weaknesses and what was not run
   takes 87 cycles from its own close. The plan and the interface notes state this reading of the
   requirement, which the customer must accept. Starting a solve ahead of the queue's head would
   need a second set of solve results, and is not in ECO 1.
-* Tagged pulses with one edge pull a bin's mean residual (``res_sum`` over ``edge_count``) towards 0,
-  because their edge is counted and has no residual. A bin holding one edge of an eight-edge pulse at
-  +0.10 of a period reads +0.05 once a one-edge pulse adds its edge there. The RTL is frozen, so the
-  bias stays and is stated in the interface notes (Bank words).
+* Run 023's mutant draws leave a new survivor in ECO 2 in the low-power release and the derivative:
+  ``fix_go`` stuck at 1 as the condition that clears ``fix_wait`` (``env_detect.sv``). It differs from
+  the design only when the correction has to wait at ``D`` = 30, which no bench run reaches (see the
+  next entry). No better test or proof exists yet. The low-power release's draw also leaves
+  ``g_port[3].men_q`` of the BIST stuck at 0 and bit 30 of a regression prefix stuck at 0, the second as
+  in release 1.0's draw.
+* ECO 2's correction goes in the cycle after a one-edge pulse's stream is done unless ``D`` is 30
+  then. That ``D`` is below 30 there rests on the sample rate (at most five cycles in six carry a
+  sample, and the tail drains ``D`` in the others), not on a proof. At ``D`` = 30 the correction
+  waits, which keeps the banks right but would cost the finish bound up to about five cycles.
+* The bench runs the one-edge pulse followed at once by another (``+one_edge_tail``) at every whole
+  sample phase within its detect run, at one ``fe_clk`` phase. Phases between samples were run only
+  by hand, at five ``fe_clk`` phases (run 023). At 7.5 ns the grade's twelve-phase finish check runs
+  it too, but there the first ECO 2 RTL also met the bound, so that check cannot tell the two apart.
+* No test puts a one-edge pulse's edge in a bin at or beyond 512, where the RTL counts no edge and so
+  sends no correction; a review traced it by simulation outside the bench (run 023). The bound of
+  65,521 edges a bin, which keeps the correction from borrowing into ``env_sum``'s bit 25, is argued,
+  not tested.
+* The patched bench reads ``NAME.fitted.bank.hex`` where the file opens and ``NAME.bank.hex``
+  otherwise, so a lost fitted file shows as a bank mismatch on the mended RTL rather than as a missing
+  file; ``make model-check`` checks that every fitted file is present and current.
+* Release 1.1 and the compact release take the derivative's clock trunk unchanged, with its anchors
+  found on their own rows of macros. That use was not reviewed on its own. It rests on the
+  derivative's review (Design review, D14 to D18) and on run 023's sign-off, and their region means
+  spread more than the derivative's: 2.10 to 2.53 ns at release 1.1's tree stage.
+* Release 1.1 is laid out anew since release 1.7, so the ECO goals of earlier runs (no cell moved, the
+  cells and nets the ECO touched) no longer apply, and its layout shares nothing with release 1.0's
+  beyond the outline, pad ring and pin order.
+* Release 1.0 counts the edge of a tagged one-edge pulse in ``edge_count``, which has no residual, so
+  such pulses pull a bin's mean residual (``res_sum`` over ``edge_count``) towards 0. ECO 2 mends this
+  from release 1.1 on, and release 1.0's RTL is frozen.
 * Since release 1.6 ``make signoff`` runs the kit's whole DRC deck, its extra rules included, on every layout
   (``[decks] extra_rules = true``), and no extra rule fired on release 1.5's GDS (run 021). The ``--release`` run
   leaves the extra rules out, as the sign-off command does at a release of over 10,000 cells.
