@@ -249,3 +249,15 @@ derivative (``pfp_chip_1k``, 8.333 ns, a 2,861 um die).
      - 0 with the extra rules (lvs pass), all six
      - the routed DEFs of releases 1.0 to 1.4 as in run 020; the derivative's new
      - ``022-release-1.6.rst``
+   * - 023
+     - 58a9340, d722ec4
+     - release 1.7: ECO 2 and the gate latency bound; releases 1.1 to 1.5 laid out anew, release 1.1 and the
+       compact release on the clock trunk; SIGNOFF PASS for release 1.0 and the low-power release, the derivative's
+       gate-level runs timed out, the other three unfinished when recorded
+     - +0.121 (1.0), +0.327 (1.1), +0.257 (grade), +0.300 (low power), +0.203 (compact), +0.283 (derivative)
+     - 0
+     - +0.126 (1.0), +0.147 (1.1), +0.132 (grade), +0.131 (low power), +0.121 (compact), +0.137 (derivative)
+     - 0
+     - 0 with the extra rules on release 1.0 and the low-power release
+     - release 1.1: cell area 634,398 um2, 61.96 mW; compact 54.80 mW, over its goal
+     - ``023-release-1.7.rst``
