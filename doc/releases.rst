@@ -27,9 +27,9 @@ layout is unchanged, byte for byte, and it keeps the count fault, since its RTL 
 Release 1.7 is not signed off as a whole. Run 023 (``runs/023-release-1.7.rst``) made the five new layouts and
 signed off in a working build, not a clean checkout, with the parts started partly by ``make signoff`` and partly by
 hand. Release 1.0 and the low-power release gave **SIGNOFF PASS** with every own check and hand-off item passing. The
-derivative's run failed only its gate-level runs, which ran past their 20-minute limit under the load of the other runs,
-and the runs of release 1.1, the grade and the compact release had passed every check that had ended when this was
-written. ``signoff/pending`` lists the compact release's power goal and the low-power release's utilization band as
+derivative's run gave SIGNOFF FAIL on its gate-level runs alone, which ran past their 20-minute limit under the load of
+the other runs, and the runs of release 1.1, the grade and the compact release had passed every check that had ended
+when this was written, all but drc for release 1.1 and the grade. ``signoff/pending`` lists the compact release's power goal and the low-power release's utilization band as
 open.
 
 Release 1.6 checks every layout against the kit's whole DRC deck, its 292 extra rules included, in ``make signoff``,

@@ -162,7 +162,8 @@ At 08:15 the top ``make`` was stopped, so that the remaining parts could start a
 
     SIGNOFF PASS pfp_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS pfp_chip_lp: 31 passed; not applicable: rebuilt, levels, faults
-    pfp_chip_1k: FAIL  gatesim      17 of 24 items passed, 8851 s
+    SIGNOFF FAIL pfp_chip_1k (not signed off): 30 passed; failed: gatesim; not applicable: rebuilt, levels, faults
+    FAIL  gatesim      17 of 24 items passed, 8851 s
         fail final/test=detect,finish,one_edge_tail,long_finish: fails from seed1, seed2, seed3, ones:
              no verdict after 20 minutes
         fail final/test=short,one_edge,long_limits: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
@@ -173,11 +174,11 @@ peak power (0.577% and 0.582% for release 1.0, as in run 006; 0.538% and 0.539% 
 density (0.242 and 0.286 of the allowed) and, for the low-power release, the gate-level runs with SDF delays at both
 corners. Release 1.0's figures equal run 006's, since its layout is the same.
 
-When this record was written, the derivative's drc check and a rerun of its gate-level runs with a 30-minute limit
-(patience 6) had not ended, and the runs of release 1.1, the grade and the compact release had passed every check up
-to the drc check: lock, design, size, structure, placement, antenna, frozen, equivalence, crossings, grid, bench,
-coverage, parasitics, electrical, slack, corners, routing, exceptions, constraints, clocks and sdc, and for release
-1.1 also power, rtl and macros. Their verdicts are not recorded here.
+The derivative's drc check, with the extra rules, passed. When this record was written, a rerun of its gate-level
+runs with a 30-minute limit (patience 6) had not ended. The runs of release 1.1 and the grade had passed every check
+but drc, goals and record, which had not ended: mutants, gate-level runs, LVS and static drop among them. The compact
+release's had passed every check that had ended, and its mutants, gate-level runs, static drop, LVS and drc had not.
+Their verdicts are not recorded here.
 
 What failed or went unchecked
 =============================
