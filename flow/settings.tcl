@@ -117,6 +117,8 @@ set place_density 0.62
 set place_seed 1
 # Setup slack aimed for by repair at placement. The clock tree and routed wires still cost time.
 set place_setup_margin 0.10
+# Constant SRAM pins that share one tie cell, 1 for a tie cell each
+set tie_pins_per_cell 1
 
 # SCAN
 set scan_chain_count 8

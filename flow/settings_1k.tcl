@@ -12,6 +12,10 @@ set sram_clock_lead 0.6
 set sram_clock_groups {}
 source [file join [file dirname [info script]] settings_trunk.tcl]
 
+# PLACEMENT
+# The derivative's core is sized for its own cells, so repair at placement aims at 0 ns.
+set place_setup_margin 0.0
+
 # TIMING REPAIR
 # The global routes' estimate read the derivative's worst path (the detector's bin arithmetic)
 # about 0.15 ns better than the extracted wires, and repair there at no margin left -0.04 ns after

@@ -16,8 +16,8 @@ set clock_gate_group 4
 set spi_miso_lead 0.33
 
 # PLACEMENT
-# Release 1.1's cells with the gates, their enables and the SRAM read flags, placed anew, came to
-# 57.01% of the core with the planned growth of the tree and repair when repair at placement aimed
-# at 0.10 ns, over the floorplan check's 56 +- 1%. Aimed at 0 ns it is 56.98%, and the tree stage
-# and routing repair the rest.
-set place_setup_margin 0.0
+# Eight neighbouring constant pins of a macro share one tie cell, and repair at placement stops
+# short of 0 ns, so that the placed cells with the planned growth of the tree and repair stay
+# inside the floorplan check's 56 +- 1%. The tree stage and routing repair the rest.
+set tie_pins_per_cell 8
+set place_setup_margin -0.10
