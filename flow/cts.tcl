@@ -151,12 +151,24 @@ if {$clock_gate_copies} {
 # With a trunk of its own, the builder makes only the trees below its taps.
 set tree_nets {}
 if {[llength $clock_trunk] > 0} {
-    set tree_nets [list -clk_nets [build_clock_trunk]]
+    set tree_nets [build_clock_trunk]
 }
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew -no_gate_clones {*}$tree_nets
+set builder_options [list -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -max_skew $clock_max_skew -no_gate_clones]
+if {[llength $tree_nets] == 0} {
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$builder_options
+} elseif {$clock_region_buffers eq $clock_buffers && $clock_region_root_buffer eq $clock_root_buffer} {
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$builder_options -clk_nets $tree_nets
+} else {
+    # The regions' trees take cells of their own, so the pads' and test muxes' trees are built
+    # first, in a run of their own, and stand when the regions' trees are balanced.
+    set region_nets [lsearch -all -inline $tree_nets clock_trunk_*]
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$builder_options \
+        -clk_nets [lsearch -all -inline -not $tree_nets clock_trunk_*]
+    clock_tree_synthesis -buf_list $clock_region_buffers -root_buf $clock_region_root_buffer {*}$builder_options \
+        -clk_nets $region_nets
+}
 if {[llength $clock_trunk] > 0} {
     collapse_single_buffers
 }

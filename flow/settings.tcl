@@ -178,6 +178,9 @@ set clock_regions {}
 set clock_trunk_reach 600.0
 set clock_tap_buffer sg13g2_buf_16
 set clock_region_min_sinks 16
+# Cells of the builder's trees below the trunk's taps
+set clock_region_buffers $clock_buffers
+set clock_region_root_buffer $clock_root_buffer
 # Under a trunk, SRAM clock groups are timed and moved until within this, for so many trials, and
 # the ECO stage moves a group whose extracted lead is off by more than sram_clock_move.
 set sram_clock_tolerance 0.10
