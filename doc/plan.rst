@@ -1458,6 +1458,24 @@ net behind a gate: in the first layouts the record port's divider had been hung 
 stopped, which only the gate-level runs showed. Clock-pin slew and fanout at each copy are judged by sign-off's
 clocks check at the typical corner.
 
+Placement
+---------
+
+The release keeps release 1.1's core, which the first synthesis sized for 56% utilization, and the floorplan check's
+band of 56 +- 1% on its measure (macros plus placed cells with 10% more for the tree and repair). The gates, their
+enables and ECO 2's registers put the placed cells near the top of the band, so two settings of
+``flow/settings_lp.tcl`` keep them inside it:
+
+* The synthesized netlist drives the constant SRAM pins from one tie net, and placement repair gives each of the
+  1,087 pins a tie cell of its own (7,900 um2). Up to eight neighbouring pins of one macro, along its pin edge, share
+  one tie cell at their middle instead (``tie_pins_per_cell``), 147 cells in all. The shared nets are kept out of
+  later repairs, which would split them again. The fanout limit of 8 holds on them.
+* Repair at placement aims at -0.10 ns of setup slack, so it stops short of paths that the tree stage and routing
+  repair close anyway.
+
+The release then places at 54.9% of the core, 56.9% with the growth (run 024). The compact release and the long-burst
+derivative share their tie cells the same way.
+
 Proofs and tests
 ----------------
 
@@ -1606,11 +1624,19 @@ inside the bay holds them and their logic at about 30% of its area (``spi_bay_wi
 ``spi_sck`` test clock mux and the ``spi_miso`` flop stand at the ``spi_miso`` pad.
 
 The ``spi_miso`` flop leads the mean ``clk`` arrival in bist mode. It must come early enough for the tester budget of
-20% of the period through a 16 mA pad into 5 pF, and no more than 0.5 ns early for port skew. In release 1.3 the flop
-came 0.353 ns ahead of a bist mean of 2.748 ns at the tree stage, for a lead of 0.33 ns, and sign-off read +0.057 ns
-of tester slack and 0.490 ns of port skew. The compact tree comes out at about the same mean (2.789 ns, the flop
-0.345 ns ahead, run 016), so the lead stays at 0.33 ns. Sign-off reads +0.131 ns of tester slack and 0.419 ns of
-port skew on that layout.
+20% of the period through a 16 mA pad into 5 pF, and no more than 0.5 ns early for port skew. The tree builder's own
+tree for the compact layout came out 16 levels deep, with a routed mean of 2.97 ns, where no lead meets both
+(``spi_miso`` was 0.375 ns short). The compact release therefore takes the long-burst derivative's clock trunk
+(Long-burst derivative, Clock tree), with its anchors found on the compact rows of macros, and the lead stays at
+0.33 ns.
+
+Below the trunk's taps the builder's trees take only ``buf_4`` and ``buf_8`` (``clock_region_buffers``). On the
+free-running ``clk`` a ``buf_16`` draws twice the internal power of a ``buf_8``, and the 107 of them in the regions'
+trees took 3.2 mW, which put the release at 54.80 mW, over its goal. The pads' and test muxes' trees are built first,
+with all three sizes, because the ``fe_clk`` registers need an early ``clk`` in bist mode: built from the smaller
+cells alone they came 0.555 ns after the ``clk`` mean, over the port skew. Gate copies stay at four flops, since
+copies of six broke the 150 ps clock-pin slew at the typical corner. Sign-off reads +0.138 ns of tester slack,
+0.384 ns of port skew and 53.80 mW on the layout of run 024.
 
 Power grid
 ----------
@@ -1630,7 +1656,8 @@ release 1.3's budgets. The channels are about 44% full of cells beside the macro
 run on the first routed layout against 54.0 mW decides go or no-go, read by class and by unit against run 014, since
 release 1.3 met the goal by only 0.23 mW. Placement repair aims at 0.10 ns of setup slack, as in releases 1.0 to 1.2.
 Release 1.3 aimed at 0 ns to stay inside its band by 0.02 points. The compact band is centred on release 1.3's placed
-cells, and the compact layout places at 66.4% with the 0.10 ns aim (run 016).
+cells, and the compact layout places at 66.4% with the 0.10 ns aim and the shared tie cells of the low-power release
+(Low-power release, Placement, run 024).
 
 Long-burst derivative
 =====================
@@ -2148,7 +2175,7 @@ only: the gate's flops are split by region before they are split by place.
 Trunk
 ^^^^^
 
-Every trunk cell is an ``sg13g2_buf_16`` placed at a named point of the floorplan (``flow/settings_1k.tcl``).
+Every trunk cell is an ``sg13g2_buf_16`` placed at a named point of the floorplan (``flow/settings_trunk.tcl``).
 
 .. list-table::
    :header-rows: 1
