@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Fold the tree stage's copies of each clock gate back into the gate in a flat netlist, after checking
 that every copy takes the enable and test enable of its gate, through buffers or copies of the same
-cells, so that the equivalence checker compares
-the RTL's gates one to one. A copy's clock comes from another leaf of the same tree, which the folded
+cells, or through logic that repair rebuilt into the same function of the same registers, so that
+the equivalence checker compares the RTL's gates one to one. A copy's clock comes from another leaf of the same tree, which the folded
 netlist leaves out; the sign-off command's equivalence check proves every register's clock on the
 netlist as laid out."""
 import argparse
@@ -26,6 +26,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--liberty", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2",
+                        "libs.ref", "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib"),
+                        help="the cells' Liberty, for the functions of rebuilt enable logic")
     parser.add_argument("--move-copy", action="store_true",
                         help="write the netlist with one copy moved onto another gate's enable, and stop")
     args = parser.parse_args()
@@ -75,6 +78,78 @@ def main():
         inputs = [pin for pin in one["pins"] if pin != netlist.drivers[first][1]]
         return all(same_signal(one["pins"][pin], other["pins"].get(pin, ""), depth - 1) for pin in inputs)
 
+    # REBUILT ENABLE LOGIC
+    # Repair may rebuild a copy's enable into other cells, such as two OR2 for an OR3. Such a pair is
+    # taken as the same signal only when both cones, traced back to registers, ports or constants
+    # within a few cells, give the same value for every value of their inputs.
+    functions = {}
+
+    def cell_function(master, pin):
+        if not functions:
+            if not os.path.exists(args.liberty):
+                sys.exit(f"GATE COPIES FAIL: no Liberty at {args.liberty}")
+            cell = None
+            output = None
+            for line in open(args.liberty):
+                found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if found:
+                    cell = found.group(1)
+                found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if found:
+                    output = found.group(1)
+                found = re.match(r'\s*function\s*:\s*"(.*)"\s*;', line)
+                if found and cell:
+                    functions[(cell, output)] = found.group(1)
+            if not functions:
+                sys.exit(f"GATE COPIES FAIL: no cell function read from {args.liberty}")
+        text = functions.get((master, pin))
+        if text is None or re.search(r"\bI?QN?\b", text) or "^" in text:
+            return None
+        python = text.replace("!", " not ").replace("*", " and ").replace("+", " or ").strip()
+        return compile(python, f"{master}.{pin}", "eval")
+
+    def cone(net, depth, leaves, cells):
+        if net in ("1'b0", "1'b1") or net not in netlist.drivers or depth == 0:
+            leaves.add(net)
+            return
+        name, pin = netlist.drivers[net]
+        cell = netlist.cells[name]
+        if "CLK" in cell["pins"] or re.fullmatch(r"sg13g2_tie\w*", cell["master"]):
+            leaves.add(net)
+            return
+        code = cell_function(cell["master"], pin)
+        if code is None:
+            leaves.add(net)
+            return
+        cells[net] = (code, {input: cell["pins"][input] for input in cell["pins"] if input != pin})
+        for input in cells[net][1].values():
+            cone(input, depth - 1, leaves, cells)
+
+    def value(net, cells, values):
+        if net in values:
+            return values[net]
+        if net in ("1'b0", "1'b1"):
+            return net == "1'b1"
+        code, inputs = cells[net]
+        result = bool(eval(code, {}, {pin: value(input, cells, values) for pin, input in inputs.items()}))
+        values[net] = result
+        return result
+
+    def same_function(first, second, depth=8, most_leaves=14):
+        leaves = set()
+        cells = {}
+        cone(first, depth, leaves, cells)
+        cone(second, depth, leaves, cells)
+        leaves -= {"1'b0", "1'b1"}
+        if len(leaves) > most_leaves:
+            return False
+        leaves = sorted(leaves)
+        for bits in range(1 << len(leaves)):
+            values = {leaf: bool(bits >> index & 1) for index, leaf in enumerate(leaves)}
+            if value(first, cells, dict(values)) != value(second, cells, dict(values)):
+                return False
+        return True
+
     text = open(args.netlist).read()
     gates = {}
     for match in CELL.finditer(text):
@@ -97,7 +172,7 @@ def main():
         for pin in ("GATE", "SCE"):
             mine = name_of(pins[pin])
             theirs = name_of(original[1][pin])
-            if not same_signal(mine, theirs):
+            if not same_signal(mine, theirs) and not same_function(mine, theirs):
                 sys.exit(f"GATE COPIES FAIL: {name} takes {pin} from {source(mine)}, its gate from {source(theirs)}")
         renames[pins["GCLK"]] = original[1]["GCLK"]
         removed.append(match)
