@@ -261,3 +261,15 @@ derivative (``pfp_chip_1k``, 8.333 ns, a 2,861 um die).
      - 0 with the extra rules on release 1.0 and the low-power release
      - release 1.1: cell area 634,398 um2, 61.96 mW; compact 54.80 mW, over its goal
      - ``023-release-1.7.rst``
+   * - 024
+     - 241cbf6, 1d88dfe, 136f29f
+     - release 1.7 signed off: shared tie cells (low power 56.9%), the compact release's region trees without 16x
+       buffers (53.80 mW); one make signoff on a clean clone, SIGNOFF PASS for release 1.0, release 1.1, the grade and the low-power release, and for the compact
+       release and the derivative on a second run after a stale pending row and a figure not yet recorded
+     - +0.121 (1.0), +0.327 (1.1), +0.257 (grade), +0.250 (low power), +0.138 (compact), +0.144 (derivative)
+     - 0
+     - +0.126 (1.0), +0.147 (1.1), +0.132 (grade), +0.138 (low power), +0.122 (compact), +0.138 (derivative)
+     - 0
+     - 0 with the extra rules (lvs pass), all six
+     - low power: cell area 679,549 um2, 53.65 mW; compact 664,789 um2, 53.80 mW; derivative 679,645 um2, 61.30 mW
+     - ``024-release-1.7-signoff.rst``
