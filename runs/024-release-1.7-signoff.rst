@@ -1,13 +1,14 @@
-=====================================================================
-024: release 1.7, the last two misses closed and one clean sign-off
-=====================================================================
+================================================================
+024: release 1.7, the last two misses closed and its sign-off
+================================================================
 
-Run 023 left release 1.7 with two open items, the compact release's power (54.80 mW against its 54.0 mW goal) and
-the low-power release's utilization (57.2% with the planned growth against 56 +- 1%), and with only release 1.0 and
-the low-power release signed off. This run closes both items with two flow settings, lays out the low-power release,
-the compact release and the derivative again, and signs off all six configurations with one ``make signoff`` on a
-clean clone of commit ``241cbf6``. All trial layouts ran on 4 to 8 threads in a working build. A layout made at 3, 4
-or 8 threads gave the same DEF, byte for byte, and so did release 1.0's (``d18528a443efa44034c75a2c1a974559``).
+Run 023 left release 1.7 with two open items, the compact release's power (54.80 mW against its 54.0 mW goal) and the
+low-power release's utilization (57.2% with the planned growth against 56 +- 1%), and with only release 1.0 and the
+low-power release signed off. This run closes both items with two flow settings and lays out the low-power release,
+the compact release and the derivative again. One ``make signoff`` on a clean clone of commit ``241cbf6`` signed off
+four configurations, and a second run of the sign-off command on the same layouts signed off the other two. All trial
+layouts ran on 4 to 8 threads in a working build. Each new layout made at 4 and at 8 threads gave the same DEF, byte
+for byte, and so did release 1.0's (``d18528a443efa44034c75a2c1a974559``).
 
 Low-power utilization
 =====================
@@ -100,12 +101,13 @@ layout setup is +0.144 ns (+0.283 ns in run 023), hold +0.138 ns and power 61.30
 What sign-off said
 ==================
 
-``make signoff`` ran on a clean clone of ``241cbf6`` under ``/var/cache`` with 8 threads a part, three parts at a time,
-from 11:24, and ended after 231 minutes with make's error status. The clone stood where the lock check finds no locked files to compare with, so that check was not applicable there.
-It passed on every configuration in the working checkout (``signoff run ... --only lock``). Beside the run, for parts of it, were the
-landing check on another clean clone (1,069 s at two parts a time, passed), ``--record`` runs, the rebuilds of the
-compact release's and the grade's layouts, whose folders were copied into the clone before their parts started, and
-two reruns below. Load stood at 25 to 45 on 15 cores, and memory reached 41 GB with 6 GB of swap::
+``make signoff`` ran on a clean clone of ``241cbf6`` under ``/var/cache`` with 8 threads a part, three parts at a
+time, from 11:24, and ended after 231 minutes with make's error status. The clone stood where the lock check finds no
+locked files to compare with, so that check was not applicable there. It passed on every configuration in the working
+checkout (``signoff run ... --only lock``). Beside the run, for parts of it, were the landing check on another clean
+clone (1,069 s at two parts a time, passed), ``--record`` runs, the rebuilds of the compact release's and the grade's
+layouts, whose folders were copied into the clone before their parts started, and two reruns below. Load stood at 25
+to 45 on 15 cores, and memory reached 41 GB with 6 GB of swap::
 
     SIGNOFF PASS pfp_chip_lp: 30 passed; not applicable: lock, rebuilt, levels, faults
     SIGNOFF PASS pfp_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
@@ -140,12 +142,13 @@ After the figures were recorded (``1d88dfe``) and the pending list emptied (``13
 run of each, on the same build from clean clones of those commits::
 
     SIGNOFF PASS pfp_chip_1k: 31 passed; not applicable: rebuilt, levels, faults   (4,632 s)
-    pfp_chip_compact: not ended when this was written
+    SIGNOFF PASS pfp_chip_compact: 31 passed; not applicable: rebuilt, levels, faults   (2,666 s)
 
-The own checks and hand-off items passed on all six, the compact release's proof after the mend above: scan shift through all eight chains, the four-state reset
-check, BIST on the final netlist with planted faults, the views, and the gate-level runs with SDF delays at both
-corners for the low-power release, the compact release and the derivative (the last two not run in run 023). Static
-drop and current density at 1.25 times peak power, now measured on every layout:
+The own checks and hand-off items passed on all six, the compact release's proof after the mend above: scan shift
+through all eight chains, the four-state reset check, BIST on the final netlist with planted faults, the views, and
+the gate-level runs with SDF delays at both corners for the low-power release, the compact release and the derivative
+(the last two not run in run 023). Static drop and current density at 1.25 times peak power, now measured on every
+layout:
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +182,25 @@ drop and current density at 1.25 times peak power, now measured on every layout:
      - 0.320 (Metal1)
      - +0.404 ns
 
+The stricter antenna deck (``make check-antenna-strict`` on each GDS, 31 to 32 minutes each, three side by side
+after the sign-off runs) passed on three layouts, with no pin over the kit's limit of 200:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - worst gate, cumulative metal
+     - where
+   * - release 1.1
+     - 139.6
+     - ``_51470_`` B1, TopMetal2
+   * - low power
+     - 140.0
+     - ``u_core.u_mbist.u_bist_gate.u_icg_copy55`` SCE, TopMetal2
+   * - compact
+     - 199.3
+     - ``rebuffer8569`` A, on ``u_core.u_mbist.seq_addr_q[5]``, TopMetal2
+
 The mutant draws leave ``fix_go`` stuck at 1 in ``fix_wait``'s clear alive in release 1.1's, the low-power release's,
 the compact release's and the derivative's draws, as in run 023.
 
@@ -192,8 +214,7 @@ What failed or went unchecked
 * ``241cbf6``'s message says that the compact power row left the pending list. It did not, until ``136f29f``.
 * The compact release meets its power goal by 0.20 mW, with no second layout to show how the figure moves with a
   placement seed.
-* The stricter antenna deck was started on the new GDS of release 1.1, the grade and the low-power release and
-  stopped unfinished to free the machine for the sign-off runs. It was not run on any layout of release 1.7.
+* The stricter antenna deck was not run on the grade's or the derivative's GDS of release 1.7.
 * The ``fix_go`` survivor has no better test. The difference needs ``D`` = 30 when a correction is due, which the
   sample rate rules out as reasoned in the releases document, not proved.
 * Scan test patterns were not made.
