@@ -924,9 +924,9 @@ Known weaknesses and what was not run
   then. That ``D`` is below 30 there rests on the sample rate (at most five cycles in six carry a
   sample, and the tail drains ``D`` in the others), not on a proof. At ``D`` = 30 the correction
   waits, which keeps the banks right but would cost the finish bound up to about five cycles.
-* The stricter antenna deck ran on release 1.7's layouts of release 1.1, the low-power release and the
-  compact release (worst 139.6, 140.0 and 199.3, none over 200, run 024), not on the grade's or the
-  derivative's. The sign-off command's own antenna check passed on all six. The compact release's worst
+* The stricter antenna deck ran on release 1.7's layouts of release 1.1, the grade, the low-power
+  release and the compact release (worst 139.6, 140.0, 140.0 and 199.3, none over 200, run 024), not on
+  the derivative's. The sign-off command's own antenna check passed on all six. The compact release's worst
   gate stands 0.7 below the kit's limit.
 * The bench runs the one-edge pulse followed at once by another (``+one_edge_tail``) at every whole
   sample phase within its detect run, at one ``fe_clk`` phase. Phases between samples were run only

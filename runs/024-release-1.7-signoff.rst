@@ -182,8 +182,8 @@ layout:
      - 0.320 (Metal1)
      - +0.404 ns
 
-The stricter antenna deck (``make check-antenna-strict`` on each GDS, 31 to 32 minutes each, three side by side
-after the sign-off runs) passed on three layouts, with no pin over the kit's limit of 200:
+The stricter antenna deck (``make check-antenna-strict`` on each GDS, 27 to 32 minutes each, after the sign-off
+runs) passed on four layouts, with no pin over the kit's limit of 200:
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +194,9 @@ after the sign-off runs) passed on three layouts, with no pin over the kit's lim
    * - release 1.1
      - 139.6
      - ``_51470_`` B1, TopMetal2
+   * - 133 MHz grade
+     - 140.0
+     - ``_37272_`` A2, TopMetal2
    * - low power
      - 140.0
      - ``u_core.u_mbist.u_bist_gate.u_icg_copy55`` SCE, TopMetal2
@@ -214,7 +217,7 @@ What failed or went unchecked
 * ``241cbf6``'s message says that the compact power row left the pending list. It did not, until ``136f29f``.
 * The compact release meets its power goal by 0.20 mW, with no second layout to show how the figure moves with a
   placement seed.
-* The stricter antenna deck was not run on the grade's or the derivative's GDS of release 1.7.
+* The stricter antenna deck was not run on the derivative's GDS of release 1.7.
 * The ``fix_go`` survivor has no better test. The difference needs ``D`` = 30 when a correction is due, which the
   sample rate rules out as reasoned in the releases document, not proved.
 * Scan test patterns were not made.
